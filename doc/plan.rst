@@ -1,0 +1,527 @@
+Fritzlar-DLBP
+=============
+
+Fritzlar-DLBP is the downlink rate-match, interleave and scramble engine of
+the baseband. It takes LDPC-encoded codeblocks (base graph 1, at most 25,344
+bits) from the encoder pool and delivers rate-matched, bit-interleaved and
+scrambled codeblocks to the modulation mapper, as 3GPP TS 38.212 sections
+5.4.2 and 5.5 and TS 38.211 sections 5.2.1 and 7.3.1.1 describe. The engine is
+built in ASAP7 at 1.0 GHz as four identical lane partitions (``dlbp_lane``,
+instances ``u_lane0`` to ``u_lane3``) under one top (``dlbp_top``). One
+engine serves 16 cells, and the chip carries two.
+
+What is seen at the ports and registers is specified in Ports and registers.
+This document gives the design, its memories, clocks and floorplan.
+
+Data flow
+---------
+
+A codeblock arrives on the encoder stream with its context number in
+``s_axis_tid``. The distributor asks the scheduler for a lane and writes the
+beats into a free slot of that lane's codeblock buffer. The lane selects,
+interleaves and scrambles the codeblock and passes 64-bit words to the output
+packer, which joins them into 256-bit beats on the mapper stream. Software
+describes each codeword in the context table over APB.
+
+Top units
+~~~~~~~~~
+
+======================== =======================================================
+unit                     work
+======================== =======================================================
+input slice              registers the encoder stream at the north pins
+distributor              checks the armed bit, holds a codeblock whose context
+                         is being written, and broadcasts its beats to the
+                         lanes with the slot of the lane that takes it
+scheduler and directory  assigns codeblocks to lanes, keeps the owner of every
+                         context and a copy of every lane's cache tags, issues
+                         push and recall, and runs the time counter
+context table            256 entries of 256 bits in two 256x128 macros, one
+                         port shared by write-backs, push reads and APB
+                         commands
+output packer            one staging buffer and one descriptor queue per lane,
+                         beat assembly, arbitration by deadline, miss counting
+                         and drain
+APB interface            the ``pclk`` side of the register crossing
+pass-through             two register stages of the neighbours' 512-bit bus,
+                         stage 1 at the west pins and stage 2 at the east pins
+======================== =======================================================
+
+Lane pipeline
+~~~~~~~~~~~~~
+
+================== =============== ==============================================
+stage              unit            work
+================== =============== ==============================================
+load               ``cb_writer``   writes 256-bit beats into the free slot of the
+                                   codeblock buffer
+select             ``cb_reader``   walks the circular buffer from k0, skips the
+                                   filler region, wraps at Ncb, and emits E bits
+                                   as 64-bit words
+interleave write   ``il_writer``   assembles row words (row i is selected bits
+                                   i R to (i + 1) R - 1, R = E/Qm) and writes
+                                   them into the row banks
+interleave read    ``il_reader``   reads the column words of all Qm rows and
+                                   emits them in column order
+scramble           ``scrambler``   XORs each word with 64 bits of the Gold
+                                   sequence and saves the state at codeblock end
+output             ``lane_out``    sends 64-bit words and a descriptor for each
+                                   codeblock to the packer
+================== =============== ==============================================
+
+The lane is split into a front (``cb_writer``, ``cb_reader``, ``ctx_cache``
+and their control) that produces the selected words, and a back
+(``il_writer``, ``il_reader``, ``scrambler``, ``lane_out``) that interleaves,
+scrambles and sends them.
+
+Codeblock buffer
+~~~~~~~~~~~~~~~~
+
+The codeblock buffer is the pair of single-port 256x128 macros used side by
+side as 256 words of 256 bits. Address bit 7 selects the slot, so each slot
+holds 32,768 bits and the two slots work as ping and pong. The select stage
+has priority on the port and needs one word in four cycles on average. It
+keeps a small word queue so that a skip or a wrap never starves it, and the
+load stage takes the remaining cycles.
+
+Read pointer
+~~~~~~~~~~~~
+
+The read pointer is a bit address that advances by 64 selected bits every
+cycle. Its add, filler skip and wrap form a loop of one cycle that
+pipelining cannot remove. The four candidates p + 64, p + 64 + F,
+p + 64 - Ncb and p + 64 + F - Ncb are formed in parallel from constants
+computed when the context is loaded, and comparisons against precomputed
+thresholds select one. The acceptance rule for the filler position keeps one
+word from crossing more than one skip or one wrap. A k0 inside the filler
+region is replaced by 20 Zc when the entry is pushed into the lane.
+
+Interleaver ring
+~~~~~~~~~~~~~~~~
+
+The eight two-port 128x64 row banks are managed together as a ring, with
+word w of row i in bank (i + w) mod 8, so the Qm words of one column group
+lie in different banks. The select stage starts a codeblock as soon as its
+region fits, so the writer runs ahead of the reader and up to three
+codeblocks share the ring. A region is freed once its last column has been
+read. The
+writer assembles row words in registers and writes only complete words. One
+incoming word completes at most two row words, which are consecutive words
+of one row and so lie in adjacent banks. A codeblock with R below 64 bits is
+written one row a cycle. The exact no-loss condition and the bound on E for
+each Qm are given in the interface specification.
+
+Scrambler
+~~~~~~~~~
+
+The scrambler advances x1 and x2 by 64 steps a cycle. At the first codeblock
+of a codeword it loads the registers advanced by Nc from their initial
+values, and later codeblocks continue from the saved state. The last word of
+a codeblock saves the state from its own position in the 64-step expansion,
+so the saved state is advanced by exactly E. When consecutive codeblocks in
+the scramble stage belong to one context, the next takes its state from the
+scrambler's own registers in the same cycle. This is the only bypass.
+
+Output packer
+~~~~~~~~~~~~~
+
+The packer keeps a 128-word staging buffer and an eight-place descriptor
+queue for each lane, and returns a credit to the lane for every word and
+every descriptor that leaves. The packer gathers four words of one codeblock into a beat, ends each
+codeblock with its own beat, and sends the complete beat of the earliest
+deadline among the lanes. When a codeblock's last beat has left it counts a
+miss if the beat is late and sends a drain to the directory.
+
+Context cache and ownership
+---------------------------
+
+Each lane holds a fully associative cache of ``CONTEXT_CACHE_ENTRIES``
+entries, the engine's sizing parameter (planned 8, accepted 4 to 16 once
+synthesis gives the area). It is a parameter of ``dlbp_lane`` and
+``dlbp_top``, and slot numbers are 4 bits wide at every size. A codeblock
+whose context is cached starts in the cycle after the previous codeblock's
+last selected word. A miss costs a fetch, which the top issues when it
+assigns the codeblock, so the fetch normally completes while the codeblock
+loads.
+
+A context is owned by at most one lane, from its assignment until its
+write-back has reached the table and its last beat has drained. The
+directory keeps, for every context, its owner, the codeblocks in flight
+(assigned and not drained), the codeblocks still to be assigned, and a flag
+for a write-back in progress. It also keeps a copy of every lane's tags with
+their use order, and alone decides what a lane evicts.
+
+=========== ================== =================================================
+message     from, to           content
+=========== ================== =================================================
+assign      distributor, lane  a codeblock, with the slot of its context
+push        table, lane        a whole entry and the slot that it replaces
+recall      directory, lane    a slot to write back and free
+write-back  lane, table        the high half of an entry
+drain       packer, directory  a codeblock's last beat has left the engine
+=========== ================== =================================================
+
+The protocol follows these rules:
+
+* When an assign needs a slot, the directory picks the least recently used
+  entry of that lane with no codeblock in flight, marks it as being written
+  back in the same cycle, and names its slot in the push.
+* A lane writes an entry back only on a push that replaces it (if valid),
+  on a recall, and after the codeword's last codeblock (r = C) with
+  done = 1, when it also frees the slot. An assign without a push is
+  therefore always a hit.
+* At most one push and one recall are outstanding to a lane. The next is
+  sent only after the lane has sent the write-back that the previous one
+  causes, or 4 cycles after it when the slot was empty.
+* The lane holds a push until the write-back of the old entry has been
+  accepted. Push data are valid in the cycle of ``ctx_push_valid`` only.
+* The count of codeblocks still to be assigned is loaded from C - r at the
+  push and decremented at every assign. The armed bit clears when it reaches
+  zero.
+* A codeblock of a context that is being written back waits at the
+  distributor. The directory frees a context only after its write-back has
+  reached the table and its old owner's last beat has drained, so a context
+  that moves to another lane never overtakes its own earlier bits.
+* The front must not hand a slot's entry to a push or recall while a
+  codeblock of that slot is between selection and the saving of its
+  scrambler state. The directory guarantees this.
+
+Inside the lane, the select stage reads the static fields and reads and
+increments r at codeblock start, and the scramble stage reads x1 and x2 at
+codeblock start and writes them at codeblock end. The select stage stalls
+only while its entry is being filled, while the ring is full and while output
+credit is out.
+
+Scheduler
+~~~~~~~~~
+
+A free-running cycle counter gives the time. Each codeblock carries its own
+deadline d0 + r step in the packer's descriptor, and comparisons are modulo
+the counter's width. A codeblock of an owned context goes to its owner. For a
+context that no lane owns, the scheduler picks the lane whose queued work
+(``sch_work`` plus E/64 for each pending codeblock) ends first. When an owned
+context has no codeblock in flight and its owner's queued work ends more than
+one codeblock later than another lane's, the scheduler recalls it and
+assigns it anew once it is free.
+
+Throughput
+----------
+
+Each lane delivers 64 bits a cycle from a loaded codeblock whose context is
+cached, so the engine peaks at 256 bits a cycle (256 Gb/s). The sustained
+workload measures this with the planned cache size. Two other limits apply:
+
+* The distributor writes one lane at a time at one beat a cycle, and a lane
+  that is reading takes beats on three cycles in four. Four lanes at full
+  rate need 4N input bits in every E/64 cycles, so the full rate holds while
+  E is at least 4N/3. At higher code rates the encoder stream sets the rate.
+* Every codeblock ends with its own beat on the mapper stream, which bounds
+  the payload as the interface specification gives. The peak is reached only
+  with whole-beat codeblocks.
+
+Memories
+--------
+
+There are 46 macros. Each sits behind a wrapper, every read is registered at
+the macro before any logic, and every input comes from a flop near its pins.
+
+===== ===================== ====================== ===================================
+level instances             macro                  use
+===== ===================== ====================== ===================================
+lane  u_cbuf0, u_cbuf1      fakeram_256x128        codeblock buffer, bits 127:0 and
+                                                   255:128
+lane  u_bank0 to u_bank7    fakeregfile_128x64     interleaver row banks
+top   u_ctx0, u_ctx1        fakeram_256x128        context table, bits 127:0 and
+                                                   255:128
+top   u_stage0 to u_stage3  fakeregfile_128x64     output staging, one per lane
+===== ===================== ====================== ===================================
+
+The kit's views of these macros are typical-only. Timing through them
+carries a 10% derate, and every figure that rests on them is an estimate.
+For power each 256x128 counts 6 mW and each 128x64 2.5 mW when active, which
+gives 32 mW a lane and 150 mW for the engine (estimates).
+
+Clocks, resets and modes
+------------------------
+
+========= ===================================== ==========================================
+clock     period                                domain
+========= ===================================== ==========================================
+clk       1.000 ns at SS, 0.63 V, 100 C         everything except the APB interface
+pclk      10.0 ns, asynchronous to ``clk``      APB interface
+========= ===================================== ==========================================
+
+Setup uncertainty is 30 ps and hold uncertainty 10 ps on every clock. There
+are two modes. In ``func`` the clocks run as above with ``scan_en`` and
+``test_mode`` at 0. In ``shift`` both clocks run at 10.0 ns with ``scan_en``
+and ``test_mode`` at 1.
+
+``clk`` enters at the centre of the south edge. The top's tree drives its own
+registers and each lane's ``clk`` pin, and balances them against the lanes'
+insertion delay taken from their timing models. ``pclk`` enters on the east
+edge and reaches only the APB interface.
+
+APB crosses into the core by a four-phase request and acknowledge handshake
+with a two-flop synchronizer on each side. Address, write data and read data
+are held in registers that stay stable while the handshake is high, and all
+APB registers live in the core domain.
+
+Each reset asserts asynchronously and is synchronized on both edges by two
+flops in its own domain, with no asynchronous path to any output. Core logic
+uses a synchronous reset, since no ASAP7 scan flop has an asynchronous one.
+The flops that drive ``s_axis_tready`` and ``m_axis_tvalid`` take the
+synchronized ``rst_n`` directly. The rest of the top takes it from one more
+flop stage, and each lane registers its ``rst_n`` pin once more. The APB side
+sees the core's reset through a synchronizer of the core's own reset flop, and
+``apb_pready`` comes from a flop cleared by the synchronized ``presetn``. The
+pass-through has no reset. The effects and minimum lengths are given in the
+interface specification.
+
+Full scan covers every flop except the synchronizers' first stages. Each lane
+has 8 chains and the top 8 more, one of them for the ``pclk`` domain, so
+``scan_in`` and ``scan_out`` carry 40 chains: chains 8l to 8l + 7 belong to
+lane l, chains 32 to 38 to the top's ``clk`` domain and chain 39 to its
+``pclk`` domain. Chains are stitched after the first global placement, by
+location.
+
+Clock gates are ASAP7 ICG cells behind the ``clock_gate`` wrapper, with their
+test enable on ``scan_en``. They gate every register group wider than about
+16 bits that loads on an enable (cache entries, stage registers, packer
+assembly, staging registers).
+
+Ports and budgets
+-----------------
+
+=============== ========================================================= ======
+interface       ports                                                     edge
+=============== ========================================================= ======
+core clock      ``clk``, ``rst_n``                                        south
+encoder stream  ``s_axis_tdata[255:0]``, ``s_axis_tvalid``,               north
+                ``s_axis_tready``, ``s_axis_tlast``, ``s_axis_tid[7:0]``
+mapper stream   ``m_axis_tdata[255:0]``, ``m_axis_tvalid``,               south
+                ``m_axis_tready``, ``m_axis_tlast``, ``m_axis_tid[7:0]``,
+                ``m_axis_tuser[8:0]``
+pass-through    ``pt_in[511:0]``                                          west
+pass-through    ``pt_out[511:0]``                                         east
+APB             ``pclk``, ``presetn``, ``apb_*``                          east
+test            ``scan_en``, ``test_mode``, ``scan_in[39:0]``,            south
+                ``scan_out[39:0]``
+=============== ========================================================= ======
+
+Every top port is modelled with a BUFx2 driver and a 4 fF load. The budget
+inside the engine is the clock period less the outside delay and the setup
+uncertainty.
+
+============== ======== ========= ============= ============== ========================
+port group     input    output    inside, input inside, output placement
+               delay    delay
+============== ======== ========= ============= ============== ========================
+encoder stream 400 ps   400 ps    570 ps        570 ps         flops at the north pins
+mapper stream  450 ps   450 ps    520 ps        520 ps         flops at the south pins
+pass-through   550 ps   500 ps    420 ps        470 ps         stage 1 at the west pins,
+                                                               stage 2 at the east pins,
+                                                               1 ns between them
+APB            4.0 ns   4.5 ns    5.97 ns       5.47 ns        on ``pclk``
+============== ======== ========= ============= ============== ========================
+
+Every lane port is a flop output or goes straight into a flop near its pin.
+A path between a lane port and a top register has 600 ps outside the lane
+and 400 ps inside it, in each direction.
+
+=================== ===== ===== ===== =================================================
+lane port           dir   width edge  meaning
+=================== ===== ===== ===== =================================================
+clk                 in    1     south
+rst_n               in    1     south synchronized by the top
+test_mode, scan_en  in    1     south
+scan_in             in    8     south
+scan_out            out   8     south tied low before stitching
+cbw_valid           in    1     north a codeblock beat
+cbw_ready           out   1     north registered, a beat is taken when valid and
+                                      ready
+cbw_data            in    256   north
+cbw_last            in    1     north last beat of the codeblock
+cbw_slot            in    4     north cache slot of the codeblock's context
+cbw_ctx             in    8     north context number
+ctx_push_valid      in    1     north install an entry into a slot
+ctx_push_slot       in    4     north
+ctx_push_ctx        in    8     north
+ctx_push_data       in    256   north the whole entry as read from the table
+ctx_recall_valid    in    1     north write back and free a slot
+ctx_recall_slot     in    4     north
+ctx_wb_valid        out   1     north write-back of an entry's high half
+ctx_wb_ready        in    1     north
+ctx_wb_ctx          out   8     north
+ctx_wb_slot         out   4     north
+ctx_wb_data         out   128   north entry bits 255:128
+sch_work            out   16    north output words still to come from codeblocks
+                                      that have started selection
+sch_pending         out   2     north codeblocks loaded or loading that have not
+                                      started
+sch_len_error       out   1     north one-cycle pulse per codeblock with a wrong
+                                      beat count
+out_valid           out   1     south one 64-bit output word
+out_data            out   64    south bit i is output bit 64 w + i of the codeblock
+out_last            out   1     south last word of the codeblock
+out_credit          in    1     south one pulse returns one staging word (128 at
+                                      reset)
+out_desc_valid      out   1     south descriptor of a codeblock, before its first
+                                      word
+out_desc_ctx        out   8     south
+out_desc_deadline   out   32    south d0 + r step
+out_desc_cell       out   4     south
+out_desc_bits       out   16    south E
+out_desc_cwlast     out   1     south r = C - 1, its last beat carries tlast
+out_desc_credit     in    1     south one pulse returns one descriptor place (8 at
+                                      reset)
+=================== ===== ===== ===== =================================================
+
+Floorplan
+---------
+
+The die is a rectangle of about 3:1 with its long edges north and south and
+its origin at the south-west corner. The four lanes stand in one row against
+the south strip, with plain channels between them. A north strip holds the
+input slice, the distributor and the bus drivers, and a south strip holds the
+staging macros, the packer and the output slice. An east column holds the
+context table macros, the scheduler and directory, the APB interface and
+pass-through stage 2, and a west column holds pass-through stage 1. The
+lane row's area is set by the lanes, and the strips and columns by their
+macros and routing, so the top's own cells fill only a small part of them.
+
+All sizes below are first estimates and are replaced by the figures of the
+first synthesis. They stand in this one table. Rows are 0.27 um high and
+sites 0.054 um wide.
+
+====================== ================ ============================================
+item                   value            derivation
+====================== ================ ============================================
+lane cells             3,640 um2        26,000 cells of 0.14 um2
+lane macros            5,056 um2        2 x 16.72 x 84.0 + 8 x 8.36 x 33.6 um
+lane taps              75 um2           about 5 taps of 0.029 um2 in each of 504
+                                        rows
+lane area              16,870 um2       (cells + taps + macros) / 0.52
+lane height            136.08 um        buffer pair 84.0, halo 2.0, row banks
+                                        33.6, two halos 4.0, output rows 12.48
+                                        (504 rows)
+lane width             124.20 um        lane area / lane height, up to the site
+lane utilization       51.9%            8,771 / (124.20 x 136.08)
+channel                10.80 um         at most 12 um
+west column            10.80 um         stage 1 flops and their pins
+east column            42.00 um         2.0 gap, context macros 16.72, halo 2.0,
+                                        logic 21.28
+die width              582.00 um        10.80 + 4 x 124.20 + 3 x 10.80 + 42.00
+south strip            37.80 um         staging macro 33.6 with 2.1 halos
+                                        (140 rows)
+north strip            20.25 um         8.37 um left after the revision B cut
+                                        (75 rows)
+die height             194.13 um        37.80 + 136.08 + 20.25 (719 rows)
+aspect ratio           3.00             582.00 / 194.13
+revision B cut         11.88 um         6% of 194.13 is 11.65, up to whole rows
+                                        (44 rows)
+revision B height      182.25 um        194.13 - 11.88
+side pin limit         y at most 180.0  below the revision B edge and below 94%
+                                        of the die height (182.48)
+====================== ================ ============================================
+
+Macro places are given from each level's south-west corner, before the flow
+snaps them to its grid. The macros have all pins on their west edge on M4, so
+they are placed R0 (pins west) or MY (pins east) only, facing the logic that
+they serve.
+
+=============================== ===================================== ======== ===========
+instance                        x (um)                                y (um)   orientation
+=============================== ===================================== ======== ===========
+lane u_cbuf0                    38.38                                 50.08    MY
+lane u_cbuf1                    69.10                                 50.08    R0
+lane u_bank0, 2, 4, 6           3.66, 33.38, 63.10, 92.82             14.48    MY
+lane u_bank1, 3, 5, 7           23.02, 52.74, 82.46, 112.18           14.48    R0
+top u_lane0 to u_lane3          10.80, 145.80, 280.80, 415.80         37.80    R0
+top u_stage0, u_stage1          68.72, 203.72                         2.10     MY
+top u_stage2, u_stage3          338.72, 473.72                        2.10     R0
+top u_ctx0, u_ctx1              542.00                                4.00,    MY
+                                                                      90.00
+=============================== ===================================== ======== ===========
+
+Inside a lane the buffer pair stands in the north part near the ``cbw_``
+pins, facing a 14.0 um channel that holds its pin registers and the select
+stage. The row banks stand below it in four facing pairs, each pair sharing an
+11.0 um channel for its pin registers, with the interleaver logic in the
+channels and the rows below. The scrambler and output stage sit in the
+12.48 um of rows at the south edge near the ``out_`` pins.
+
+In the top each staging macro stands upright below its lane's ``out_`` pins.
+Those of lanes 0 and 1 face east and those of lanes 2 and 3 face west, toward
+the packer and the output slice in the middle of the south strip beside the
+mapper pins. The two context macros stand upright one above the other in the
+east column and face east, toward the table port registers, the scheduler,
+the APB interface and pass-through stage 2.
+
+Pins
+~~~~
+
+================================= ====== ==========================================
+pins                              edge   place
+================================= ====== ==========================================
+``s_axis_*``                      north  centred over the distributor, M5 and M7
+``m_axis_*``, ``clk``, ``rst_n``  south  centred between lanes 1 and 2, M5 and M7
+``scan_*``, ``test_mode``         south  beside the mapper pins
+``pt_in``                         west   y 40 to 172, M4 and M6
+``pt_out``                        east   y 40 to 172, M4 and M6
+``pclk``, ``presetn``, ``apb_*``  east   y 4 to 36, M4 and M6
+================================= ====== ==========================================
+
+Every west and east pin lies below the side pin limit, so the outline change
+moves only north pins.
+
+Routing layers
+~~~~~~~~~~~~~~
+
+Lanes route on M1 to M5 and the top on M1 to M7. M8 and M9 carry only power.
+Over a lane the top has only M6 for horizontal wires, with M7 for vertical
+jogs. A lane is 2,126 M6 tracks high (0.064 um pitch). The pass-through
+(512), the distributor broadcast (268), the context push (270), the
+write-backs of the lanes to the west (up to 3 x 141 over lane 3) and the
+scheduler status take about 1,500 of them over lane 3, before power via
+stacks.
+
+The distributor broadcast and the context push run on M6 over the lanes'
+north band, in tracks reserved for them in both revisions: the top 36.0 um of
+every lane (562 tracks). Revision B leaves the north strip only 8.37 um, so
+the strip holds the input slice and the bus drivers and the buses themselves
+stay over the lanes. No via stack of the power mesh lies in the reserved
+band.
+
+Power grid
+~~~~~~~~~~
+
+A lane's grid has M1 and M2 rails along the rows and straps on M3 and M5.
+The M5 straps run over the macros, which block M1 to M4, and connect to the
+macros' M4 supply pins. The lane's supply pins are its M5 straps. The top has
+the same rails and straps in its strips and columns, and a dense M8 and M9
+mesh over the whole die with via stacks through M7 and M6 to the lanes' M5
+straps, placed outside the reserved bands. Power enters from package bumps on
+a 40 um pitch for each rail, VDD and VSS staggered, given to sign-off as feed
+points on the M9 straps under each bump (about 56 a rail).
+
+The static IR-drop budget is 2.5% a rail. The drops of the levels add, and
+most of the drop lies in the top's path from the bumps, so the budget is
+shared as 0.75% inside a lane and 1.75% in the top. The SRAMs alone draw
+about 1.9 W/mm2 over a lane (estimate).
+
+Threshold voltages
+~~~~~~~~~~~~~~~~~~
+
+SLVT cells are at most 32% of the cells of each level, a lane and the top
+counted apart. LVT and RVT cells are not restricted.
+
+Outline change
+--------------
+
+After first closure the encoder pool north of the engine grows, and the top
+loses a full-width strip at its north edge (the revision B cut above). The
+lanes keep their outlines, databases and places, and their GDS stays
+byte-identical. The top is placed and routed again from its frozen netlist.
+North pins move down to the new edge in the same order and spacing, and
+west, east and south pins keep their coordinates. Both revisions are signed
+off with the same limits and delivered.

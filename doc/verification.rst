@@ -1,0 +1,231 @@
+Verification
+============
+
+The engine is verified against a reference model written before the RTL, two
+Murphi models of the context ownership protocol, and a self-checking testbench
+of ``dlbp_top`` written from the interface specification (Ports and registers). Layout and timing are judged by the
+sign-off command, and a few short scripts of the project cover what it does
+not measure.
+
+Reference model
+---------------
+
+The reference model is a Python package in ``model/``. It is bit-exact to
+these sections of the 3GPP specifications:
+
+* TS 38.212 (Multiplexing and channel coding), section 5.4.2.1 (bit
+  selection), section 5.4.2.2 (bit interleaving) and section 5.5 (code block
+  concatenation)
+* TS 38.211 (Physical channels and modulation), section 5.2.1 (pseudo-random
+  sequence generation) and section 7.3.1.1 (scrambling).
+
+On top of these it models what the standards leave open: the context entry,
+the k0 replacement, the APB command checks, the armed bits, the beat layout
+of both streams, the scrambler state convention, and the counters. Its unit
+tests check each step against a direct transcription of the standards'
+equations and against cases worked by hand. ``make vectors``
+writes the test vectors into ``tests/cases/``, one folder per case, and the
+testbench reads them with ``$readmemh``. The record formats are given in
+``tests/cases/README.rst``.
+
+Protocol models
+---------------
+
+The context ownership protocol is model-checked in Murphi (``make model``,
+with rumur, outside CI). Each model is cut down until it finishes within five
+minutes.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 42 40
+
+   * - model
+     - contents
+     - left out
+   * - messages
+     - The directory with its tag copy, remaining-codeblock counts and
+       victim choice, two lanes of one cache entry each, the context table
+       port and APB commands, over two contexts of at most two codeblocks.
+       The messages are assign, push, recall, write-back and drain, and any
+       message that a state does not expect is an error.
+     - Entry contents other than r and the owner, deadlines, the scheduler's
+       lane choice (any lane may be chosen), more lanes, contexts or
+       entries.
+   * - pipeline
+     - One lane cycle by cycle: the select stage reading static fields and
+       r, the scramble stage reading and saving the scrambler state with its
+       one bypass, the cache entry table with push, recall and write-back,
+       and only the stalls of the plan (entry fill, full ring, output
+       credit).
+     - Data widths, the interleaver's geometry (a codeblock takes a fixed
+       number of ring places), the scrambler's arithmetic (the state is the
+       count of bits scrambled).
+
+Both models check single ownership (at most one lane holds an entry, and it
+is the directory's owner), scrambler-state continuity (every codeblock starts
+from the state that its predecessor saved), per-context output order, and
+freedom from deadlock. Every counterexample that a model gives is replayed as
+a sequence of commands and codeblocks in the ``eviction`` run.
+
+Testbench
+---------
+
+The testbench (``tb/``) drives ``dlbp_top`` at its ports only. It runs under
+Verilator, and each run is selected by ``+test=NAME`` and optionally
+``+seed=N``. Each run ends with the line ``BENCH PASS`` or ``BENCH FAIL`` and
+has a watchdog, and all runs together take less than 40 s. ``clk`` runs at the
+period given by ``+period_ns`` and ``pclk`` at 10 ns with a random phase.
+
+Every run checks the following:
+
+* each output beat against the expected beat at the head of its context's
+  queue, with data masked by ``m_axis_tuser``, and ``m_axis_tid``,
+  ``m_axis_tuser`` and ``m_axis_tlast``
+* that output beats hold while ``m_axis_tready`` is low
+* that ``pt_out`` equals ``pt_in`` of two cycles before, in every cycle
+  after the first two
+* DROPPED, LENGTH_ERRORS and REFUSED at the end, and every final entry read
+  back with COMMAND operation 2
+* that every transfer reported as refused completes with PSLVERR and has no
+  effect.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 13 47 40
+
+   * - run
+     - stimulus
+     - checks beyond the common ones
+   * - workload
+     - Sustained traffic of case ``workload``: mixed Zc, Qm and codeblock
+       sizes, every E a multiple of 256 and at least 4/3 of 66 Zc, no idle
+       input cycle, ``m_axis_tready`` high.
+     - Prints ``FIGURE peak_bits_per_cycle``, the payload bits over the
+       cycles of the window from 2,000 cycles after the first output beat to
+       the last input beat. The goal is 256. Its activity gives power.
+   * - qm
+     - Case ``qm``: every Qm, filler skip, wrap, repetition over several
+       wraps, Ncb below 66 Zc, and k0 inside the filler region (Zc 352,
+       F 544, Ncb 13,828, rv 2, k0 6,688, first selected bit 7,040).
+     - Bit-exact output.
+   * - switches
+     - Case ``switches``: contexts that share lanes, sent as A, B, A of mixed
+       E and Qm. The checked window uses whole-beat E (Qm 8 E 12,032 against
+       Qm 6 E 768, the first review's case rounded to whole beats) and Zc
+       small enough that each codeblock is loaded in time by the loading
+       rule of the interface specification.
+     - No idle cycle of ``m_axis_tvalid`` from 2,000 cycles after the first
+       output beat to the last input beat.
+   * - eviction
+     - Case ``eviction``: more contexts per lane than cache entries, in round
+       robin, with random ``m_axis_tready`` back-pressure, and the models'
+       counterexamples.
+     - Bit-exact output and no hang. OWNED reads 0 for every context at the
+       end.
+   * - deadlines
+     - Case ``deadlines``: codewords over several symbols with per-codeblock
+       deadlines chosen by the rule of the interface specification, some
+       wrapping modulo 2^32, and ``m_axis_tready`` held low for a while so
+       that some codeblocks leave late.
+     - MISSESn of each cell lies between the codeblocks that left more than
+       8 cycles after their deadline and those that left later than 8
+       cycles before it.
+   * - continuity
+     - Cases ``continuity`` and ``rowbank``: C of 2 or more with E not a
+       multiple of 64 for every Qm (among them Qm 6, C 2, E 6,000), rows
+       ending inside a word with W mod 8 = 2 (Qm 8 E 4,800, Qm 4 E 2,400),
+       and rows below 64 bits.
+     - Bit-exact output and final scrambler state.
+   * - reuse
+     - Case ``reuse``: one context for two codewords, written again in
+       between. Then ``rst_n`` in mid-codeword, after which the contexts are
+       written again and the codeword is sent again. Last, a codeblock sent
+       after its codeword's last one.
+     - Bit-exact output after the reset. The late codeblock is dropped and
+       counted, and the lane does not hang.
+   * - resets
+     - Traffic of case ``qm`` with each reset alone, then both together,
+       asserted at random phases in mid-traffic and in each ``pclk`` cycle of
+       an APB transfer, at the minimum length of the interface
+       specification, from a random start state
+       (``+verilator+rand+reset+2`` with a seed). After each reset the
+       contexts are written again and the case is sent again.
+     - No ``s_axis`` or ``m_axis`` handshake at the fourth ``clk`` edge after
+       ``rst_n`` falls or later, until the core has left reset.
+       ``apb_pready`` stays low while ``presetn`` is low. Transfers cut by
+       ``rst_n`` end with PSLVERR and no effect. A beat and an APB transfer
+       offered in the first cycle after each reset ends complete as the
+       interface specification says. Output is bit-exact after each reset.
+   * - errors
+     - Case ``errors``: an unarmed context, codeblocks with too few and too
+       many beats (beyond 128 too), each invalid parameter, operation 0, a
+       write and a disarm of an owned context, an unmapped address, a write
+       to a read-only register.
+     - Counters and refusals. The codeblocks with a wrong beat count keep
+       their framing.
+   * - partial
+     - Case ``partial``: mixed E not a multiple of 256, two E groups, junk
+       above the last valid input bit, and a context of Qm 8 and E 10,000
+       whose codeblock ends in a 16-bit beat while its lane moves to
+       another context.
+     - Prints ``FIGURE partial_bits_per_cycle`` and the payload bound of the
+       interface specification for the same codeblocks. The rate is at least
+       98% of the bound.
+   * - passthrough
+     - Random ``pt_in`` every cycle, with both resets pulsed, and no other
+       traffic.
+     - The common pass-through check in every cycle, resets included.
+
+Project scripts
+---------------
+
+These scripts cover what the sign-off command does not. Each fails when its
+tool, input or report is missing.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 78
+
+   * - script
+     - check
+   * - scan shift
+     - On the stitched netlist of each level, every scan chain shifts a
+       pattern from its ``scan_in`` to its ``scan_out`` with exactly as many
+       cycles as the chain has flops, in ``shift`` mode.
+   * - reset X check
+     - A four-state simulation of each level's netlist from unknown flops: no
+       control output is unknown 10 cycles after both resets have been
+       applied (``s_axis_tready``, ``m_axis_tvalid``, ``m_axis_tlast``,
+       ``apb_pready`` and ``apb_pslverr`` at the top, and ``cbw_ready``,
+       ``ctx_wb_valid``, ``out_valid``, ``out_desc_valid`` and
+       ``sch_len_error`` at the lane).
+   * - flat timing
+     - The top's netlist with the lanes' netlists and parasitics, timed flat
+       at the slow and fast corners in both modes, against the lanes'
+       abstract timing.
+   * - floorplan check
+     - In CI, the placed design and the flow settings against the plan:
+       utilization, keep-outs, pin sides, the 94% rule for west and east
+       pins, macro orientations, scan chains, routing layers.
+   * - revision compare
+     - Between revisions A and B: lane GDS byte-identical, west, east and
+       south pin coordinates equal, north pin order and spacing equal.
+   * - Vt share
+     - SLVT cells at most 32% of the cells of each level.
+
+The routing reservations of the plan are judged on the top's global route,
+run for revision A and for revision B (``top global route A`` and
+``top global route B``). Power and IR drop are judged at each level by the
+sign-off command's ``power`` and ``ir`` checks on the first routed database
+(``sign-off power and ir``).
+
+Left to sign-off
+----------------
+
+The sign-off command judges the rest, at each level: the testbench on RTL and
+on the synthesized and final netlists, coverage and mutants, equivalence,
+clock-domain crossings, setup and hold in every mode at the slow and fast
+corners with extracted parasitics, port budgets, slew, capacitance and fanout,
+placement, routing, antennas, the power grid, power and static IR drop, DRC
+and LVS, and the throughput goal. Until a run at every level passes, each
+open item stands in the pending lists with its figure.
