@@ -1,0 +1,23 @@
+# The distributor broadcast and the context push keep to M6 and M7, the
+# tracks that the top's floorplan reserves for them over the lanes' north band.
+# The pass-through between its two stages crosses the whole die on the same layers.
+set upper_nets {}
+foreach inst [[ord::get_db_block] getInsts] {
+  if {[[$inst getMaster] getName] eq "dlbp_lane"} {
+    foreach iterm [$inst getITerms] {
+      if {[regexp {^(cbw_|ctx_push_)} [[$iterm getMTerm] getName]] && [$iterm getNet] ne "NULL"} {
+        lappend upper_nets [[$iterm getNet] getName]
+      }
+    }
+  } elseif {[string match u_pt_stage1.* [$inst getName]]} {
+    set output [$inst findITerm QN]
+    if {$output ne "NULL" && [$output getNet] ne "NULL"} {
+      lappend upper_nets [[$output getNet] getName]
+    }
+  }
+}
+if {[llength $upper_nets] > 0} {
+  set upper_nets [lsort -unique $upper_nets]
+  set_net_routing -layers M6-M7 [get_nets $upper_nets]
+  puts "upper layers: [llength $upper_nets] nets kept to M6 and M7"
+}

@@ -1,0 +1,33 @@
+# commands of the synthesis and equivalence tools; the targets that use them are in mk/
+
+GATESYN ?= gatesyn
+EQCHECK ?= eqcheck
+
+# place and route, for the flow's scripts in flow/, which keep to OpenROAD's commands
+PNR ?= laypnr -exit
+
+# synthesis of level $(1) into $(SYNTH_DIR)/$(1)
+define synthesize
+SYNTH_TOP=$(1) SYNTH_OUT=$(SYNTH_DIR)/$(1) SYNTH_SDC=constraints/$(1).sdc SYNTH_THREADS=$(SYNTH_THREADS) \
+SYNTH_FILES=$(SYNTH_DIR)/$(1)/sources.txt SYNTH_LIBS=$(SYNTH_DIR)/$(1)/libs.txt \
+SYNTH_BLACKBOXES=$(SYNTH_DIR)/$(1)/boxes.txt SYNTH_RESETS=$(SYNTH_DIR)/$(1)/resets.txt \
+$(GATESYN) tools/synth.tcl > $(SYNTH_DIR)/$(1)/synth.log 2>&1 || { tail -20 $(SYNTH_DIR)/$(1)/synth.log; exit 1; }
+{ grep -h -F '[FLOW-040]' $(SYNTH_DIR)/$(1)/synth.log; grep -h -E '^(cells|registers|area|worst slack)' $(SYNTH_DIR)/$(1)/results.txt; \
+  sed 's/^/vt /' $(SYNTH_DIR)/$(1)/vt.txt; } > $(SYNTH_DIR)/$(1)/summary.txt
+endef
+
+# proof of level $(1)'s netlist against the reference that its synthesis wrote from the rtl;
+# eqcheck refuses paths through the build link and inputs in its own folder, so it runs in
+# the resolved folder with its inputs in in/
+define equivalence
+rm -rf $(realpath $(BUILD))/eqcheck/$(1)
+mkdir -p $(realpath $(BUILD))/eqcheck/$(1)/in
+cp $(SYNTH_DIR)/$(1)/synth.v $(realpath $(BUILD))/eqcheck/$(1)/in/net.v
+cp -r $(SYNTH_DIR)/$(1)/stages $(realpath $(BUILD))/eqcheck/$(1)/in/st
+cp $(SYNTH_DIR)/$(1)/ref.v $(SYNTH_DIR)/$(1)/ref.v.boxes $(realpath $(BUILD))/eqcheck/$(1)/in/
+cp tools/eqcheck_$(1).yaml $(realpath $(BUILD))/eqcheck/$(1)/job.yaml
+$(if $(filter dlbp_top,$(1)),$(if $(LANE_LIB),cp $(LANE_LIB) $(realpath $(BUILD))/eqcheck/$(1)/in/lane.lib && \
+  echo "  - 'in/lane.lib'" >> $(realpath $(BUILD))/eqcheck/$(1)/job.yaml))
+cd $(realpath $(BUILD))/eqcheck/$(1) && $(EQCHECK) --config job.yaml > eqcheck.log 2>&1; status=$$?; \
+  tail -5 eqcheck.log; echo "eqcheck $(1): exit $$status"; exit $$status
+endef
