@@ -1,0 +1,45 @@
+set platform $::env(PLATFORM_DIR)
+set_thread_count $::env(THREADS)
+
+# technology and cells
+read_lef $platform/lef/asap7_tech_1x_201209.lef
+foreach vt {R L SL} {
+  read_lef $platform/lef/asap7sc7p5t_28_${vt}_1x_220121a.lef
+}
+foreach macro {fakeram_256x128 fakeregfile_128x64} {
+  read_lef $platform/lef/$macro.lef
+}
+foreach lef [split [string trim [expr {[info exists ::env(BLOCK_LEFS)] ? $::env(BLOCK_LEFS) : ""}]]] {
+  read_lef $lef
+}
+
+# slow corner only: placement is timed at SS
+foreach vt {RVT LVT SLVT} {
+  foreach group {AO INVBUF OA SIMPLE SEQ} {
+    read_liberty [lindex [glob $platform/lib/NLDM/asap7sc7p5t_${group}_${vt}_SS_nldm_2*.lib*] 0]
+  }
+}
+foreach macro {fakeram_256x128 fakeregfile_128x64} {
+  read_liberty $platform/lib/NLDM/$macro.lib
+}
+foreach lib [split [string trim [expr {[info exists ::env(BLOCK_LIBS)] ? $::env(BLOCK_LIBS) : ""}]]] {
+  read_liberty $lib
+}
+
+# the platform's barred cells: the smallest drives and the delay cells
+set_dont_use {*x1p*_ASAP7* *xp*_ASAP7*}
+
+# hooks of the place-and-route tool, when present
+proc source_tool_hook {name} {
+  set hook [file join $::env(TOOLS_DIR) pnr_$name.tcl]
+  if {[file exists $hook]} {
+    uplevel #0 [list source $hook]
+  }
+}
+
+proc save_stage {name} {
+  set out $::env(STAGE_DIR)
+  write_db $out/$name.odb
+  write_def $out/$name.def
+  write_verilog $out/$name.v
+}

@@ -1,0 +1,105 @@
+# floorplan, placement and pictures of each level
+
+FLOW_OUT := $(BUILD)/flow
+PLATFORM_DIR ?= $(FLOW_HOME)/platforms/asap7
+PNR ?=
+PNR_THREADS ?= 4
+PICTURE_TOOL ?= openroad -no_init -exit
+
+LANE_NETLIST ?= $(BUILD)/synth/dlbp_lane/synth.v
+TOP_NETLIST ?= $(BUILD)/synth/dlbp_top/synth.v
+LANE_SDC ?= constraints/dlbp_lane.sdc
+TOP_SDC ?= constraints/dlbp_top.sdc
+LANE_DENSITY ?= 0.60
+TOP_DENSITY ?= 0.60
+
+# scan chains of each level's own flops, by clock; the top's other 32 are the lanes'
+LANE_CHAINS := clk=8
+TOP_CHAINS := clk=7 pclk=1
+
+LANE_OUT := $(FLOW_OUT)/dlbp_lane
+TOP_OUT := $(FLOW_OUT)/dlbp_top
+LANE_VIEWS := $(LANE_OUT)/dlbp_lane.lef $(LANE_OUT)/dlbp_lane_ss.lib
+
+FLOW_COMMON := flow/kit.tcl flow/plan.py flow/facts.tcl flow/scan.tcl flow/scan_chains.py \
+  flow/place_report.tcl flow/place_checks.tcl $(wildcard tools/pnr_*.tcl)
+
+flow_env = FLOW_DIR=$(CURDIR)/flow TOOLS_DIR=$(CURDIR)/tools PLATFORM_DIR=$(PLATFORM_DIR) \
+  THREADS=$(PNR_THREADS) STAGE_DIR=$(abspath $(1))
+
+# A stage runs again only when the content of its inputs or settings changes.
+# Its stamp holds their digests and is rewritten only when they differ.
+define stamp
+	@mkdir -p $(@D)
+	@{ sha256sum $(sort $(1)); echo '$(2)'; } > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+endef
+
+# the stage's tool writes its database; a failed stage keeps it aside for inspection
+define run_stage
+	$(if $(PNR),,$(error PNR, the place-and-route command, is not set; tools/ names it))
+	cd $(1) && $(flow_env) $(3) $(PNR) $(CURDIR)/flow/$(2).tcl > $(2).log 2>&1 \
+	  || { tail -30 $(2).log; for f in $(4); do [ -f $$f ] && mv $$f $$f.failed; done; exit 1; }
+endef
+
+FORCE:
+
+# lane
+$(LANE_OUT)/floorplan.stamp: FORCE
+	$(call stamp,$(LANE_NETLIST) $(LANE_SDC) flow/lane_floorplan.tcl flow/lane_floorplan.py flow/lane_grid.tcl $(FLOW_COMMON),$(PLATFORM_DIR))
+
+$(LANE_OUT)/floorplan.odb: $(LANE_OUT)/floorplan.stamp
+	$(call run_stage,$(LANE_OUT),lane_floorplan,NETLIST=$(abspath $(LANE_NETLIST)) SDC=$(abspath $(LANE_SDC)),floorplan.odb)
+
+$(LANE_OUT)/place.stamp: FORCE $(LANE_OUT)/floorplan.odb
+	$(call stamp,$(LANE_OUT)/floorplan.odb $(LANE_SDC) flow/place.tcl $(FLOW_COMMON),$(LANE_DENSITY) $(LANE_CHAINS))
+
+$(LANE_OUT)/place.odb: $(LANE_OUT)/place.stamp
+	$(call run_stage,$(LANE_OUT),place,SDC=$(abspath $(LANE_SDC)) PLACE_DENSITY=$(LANE_DENSITY) SCAN_CHAINS='$(LANE_CHAINS)',place.odb)
+
+# abstract and slow-corner timing view of the placed lane, for the top
+$(LANE_OUT)/dlbp_lane.lef: $(LANE_OUT)/place.odb flow/lane_views.tcl
+	$(call run_stage,$(LANE_OUT),lane_views,SDC=$(abspath $(LANE_SDC)),dlbp_lane.lef dlbp_lane_ss.lib)
+$(LANE_OUT)/dlbp_lane_ss.lib: $(LANE_OUT)/dlbp_lane.lef
+
+floorplan-lane: $(LANE_OUT)/floorplan.odb
+place-lane: $(LANE_OUT)/place.odb
+
+# top
+$(TOP_OUT)/floorplan.stamp: FORCE $(LANE_VIEWS)
+	$(call stamp,$(TOP_NETLIST) $(TOP_SDC) $(LANE_VIEWS) flow/top_floorplan.tcl flow/top_floorplan.py flow/top_grid.tcl $(FLOW_COMMON),$(PLATFORM_DIR))
+
+$(TOP_OUT)/floorplan.odb: $(TOP_OUT)/floorplan.stamp
+	$(call run_stage,$(TOP_OUT),top_floorplan,NETLIST=$(abspath $(TOP_NETLIST)) SDC=$(abspath $(TOP_SDC)) BLOCK_LEFS=$(abspath $(LANE_OUT)/dlbp_lane.lef) BLOCK_LIBS=$(abspath $(LANE_OUT)/dlbp_lane_ss.lib),floorplan.odb)
+
+$(TOP_OUT)/place.stamp: FORCE $(TOP_OUT)/floorplan.odb
+	$(call stamp,$(TOP_OUT)/floorplan.odb $(TOP_SDC) flow/place.tcl $(FLOW_COMMON),$(TOP_DENSITY) $(TOP_CHAINS))
+
+$(TOP_OUT)/place.odb: $(TOP_OUT)/place.stamp
+	$(call run_stage,$(TOP_OUT),place,SDC=$(abspath $(TOP_SDC)) PLACE_DENSITY=$(TOP_DENSITY) SCAN_CHAINS='$(TOP_CHAINS)' BLOCK_LEFS=$(abspath $(LANE_OUT)/dlbp_lane.lef) BLOCK_LIBS=$(abspath $(LANE_OUT)/dlbp_lane_ss.lib),place.odb)
+
+floorplan-top: $(TOP_OUT)/floorplan.odb
+place-top: $(TOP_OUT)/place.odb
+
+# floorplan and scan targets of the placed levels
+check-floorplan-lane: $(LANE_OUT)/place.odb
+	python3 flow/check_floorplan.py lane $(LANE_OUT)/place.def
+check-floorplan-top: $(TOP_OUT)/place.odb
+	python3 flow/check_floorplan.py top $(TOP_OUT)/place.def --block-lef $(LANE_OUT)/dlbp_lane.lef
+check-floorplan: check-floorplan-lane check-floorplan-top
+
+# pictures
+picture = cd $(1) && QT_QPA_PLATFORM=offscreen PLATFORM_DIR=$(PLATFORM_DIR) PICTURE_DEF=place.def \
+  PICTURE=$(1)/$(2) BLOCK_LEFS="$(3)" $(PICTURE_TOOL) $(CURDIR)/flow/picture.tcl > picture.log 2>&1 \
+  || { tail -20 picture.log; exit 1; }
+
+picture-lane: $(LANE_OUT)/place.odb
+	$(call picture,$(abspath $(LANE_OUT)),dlbp_lane.png,)
+picture-top: $(TOP_OUT)/place.odb
+	$(call picture,$(abspath $(TOP_OUT)),dlbp_top.png,$(abspath $(LANE_OUT)/dlbp_lane.lef))
+
+floorplan: floorplan-lane floorplan-top
+place: place-lane place-top
+
+.PHONY: FORCE floorplan place floorplan-lane place-lane floorplan-top place-top \
+  check-floorplan check-floorplan-lane check-floorplan-top picture-lane picture-top
