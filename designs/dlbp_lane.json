@@ -67,7 +67,8 @@
       "+test=resets +seed=1 +verilator+rand+reset+2 +verilator+seed+11",
       "+test=errors +seed=7",
       "+test=partial",
-      "+test=passthrough +seed=8"
+      "+test=passthrough +seed=8",
+      "+test=resets +seed=2 +verilator+rand+reset+2 +verilator+seed+23"
     ]
   },
   "spec": "doc/plan.rst",
