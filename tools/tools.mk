@@ -31,3 +31,9 @@ $(if $(filter dlbp_top,$(1)),$(if $(LANE_LIB),cp $(LANE_LIB) $(realpath $(BUILD)
 cd $(realpath $(BUILD))/eqcheck/$(1) && $(EQCHECK) --config job.yaml > eqcheck.log 2>&1; status=$$?; \
   tail -5 eqcheck.log; echo "eqcheck $(1): exit $$status"; exit $$status
 endef
+
+# four-state simulation of one bench run: file list $(1), start options $(2), run arguments $(3)
+define simulate
+poppy sim -f $(1) --top dlbp_tb --seed $(BENCH_SEED) --threads $(BENCH_THREADS) --cache $(BENCH_DIR)/4state $(2) $(3)
+endef
+SIM_RANDOM_START = --two-state=random:$(BENCH_SEED) --two-state-module dlbp_top
