@@ -1,0 +1,797 @@
+module scheduler
+  import dlbp_pkg::*;
+#(
+  parameter int ENTRIES = 8
+) (
+  input  logic             clk,
+  input  logic             rst_n,
+  input  logic             scan_en,
+  output logic [31:0]      now,
+
+  input  logic             req_valid,
+  input  logic [7:0]       req_ctx,
+  output logic             req_pop,
+
+  output logic             decision_valid,
+  output logic             decision_drop,
+  output logic [1:0]       decision_lane,
+  output logic [3:0]       decision_slot,
+  output logic [7:0]       decision_ctx,
+  input  logic             decision_take,
+  input  logic             route_loading,
+  input  logic             route_done,
+  input  logic [1:0]       route_lane,
+
+  input  logic [3:0][15:0] sch_work,
+  input  logic [3:0][1:0]  sch_pending,
+  output logic [3:0]       recall_valid,
+  output logic [3:0][3:0]  recall_slot,
+
+  output logic             table_req_valid,
+  output logic [1:0]       table_req_op,
+  output logic [7:0]       table_req_ctx,
+  output logic [1:0]       table_req_lane,
+  output logic [3:0]       table_req_slot,
+  input  logic             table_req_ready,
+
+  input  logic             fill_valid,
+  input  logic [1:0]       fill_lane,
+  input  logic [3:0]       fill_slot,
+  input  logic [7:0]       fill_ctx,
+  input  logic [7:0]       fill_remaining,
+  input  logic [9:0]       fill_words,
+
+  input  logic             wb_land_valid,
+  input  logic [1:0]       wb_land_lane,
+  input  logic [3:0]       wb_land_slot,
+  input  logic [7:0]       wb_land_ctx,
+
+  input  logic [3:0]       drain_valid,
+  input  logic [3:0][7:0]  drain_ctx,
+
+  input  logic             cmd_valid,
+  input  logic [1:0]       cmd_op,
+  input  logic [7:0]       cmd_ctx,
+  output logic             cmd_ack,
+  output logic             cmd_refused,
+
+  output logic [CONTEXTS-1:0] armed,
+  input  logic             owned_req,
+  input  logic [2:0]       owned_word,
+  output logic             owned_ack,
+  output logic [31:0]      owned_bits,
+
+  output logic             drop_event
+);
+
+  localparam int TAGS = LANES * ENTRIES;
+
+  localparam logic [1:0] TABLE_PUSH  = 2'd0;
+  localparam logic [1:0] TABLE_WRITE = 2'd1;
+  localparam logic [1:0] TABLE_READ  = 2'd2;
+
+  localparam logic [1:0] CMD_WRITE  = 2'd1;
+  localparam logic [1:0] CMD_READ   = 2'd2;
+  localparam logic [1:0] CMD_DISARM = 2'd3;
+
+  typedef enum logic [1:0] {
+    ST_IDLE,
+    ST_DECIDE,
+    ST_APPLY
+  } state_t;
+
+  typedef enum logic [3:0] {
+    ACT_WAIT,
+    ACT_DROP,
+    ACT_HIT,
+    ACT_MISS,
+    ACT_RECALL,
+    ACT_REFUSE,
+    ACT_WRITE,
+    ACT_READ,
+    ACT_DISARM
+  } action_t;
+
+  // directory: a copy of every lane's cache tags
+  logic             tag_valid     [TAGS];
+  logic [7:0]       tag_ctx       [TAGS];
+  logic [4:0]       tag_inflight  [TAGS];
+  logic [7:0]       tag_remaining [TAGS];
+  logic             tag_wb        [TAGS];
+  logic             tag_wb_done   [TAGS];
+  logic             tag_filling   [TAGS];
+
+  // per lane message state
+  logic [3:0]       evict_valid;
+  logic [7:0]       evict_ctx     [4];
+  logic [3:0]       recall_pending;
+  logic [3:0]       recall_slot_q [4];
+  logic [3:0]       push_pending;
+  logic [2:0]       push_timer    [4];
+  logic [3:0]       busy;
+  logic [9:0]       block_words      [4];
+
+  // victim candidates, registered
+  logic [3:0]       empty_any_q;
+  logic [3:0]       empty_slot_q  [4];
+  logic [3:0]       lru_any_q;
+  logic [3:0]       lru_slot_q    [4];
+  logic [3:0]       lru_any;
+  logic [3:0]       lru_slot      [4];
+  logic [TAGS-1:0]  eligible;
+
+  // queued work
+  logic [15:0]      work_in_q     [4];
+  logic [1:0]       pending_in_q  [4];
+  logic [2:0]       pending_q        [4];
+  logic [12:0]      backlog_q     [4];
+  logic [16:0]      work_q        [4];
+  logic [17:0]      excess_q        [4];
+  logic [16:0]      pair_work_q   [2];
+  logic [1:0]       pair_lane_q   [2];
+  logic [16:0]      loser_work_q  [2];
+  logic [1:0]       loser_lane_q  [2];
+  logic [16:0]      min_work_q;
+  logic [1:0]       best_lane_q;
+  logic [1:0]       second_lane_q;
+  logic [2:0]       avoid_timer   [4];
+  logic [2:0]       landing_timer [4];
+  logic [3:0]       avoid;
+  logic [1:0]       target_lane;
+  logic [3:0]       recall_ok_q;
+
+  // operation pipeline
+  state_t           state;
+  logic             pick_apb;
+  logic             req_go;
+  logic             apb_go;
+  logic             prefer_apb;
+  logic [7:0]       lookup_ctx;
+  logic             op_apb;
+  logic [1:0]       op_cmd;
+  logic [7:0]       op_ctx;
+  logic [TAGS-1:0]  match_q;
+  logic [3:0]       evict_match_q;
+  logic             armed_q;
+  logic             arm_change;
+  logic             arm_value;
+  logic [7:0]       arm_ctx;
+  action_t          action;
+  action_t          action_q;
+  logic [1:0]       action_lane;
+  logic [3:0]       action_slot;
+  logic [1:0]       action_lane_q;
+  logic [3:0]       action_slot_q;
+  logic             action_last_q;
+  logic             apply_go;
+  logic             hit;
+  logic             vanished;
+  logic [TAGS-1:0]  match_live;
+  logic             evicting;
+  logic [4:0]       hit_inflight;
+  logic [7:0]       hit_remaining;
+  logic             hit_wb;
+  logic             hit_filling;
+  logic [1:0]       hit_lane;
+  logic [3:0]       hit_slot;
+  logic [TAGS-1:0]  action_onehot;
+  logic             victim_valid;
+  logic [7:0]       victim_ctx;
+
+  // decision register
+  logic             decision_held;
+  logic             decision_released;
+
+  // drains
+  logic [3:0]       drain_valid_q;
+  logic [7:0]       drain_ctx_q   [4];
+  logic [TAGS-1:0]  drain_dec_q;
+
+  // table request register
+  logic             table_busy;
+
+  // owned scan
+  logic             scan_active;
+  logic [5:0]       scan_index;
+  logic [2:0]       scan_word;
+  logic             scan_entry_valid;
+  logic [7:0]       scan_entry_ctx;
+
+  // time, in two halves; the upper half steps in the cycle the lower half
+  // wraps, taken from a flop set one count before
+  logic lower_full;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      now        <= '0;
+      lower_full <= 1'b0;
+    end else begin
+      now[15:0]  <= now[15:0] + 1'b1;
+      now[31:16] <= now[31:16] + 16'(lower_full);
+      lower_full <= (now[15:0] == 16'hFFFE);
+    end
+  end
+
+  // lane status, straight from the ports
+  always_ff @(posedge clk) begin
+    for (int l = 0; l < 4; l++) begin
+      work_in_q[l]    <= sch_work[l];
+      pending_in_q[l] <= sch_pending[l];
+    end
+  end
+
+  // queued work per lane, in output words
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      for (int l = 0; l < 4; l++) begin
+        pending_q[l] <= '0;
+        backlog_q[l] <= '0;
+        work_q[l]    <= '0;
+        excess_q[l]  <= '0;
+      end
+      for (int p = 0; p < 2; p++) begin
+        pair_work_q[p]  <= '0;
+        pair_lane_q[p]  <= 2'(2*p);
+        loser_work_q[p] <= '0;
+        loser_lane_q[p] <= 2'(2*p+1);
+      end
+      min_work_q     <= '0;
+      best_lane_q    <= '0;
+      second_lane_q  <= 2'd1;
+      recall_ok_q    <= '0;
+    end else begin
+      for (int l = 0; l < 4; l++) begin
+        pending_q[l] <= 3'(pending_in_q[l])
+                   + 3'(route_loading && route_lane == 2'(l))
+                   + 3'(landing_timer[l] != '0)
+                   + 3'(decision_held && !decision_drop && decision_lane == 2'(l));
+        backlog_q[l]   <= 13'(pending_q[l]) * 13'(block_words[l]);
+        work_q[l]      <= 17'(work_in_q[l]) + 17'(backlog_q[l]);
+        excess_q[l]    <= 18'(work_q[l]) - 18'(block_words[l]);
+        recall_ok_q[l] <= !excess_q[l][17] && (excess_q[l][16:0] > min_work_q);
+      end
+      for (int p = 0; p < 2; p++) begin
+        if (work_q[2*p+1] < work_q[2*p]) begin
+          pair_work_q[p]  <= work_q[2*p+1];
+          pair_lane_q[p]  <= 2'(2*p+1);
+          loser_work_q[p] <= work_q[2*p];
+          loser_lane_q[p] <= 2'(2*p);
+        end else begin
+          pair_work_q[p]  <= work_q[2*p];
+          pair_lane_q[p]  <= 2'(2*p);
+          loser_work_q[p] <= work_q[2*p+1];
+          loser_lane_q[p] <= 2'(2*p+1);
+        end
+      end
+      // the runner-up is the other pair's winner or the best one's partner
+      if (pair_work_q[1] < pair_work_q[0]) begin
+        min_work_q    <= pair_work_q[1];
+        best_lane_q   <= pair_lane_q[1];
+        second_lane_q <= (loser_work_q[1] < pair_work_q[0]) ? loser_lane_q[1] : pair_lane_q[0];
+      end else begin
+        min_work_q    <= pair_work_q[0];
+        best_lane_q   <= pair_lane_q[0];
+        second_lane_q <= (loser_work_q[0] <= pair_work_q[1]) ? loser_lane_q[0] : pair_lane_q[1];
+      end
+    end
+  end
+
+  // a lane shows a codeblock in its status a few cycles after the last beat,
+  // and a lane that has just taken a new context does not show it in its
+  // queued work for a few cycles, so the next new context goes to the runner-up
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      for (int l = 0; l < 4; l++) begin
+        avoid_timer[l]   <= '0;
+        landing_timer[l] <= '0;
+      end
+    end else begin
+      for (int l = 0; l < 4; l++) begin
+        if (route_done && route_lane == 2'(l)) begin
+          landing_timer[l] <= 3'd4;
+        end else if (landing_timer[l] != '0) begin
+          landing_timer[l] <= landing_timer[l] - 1'b1;
+        end
+        if (apply_go && action_q == ACT_MISS && action_lane_q == 2'(l)) begin
+          avoid_timer[l] <= 3'd5;
+        end else if (avoid_timer[l] != '0) begin
+          avoid_timer[l] <= avoid_timer[l] - 1'b1;
+        end
+      end
+    end
+  end
+
+  always_comb begin
+    for (int l = 0; l < 4; l++) begin
+      avoid[l] = (avoid_timer[l] != '0);
+    end
+    target_lane = (avoid[best_lane_q] && !avoid[second_lane_q]) ? second_lane_q : best_lane_q;
+  end
+
+  // victim candidates
+  always_comb begin
+    for (int t = 0; t < TAGS; t++) begin
+      eligible[t] = tag_valid[t] && !tag_wb[t] && !tag_filling[t] && (tag_inflight[t] == '0);
+    end
+  end
+
+  for (genvar l = 0; l < 4; l++) begin : g_lru
+    lru_order #(
+      .ENTRIES (ENTRIES)
+    ) u_lru (
+      .clk         (clk),
+      .rst_n       (rst_n),
+      .scan_en     (scan_en),
+      .touch       (apply_go && (action_q == ACT_HIT || action_q == ACT_MISS) && action_lane_q == 2'(l)),
+      .touch_slot  (action_slot_q),
+      .eligible    (eligible[l*ENTRIES +: ENTRIES]),
+      .victim_any  (lru_any[l]),
+      .victim_slot (lru_slot[l])
+    );
+  end
+
+  always_ff @(posedge clk) begin
+    for (int l = 0; l < 4; l++) begin
+      empty_any_q[l]  <= 1'b0;
+      empty_slot_q[l] <= '0;
+      for (int s = ENTRIES-1; s >= 0; s--) begin
+        if (!tag_valid[l*ENTRIES+s]) begin
+          empty_any_q[l]  <= 1'b1;
+          empty_slot_q[l] <= 4'(s);
+        end
+      end
+      lru_any_q[l]  <= lru_any[l];
+      lru_slot_q[l] <= lru_slot[l];
+    end
+  end
+
+  always_comb begin
+    for (int l = 0; l < 4; l++) begin
+      busy[l] = evict_valid[l] || recall_pending[l] || push_pending[l] || (push_timer[l] != '0);
+    end
+  end
+
+  // source of the next operation: a codeblock goes first, unless its last
+  // attempt had to wait; a command also runs while a decision waits for the
+  // distributor, which happens after every assignment
+  assign req_go     = req_valid && !decision_held;
+  assign apb_go     = cmd_valid && !cmd_ack;
+  assign pick_apb   = apb_go && (!req_go || prefer_apb);
+  assign lookup_ctx = pick_apb ? cmd_ctx : req_ctx;
+
+  // lookup; the armed bit matters only for a codeblock, so its read skips
+  // the choice of source
+  logic lookup_clk;
+
+  clock_gate u_cg_lookup (
+    .clk       (clk),
+    .enable    (state == ST_IDLE),
+    .scan_en   (scan_en),
+    .gated_clk (lookup_clk)
+  );
+
+  always_ff @(posedge lookup_clk) begin
+    for (int t = 0; t < TAGS; t++) begin
+      match_q[t] <= tag_valid[t] && (tag_ctx[t] == lookup_ctx);
+    end
+    for (int l = 0; l < 4; l++) begin
+      evict_match_q[l] <= evict_valid[l] && (evict_ctx[l] == lookup_ctx);
+    end
+    armed_q <= (arm_change && arm_ctx == req_ctx) ? arm_value : armed[req_ctx];
+    op_ctx  <= lookup_ctx;
+    op_apb  <= pick_apb;
+    op_cmd  <= cmd_op;
+  end
+
+  // decide; a tag freed since the lookup no longer counts as a hit
+  always_comb begin
+    for (int t = 0; t < TAGS; t++) begin
+      match_live[t] = match_q[t] && tag_valid[t];
+    end
+  end
+
+  always_comb begin
+    hit_inflight  = '0;
+    hit_remaining = '0;
+    hit_wb        = 1'b0;
+    hit_filling   = 1'b0;
+    hit_lane      = '0;
+    hit_slot      = '0;
+    for (int t = 0; t < TAGS; t++) begin
+      if (match_live[t]) begin
+        hit_inflight  = hit_inflight | tag_inflight[t];
+        hit_remaining = hit_remaining | tag_remaining[t];
+        hit_wb        = hit_wb | tag_wb[t];
+        hit_filling   = hit_filling | tag_filling[t];
+        hit_lane      = hit_lane | 2'(t / ENTRIES);
+        hit_slot      = hit_slot | 4'(t % ENTRIES);
+      end
+    end
+  end
+
+  assign hit      = |match_live;
+  assign vanished = (|match_q) && !hit;
+  assign evicting = |evict_match_q;
+
+  always_comb begin
+    action      = ACT_WAIT;
+    action_lane = target_lane;
+    action_slot = '0;
+    if (op_apb) begin
+      case (op_cmd)
+        CMD_WRITE:  action = (hit || evicting || vanished) ? ACT_REFUSE : ACT_WRITE;
+        CMD_DISARM: action = (hit || evicting || vanished) ? ACT_REFUSE : ACT_DISARM;
+        CMD_READ:   action = ACT_READ;
+        default:    action = ACT_REFUSE;
+      endcase
+    end else if (!armed_q && !(hit && hit_filling)) begin
+      // a codeblock after the codeword's last one is dropped at once, also
+      // while its context is still being written back
+      action = ACT_DROP;
+    end else if (evicting || vanished || (hit && (hit_wb || hit_filling))) begin
+      action = ACT_WAIT;
+    end else if (hit) begin
+      action_lane = hit_lane;
+      action_slot = hit_slot;
+      if (hit_inflight == '0 && recall_ok_q[hit_lane] && best_lane_q != hit_lane && !busy[hit_lane]) begin
+        action = ACT_RECALL;
+      end else begin
+        action = ACT_HIT;
+      end
+    end else if (busy[target_lane]) begin
+      action = ACT_WAIT;
+    end else if (empty_any_q[target_lane]) begin
+      action      = ACT_MISS;
+      action_slot = empty_slot_q[target_lane];
+    end else if (lru_any_q[target_lane]) begin
+      action      = ACT_MISS;
+      action_slot = lru_slot_q[target_lane];
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (state == ST_DECIDE) begin
+      action_q      <= action;
+      action_lane_q <= action_lane;
+      action_slot_q <= action_slot;
+      action_last_q <= (hit_remaining == 8'd1);
+    end
+  end
+
+  // apply
+  assign apply_go = (state == ST_APPLY)
+                 && !((action_q == ACT_MISS || action_q == ACT_WRITE || action_q == ACT_READ) && table_busy);
+
+  always_comb begin
+    for (int t = 0; t < TAGS; t++) begin
+      action_onehot[t] = (action_lane_q == 2'(t / ENTRIES)) && (action_slot_q == 4'(t % ENTRIES));
+    end
+  end
+
+  always_comb begin
+    victim_valid = 1'b0;
+    victim_ctx   = '0;
+    for (int t = 0; t < TAGS; t++) begin
+      if (action_onehot[t]) begin
+        victim_valid = tag_valid[t];
+        victim_ctx   = tag_ctx[t];
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      state      <= ST_IDLE;
+      prefer_apb <= 1'b0;
+    end else begin
+      case (state)
+        ST_IDLE: begin
+          if (req_go || apb_go) begin
+            state <= ST_DECIDE;
+          end
+        end
+        ST_DECIDE: begin
+          state <= ST_APPLY;
+        end
+        default: begin
+          if (apply_go) begin
+            state <= ST_IDLE;
+          end
+        end
+      endcase
+      if (apply_go) begin
+        prefer_apb <= !op_apb && (action_q == ACT_WAIT || action_q == ACT_RECALL);
+      end
+    end
+  end
+
+  assign req_pop = apply_go && !op_apb
+                && (action_q == ACT_HIT || action_q == ACT_MISS || action_q == ACT_DROP);
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      cmd_ack     <= 1'b0;
+      cmd_refused <= 1'b0;
+      drop_event  <= 1'b0;
+    end else begin
+      cmd_ack     <= apply_go && op_apb;
+      cmd_refused <= apply_go && op_apb && (action_q == ACT_REFUSE);
+      drop_event  <= apply_go && !op_apb && (action_q == ACT_DROP);
+    end
+  end
+
+  // decision for the distributor
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      decision_held     <= 1'b0;
+      decision_released <= 1'b0;
+      decision_drop     <= 1'b0;
+      decision_lane     <= '0;
+      decision_slot     <= '0;
+      decision_ctx      <= '0;
+    end else if (req_pop) begin
+      decision_held     <= 1'b1;
+      decision_released <= (action_q != ACT_MISS);
+      decision_drop     <= (action_q == ACT_DROP);
+      decision_lane     <= action_lane_q;
+      decision_slot     <= action_slot_q;
+      decision_ctx      <= op_ctx;
+    end else begin
+      if (decision_take) begin
+        decision_held <= 1'b0;
+      end
+      // a codeblock that needs a fill goes out only after its push
+      if (fill_valid && fill_lane == decision_lane && fill_slot == decision_slot) begin
+        decision_released <= 1'b1;
+      end
+    end
+  end
+
+  assign decision_valid = decision_held && decision_released;
+
+  // table request
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      table_busy     <= 1'b0;
+      table_req_op   <= '0;
+      table_req_ctx  <= '0;
+      table_req_lane <= '0;
+      table_req_slot <= '0;
+    end else if (apply_go && (action_q == ACT_MISS || action_q == ACT_WRITE || action_q == ACT_READ)) begin
+      table_busy     <= 1'b1;
+      table_req_op   <= (action_q == ACT_MISS) ? TABLE_PUSH : (action_q == ACT_WRITE) ? TABLE_WRITE : TABLE_READ;
+      table_req_ctx  <= op_ctx;
+      table_req_lane <= action_lane_q;
+      table_req_slot <= action_slot_q;
+    end else if (table_req_ready) begin
+      table_busy <= 1'b0;
+    end
+  end
+
+  assign table_req_valid = table_busy;
+
+  // recall messages
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      recall_valid <= '0;
+      recall_slot  <= '0;
+    end else begin
+      for (int l = 0; l < 4; l++) begin
+        recall_valid[l] <= apply_go && (action_q == ACT_RECALL) && (action_lane_q == 2'(l));
+        if (apply_go && (action_q == ACT_RECALL) && (action_lane_q == 2'(l))) begin
+          recall_slot[l] <= action_slot_q;
+        end
+      end
+    end
+  end
+
+  // per lane message state
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      evict_valid    <= '0;
+      recall_pending <= '0;
+      push_pending   <= '0;
+      for (int l = 0; l < 4; l++) begin
+        evict_ctx[l]     <= '0;
+        recall_slot_q[l] <= '0;
+        push_timer[l]    <= '0;
+        block_words[l]   <= 10'd64;
+      end
+    end else begin
+      for (int l = 0; l < 4; l++) begin
+        if (push_timer[l] != '0) begin
+          push_timer[l] <= push_timer[l] - 1'b1;
+        end
+        if (wb_land_valid && wb_land_lane == 2'(l)) begin
+          if (evict_valid[l] && evict_ctx[l] == wb_land_ctx) begin
+            evict_valid[l] <= 1'b0;
+          end
+          if (recall_pending[l] && recall_slot_q[l] == wb_land_slot) begin
+            recall_pending[l] <= 1'b0;
+          end
+        end
+        if (fill_valid && fill_lane == 2'(l)) begin
+          push_pending[l] <= 1'b0;
+          push_timer[l]   <= 3'd4;
+          block_words[l]  <= fill_words;
+        end
+        if (apply_go && action_lane_q == 2'(l)) begin
+          if (action_q == ACT_MISS) begin
+            push_pending[l] <= 1'b1;
+            evict_valid[l]  <= victim_valid;
+            evict_ctx[l]    <= victim_ctx;
+          end
+          if (action_q == ACT_RECALL) begin
+            recall_pending[l] <= 1'b1;
+            recall_slot_q[l]  <= action_slot_q;
+          end
+        end
+      end
+    end
+  end
+
+  // drains: compare against the lane's tags, then count down
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      drain_valid_q <= '0;
+      drain_dec_q   <= '0;
+    end else begin
+      drain_valid_q <= drain_valid;
+      for (int t = 0; t < TAGS; t++) begin
+        drain_dec_q[t] <= drain_valid_q[t / ENTRIES] && tag_valid[t] && (tag_ctx[t] == drain_ctx_q[t / ENTRIES]);
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    for (int l = 0; l < 4; l++) begin
+      drain_ctx_q[l] <= drain_ctx[l];
+    end
+  end
+
+  // tag updates
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      for (int t = 0; t < TAGS; t++) begin
+        tag_valid[t]     <= 1'b0;
+        tag_ctx[t]       <= '0;
+        tag_inflight[t]  <= '0;
+        tag_remaining[t] <= '0;
+        tag_wb[t]        <= 1'b0;
+        tag_wb_done[t]   <= 1'b0;
+        tag_filling[t]   <= 1'b0;
+      end
+    end else begin
+      for (int t = 0; t < TAGS; t++) begin
+        if (apply_go && action_q == ACT_MISS && action_onehot[t]) begin
+          tag_valid[t]     <= 1'b1;
+          tag_ctx[t]       <= op_ctx;
+          tag_inflight[t]  <= 5'd1;
+          tag_remaining[t] <= '0;
+          tag_wb[t]        <= 1'b0;
+          tag_wb_done[t]   <= 1'b0;
+          tag_filling[t]   <= 1'b1;
+        end else begin
+          tag_inflight[t] <= tag_inflight[t]
+                           + 5'(apply_go && action_q == ACT_HIT && action_onehot[t])
+                           - 5'(drain_dec_q[t]);
+          if (apply_go && action_q == ACT_HIT && action_onehot[t]) begin
+            tag_remaining[t] <= tag_remaining[t] - 1'b1;
+            if (action_last_q) begin
+              tag_wb[t] <= 1'b1;
+            end
+          end
+          if (apply_go && action_q == ACT_RECALL && action_onehot[t]) begin
+            tag_wb[t] <= 1'b1;
+          end
+          if (fill_valid && fill_lane == 2'(t / ENTRIES) && fill_slot == 4'(t % ENTRIES)) begin
+            tag_filling[t]   <= 1'b0;
+            tag_remaining[t] <= fill_remaining;
+            if (fill_remaining == '0) begin
+              tag_wb[t] <= 1'b1;
+            end
+          end
+          if (wb_land_valid && wb_land_lane == 2'(t / ENTRIES) && wb_land_slot == 4'(t % ENTRIES)
+              && tag_valid[t] && tag_wb[t] && tag_ctx[t] == wb_land_ctx) begin
+            tag_wb_done[t] <= 1'b1;
+          end
+          // free once written back and drained
+          if (tag_valid[t] && tag_wb[t] && tag_wb_done[t] && tag_inflight[t] == '0) begin
+            tag_valid[t]   <= 1'b0;
+            tag_wb[t]      <= 1'b0;
+            tag_wb_done[t] <= 1'b0;
+          end
+        end
+      end
+    end
+  end
+
+  // armed bits; an operation's change is registered first and reaches the
+  // 256 bits one cycle later, so the next lookup takes it from that register
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      arm_change <= 1'b0;
+      arm_value  <= 1'b0;
+      arm_ctx    <= '0;
+    end else begin
+      arm_change <= apply_go && (action_q == ACT_WRITE || action_q == ACT_DISARM
+                                 || (action_q == ACT_HIT && action_last_q));
+      arm_value  <= (action_q == ACT_WRITE);
+      arm_ctx    <= op_ctx;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      armed <= '0;
+    end else begin
+      for (int i = 0; i < CONTEXTS; i++) begin
+        if (arm_change && arm_ctx == 8'(i)) begin
+          armed[i] <= arm_value;
+        end else if (fill_valid && fill_remaining == '0 && fill_ctx == 8'(i)) begin
+          armed[i] <= 1'b0;
+        end
+      end
+    end
+  end
+
+  // owned bits, one 32-bit word gathered over the tags and evictions
+  always_comb begin
+    scan_entry_valid = 1'b0;
+    scan_entry_ctx   = '0;
+    for (int t = 0; t < TAGS; t++) begin
+      if (scan_index == 6'(t)) begin
+        scan_entry_valid = tag_valid[t];
+        scan_entry_ctx   = tag_ctx[t];
+      end
+    end
+    for (int l = 0; l < 4; l++) begin
+      if (scan_index == 6'(TAGS + l)) begin
+        scan_entry_valid = evict_valid[l];
+        scan_entry_ctx   = evict_ctx[l];
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      scan_active <= 1'b0;
+      scan_index  <= '0;
+      scan_word   <= '0;
+      owned_ack   <= 1'b0;
+    end else begin
+      owned_ack <= 1'b0;
+      if (!scan_active) begin
+        if (owned_req && !owned_ack) begin
+          scan_active <= 1'b1;
+          scan_index  <= '0;
+          scan_word   <= owned_word;
+        end
+      end else if (scan_index == 6'(TAGS + 3)) begin
+        scan_active <= 1'b0;
+        owned_ack   <= 1'b1;
+      end else begin
+        scan_index <= scan_index + 1'b1;
+      end
+    end
+  end
+
+  // the word is complete, and held, from the cycle of the acknowledge
+  logic scan_clk;
+
+  clock_gate u_cg_scan (
+    .clk       (clk),
+    .enable    (!rst_n || scan_active || (owned_req && !owned_ack)),
+    .scan_en   (scan_en),
+    .gated_clk (scan_clk)
+  );
+
+  always_ff @(posedge scan_clk) begin
+    if (!rst_n || !scan_active) begin
+      owned_bits <= '0;
+    end else if (scan_entry_valid && scan_entry_ctx[7:5] == scan_word) begin
+      owned_bits[scan_entry_ctx[4:0]] <= 1'b1;
+    end
+  end
+
+endmodule

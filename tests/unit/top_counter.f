@@ -1,0 +1,5 @@
+--timescale 1ns/1ps
+rtl/common/clock_gate.sv
+tests/unit/top_icg_model.sv
+rtl/top/event_counter.sv
+tests/unit/top_counter_tb.sv
