@@ -178,6 +178,10 @@ The protocol follows these rules:
 * The count of codeblocks still to be assigned is loaded from C - r at the
   push and decremented at every assign. The armed bit clears when it reaches
   zero.
+* A context whose count of codeblocks still to be assigned is zero is never
+  recalled and never chosen as a victim. Its lane writes it back on its own
+  after the last codeblock, and a recall or push in that window would meet
+  that write-back instead of the one it causes.
 * A codeblock of a context that is being written back waits at the
   distributor. The directory frees a context only after its write-back has
   reached the table and its old owner's last beat has drained, so a context

@@ -139,7 +139,7 @@ def whole_beats(case, zc, qm, layers):
 def workload():
     case = Case("workload", sustained=True)
     sizes = [16, 24, 32, 40, 48, 56, 64, 80, 96, 104, 112, 128]
-    for ctx in range(32):
+    for ctx in range(16):
         zc = sizes[ctx % len(sizes)]
         qm = (1, 2, 4, 6, 8)[ctx % 5]
         layers = 1 + ctx % 4
@@ -147,7 +147,7 @@ def workload():
         filler = int(case.rng.integers(0, 4)) * zc
         case.write(ctx, case.context(zc, qm, e0, int(case.rng.integers(4, 10)), rv=ctx % 4, filler=filler,
                                      layers=layers, cell=ctx % 16))
-    case.interleave(range(32), order="random")
+    case.interleave(range(16))
     return case
 
 

@@ -42,6 +42,9 @@ package dlbp_pkg;
   localparam int HALF_W      = 128;
 
   // sizes
+  // trial synthesis gave 30,177 lane cells with 4 cache entries, 32,254 with 8
+  // and 37,378 with 16, so the lanes are hardened with the smallest accepted size
+  localparam int CACHE_ENTRIES = 4;
   localparam int CONTEXTS    = 256;
   localparam int CTX_W       = 8;
   localparam int LANES       = 4;

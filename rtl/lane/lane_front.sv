@@ -1,7 +1,7 @@
 module lane_front
   import dlbp_pkg::*;
 #(
-  parameter int CONTEXT_CACHE_ENTRIES = 8
+  parameter int CONTEXT_CACHE_ENTRIES = dlbp_pkg::CACHE_ENTRIES
 ) (
   input  logic                 clk,
   input  logic                 rst_n,

@@ -1,5 +1,5 @@
 module dlbp_top #(
-  parameter int CONTEXT_CACHE_ENTRIES = 8
+  parameter int CONTEXT_CACHE_ENTRIES = dlbp_pkg::CACHE_ENTRIES
 ) (
   input  logic         clk,
   input  logic         rst_n,
@@ -539,9 +539,9 @@ module dlbp_top #(
   );
 
   // lane partitions
-  dlbp_lane #(
-    .CONTEXT_CACHE_ENTRIES (CONTEXT_CACHE_ENTRIES)
-  ) u_lane0 (
+  // the lanes are hardened with their default cache size, which the directory
+  // above must match, so CONTEXT_CACHE_ENTRIES is changed in dlbp_pkg alone
+  dlbp_lane u_lane0 (
     .clk               (clk),
     .rst_n             (lane_rst_n[0]),
     .test_mode         (test_mode),
@@ -581,9 +581,7 @@ module dlbp_top #(
     .out_desc_credit   (out_desc_credit[0])
   );
 
-  dlbp_lane #(
-    .CONTEXT_CACHE_ENTRIES (CONTEXT_CACHE_ENTRIES)
-  ) u_lane1 (
+  dlbp_lane u_lane1 (
     .clk               (clk),
     .rst_n             (lane_rst_n[1]),
     .test_mode         (test_mode),
@@ -623,9 +621,7 @@ module dlbp_top #(
     .out_desc_credit   (out_desc_credit[1])
   );
 
-  dlbp_lane #(
-    .CONTEXT_CACHE_ENTRIES (CONTEXT_CACHE_ENTRIES)
-  ) u_lane2 (
+  dlbp_lane u_lane2 (
     .clk               (clk),
     .rst_n             (lane_rst_n[2]),
     .test_mode         (test_mode),
@@ -665,9 +661,7 @@ module dlbp_top #(
     .out_desc_credit   (out_desc_credit[2])
   );
 
-  dlbp_lane #(
-    .CONTEXT_CACHE_ENTRIES (CONTEXT_CACHE_ENTRIES)
-  ) u_lane3 (
+  dlbp_lane u_lane3 (
     .clk               (clk),
     .rst_n             (lane_rst_n[3]),
     .test_mode         (test_mode),
