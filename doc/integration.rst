@@ -106,4 +106,5 @@ SDC        the constraints of each mode, ``func`` and ``shift``
 pin map    every pin's name, layer, edge and coordinates
 ========== ============================================================
 
-The views are built with ``CONTEXT_CACHE_ENTRIES`` at its planned 8.
+The views are built with ``CONTEXT_CACHE_ENTRIES`` at 4, the default in
+``dlbp_pkg``.

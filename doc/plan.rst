@@ -136,9 +136,24 @@ Context cache and ownership
 ---------------------------
 
 Each lane holds a fully associative cache of ``CONTEXT_CACHE_ENTRIES``
-entries, the engine's sizing parameter (planned 8, accepted 4 to 16 once
-synthesis gives the area). It is a parameter of ``dlbp_lane`` and
-``dlbp_top``, and slot numbers are 4 bits wide at every size. A codeblock
+entries, the engine's sizing parameter (accepted 4 to 16). It is a
+parameter of ``dlbp_lane`` and ``dlbp_top`` whose default comes from
+``dlbp_pkg``, and slot numbers are 4 bits wide at every size. The lanes are
+hardened with 4 entries, the size nearest the lane's cell estimate:
+
+======= ============ ==========
+entries lane cells   registers
+======= ============ ==========
+4       30,177       10,656
+8       32,254       11,722
+16      37,378       13,852
+======= ============ ==========
+
+These are counts of the first synthesis at 1.000 ns (slow corner, LVT and
+SLVT). Every size stays above the estimate of 26,000 cells. One reason is that
+the kit's flip-flops with a scan twin have only an inverted output: at 8
+entries the netlist holds 5,507 inverters against 11,722 registers. The top's directory takes its size from
+the same package constant, so both levels agree. A codeblock
 whose context is cached starts in the cycle after the previous codeblock's
 last selected word. A miss costs a fetch, which the top issues when it
 assigns the codeblock, so the fetch normally completes while the codeblock

@@ -1,0 +1,24 @@
+# checks run at every landing (.ci/run)
+
+CI_OUT := $(BUILD)/signoff
+
+ci: ci-model ci-function ci-lane ci-early
+	@echo "ci: every step passed"
+
+# reference model and its committed vectors
+ci-model: vectors-check
+
+# lock, design files and every bench run on the rtl, both levels
+ci-function:
+	signoff run signoff/dlbp_lane.toml --only lock,design,bench --out $(CI_OUT)/ci_lane
+	signoff run signoff/dlbp_top.toml --only lock,design,bench --out $(CI_OUT)/ci_top
+
+# the main partition through global placement, held to the floorplan, then proved against the rtl
+ci-lane: place-lane check-floorplan-lane equiv-lane
+
+# constraints and taps of each level before routing
+ci-early: place-lane synth-top
+	signoff run signoff/dlbp_lane.toml --early $(LANE_OUT)/place.def --out $(CI_OUT)/ci_early_lane
+	signoff run signoff/dlbp_top.toml --early $(SYNTH_DIR)/dlbp_top/synth.v --out $(CI_OUT)/ci_early_top
+
+.PHONY: ci ci-model ci-function ci-lane ci-early
