@@ -130,12 +130,6 @@ def write_hex(path, records, width):
     path.write_text("".join(f"{record:0{digits}x}\n" for record in records))
 
 
-def whole_beats(case, zc, qm, layers):
-    group = math.lcm(256, qm * layers)
-    low = math.ceil(66 * zc * 4 / 3 / group)
-    return group * int(case.rng.integers(low, max(low + 1, 12288 // group) + 1))
-
-
 def workload():
     case = Case("workload", sustained=True)
     sizes = [16, 24, 32, 40, 48, 56, 64, 80, 96, 104, 112, 128]
@@ -143,7 +137,8 @@ def workload():
         zc = sizes[ctx % len(sizes)]
         qm = (1, 2, 4, 6, 8)[ctx % 5]
         layers = 1 + ctx % 4
-        e0 = whole_beats(case, zc, qm, layers)
+        # one E for every context, so that every lane spends the same time on a codeblock
+        e0 = 11520
         filler = int(case.rng.integers(0, 4)) * zc
         case.write(ctx, case.context(zc, qm, e0, int(case.rng.integers(4, 10)), rv=ctx % 4, filler=filler,
                                      layers=layers, cell=ctx % 16))
@@ -170,7 +165,7 @@ def qm():
 def switches():
     case = Case("switches", sustained=True)
     for pair in range(4):
-        case.write(2 * pair, case.context((128, 112, 96, 120)[pair], 8, 12032, 16, rv=pair))
+        case.write(2 * pair, case.context((16, 20, 24, 18)[pair], 8, 12032, 16, rv=pair))
         case.write(2 * pair + 1, case.context(8, 6, 768, 16, rv=(pair + 2) % 4))
     case.interleave(range(8))
     return case
