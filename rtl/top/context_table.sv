@@ -35,6 +35,7 @@ module context_table (
   output logic [3:0]        push_valid,
   output logic [3:0]        push_slot,
   output logic [7:0]        push_ctx,
+  output logic [255:0]      push_data,
 
   output logic              ctx0_req,
   output logic              ctx0_write,
@@ -78,6 +79,7 @@ module context_table (
   logic [8:0]   entry_zc;
   logic [9:0]   output_cycles;
   logic [9:0]   load_cycles;
+  logic [1:0]   push_lane;
 
   // write-back hold registers, one per lane
   for (genvar l = 0; l < 4; l++) begin : g_hold
@@ -188,52 +190,81 @@ module context_table (
     end
   end
 
-  // push: valid in the cycle the entry sits in the macros' read registers
+  // push, registered beside the macros; each lane's link registers it again
+  // beside the lane, so the entry crosses the die over two cycles
+  logic push_load;
+  logic push_clk;
+
+  assign push_load = rd_valid[2] && (rd_op[2] == TABLE_PUSH);
+
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       push_valid <= '0;
     end else begin
       for (int l = 0; l < 4; l++) begin
-        push_valid[l] <= rd_valid[1] && (rd_op[1] == TABLE_PUSH) && (rd_lane[1] == 2'(l));
+        push_valid[l] <= push_load && (rd_lane[2] == 2'(l));
       end
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (rd_valid[1] && rd_op[1] == TABLE_PUSH) begin
-      push_slot <= rd_slot[1];
-      push_ctx  <= rd_ctx[1];
-    end
+  clock_gate u_cg_push (
+    .clk       (clk),
+    .enable    (push_load),
+    .scan_en   (scan_en),
+    .gated_clk (push_clk)
+  );
+
+  always_ff @(posedge push_clk) begin
+    push_slot <= rd_slot[2];
+    push_ctx  <= rd_ctx[2];
+    push_lane <= rd_lane[2];
+    push_data <= {ctx1_rdata, ctx0_rdata};
   end
 
   assign read_valid = rd_valid[2] && (rd_op[2] == TABLE_READ);
   assign read_data  = {ctx1_rdata, ctx0_rdata};
 
   // codeblocks still to be assigned after this one
-  assign entry_c  = ctx0_rdata[NCBLK_LSB +: NCBLK_W];
-  assign entry_r  = ctx1_rdata[R_LSB-HALF_W +: R_W];
-  assign entry_e0 = ctx0_rdata[E0_LSB +: E0_W];
-  assign entry_zc = ctx0_rdata[ZC_LSB +: ZC_W];
+  assign entry_c  = push_data[NCBLK_LSB +: NCBLK_W];
+  assign entry_r  = push_data[R_LSB +: R_W];
+  assign entry_e0 = push_data[E0_LSB +: E0_W];
+  assign entry_zc = push_data[ZC_LSB +: ZC_W];
 
   // a lane is busy with a codeblock for its E/64 output cycles, or for the
   // time its 66 Zc input bits take at three beats in four, if that is longer
   assign output_cycles = entry_e0[15:6] + 10'(entry_e0[5:0] != '0);
   assign load_cycles   = 10'((13'(entry_zc) * 13'd11) >> 5) + 10'd1;
 
+  // the fill reaches the scheduler one cycle after the push has reached the
+  // lane, so the codeblock that waits for it follows the push
+  logic       fill_step_valid;
+  logic [1:0] fill_step_lane;
+  logic [3:0] fill_step_slot;
+  logic [7:0] fill_step_ctx;
+  logic [7:0] fill_step_remaining;
+  logic [9:0] fill_step_words;
+
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      fill_valid <= 1'b0;
+      fill_step_valid <= 1'b0;
+      fill_valid      <= 1'b0;
     end else begin
-      fill_valid <= rd_valid[2] && (rd_op[2] == TABLE_PUSH);
+      fill_step_valid <= |push_valid;
+      fill_valid      <= fill_step_valid;
     end
   end
 
   always_ff @(posedge clk) begin
-    fill_lane      <= rd_lane[2];
-    fill_slot      <= rd_slot[2];
-    fill_ctx       <= rd_ctx[2];
-    fill_remaining <= (entry_c > entry_r) ? entry_c - entry_r - 1'b1 : 8'd0;
-    fill_words     <= (load_cycles > output_cycles) ? load_cycles : output_cycles;
+    fill_step_lane      <= push_lane;
+    fill_step_slot      <= push_slot;
+    fill_step_ctx       <= push_ctx;
+    fill_step_remaining <= (entry_c > entry_r) ? entry_c - entry_r - 1'b1 : 8'd0;
+    fill_step_words     <= (load_cycles > output_cycles) ? load_cycles : output_cycles;
+    fill_lane           <= fill_step_lane;
+    fill_slot           <= fill_step_slot;
+    fill_ctx            <= fill_step_ctx;
+    fill_remaining      <= fill_step_remaining;
+    fill_words          <= fill_step_words;
   end
 
 endmodule

@@ -15,10 +15,6 @@ module distributor (
   input  logic [7:0]   decision_ctx,
   output logic         decision_take,
 
-  output logic         route_loading,
-  output logic         route_done,
-  output logic [1:0]   route_lane,
-
   output logic [3:0]   cbw_valid,
   input  logic [3:0]   cbw_ready,
   output logic [255:0] cbw_data,
@@ -28,6 +24,7 @@ module distributor (
 );
 
   logic       route_active;
+  logic [1:0] route_lane;
   logic [3:0] route_slot;
   logic [7:0] route_ctx;
   logic       route_drop;
@@ -67,9 +64,6 @@ module distributor (
       end
     end
   end
-
-  assign route_loading = route_active && !route_drop;
-  assign route_done    = route_end && !route_drop;
 
   // lane beat register
   always_ff @(posedge clk) begin

@@ -59,9 +59,6 @@ module dlbp_top #(
   logic [3:0]   decision_slot;
   logic [7:0]   decision_ctx;
   logic         decision_take;
-  logic         route_loading;
-  logic         route_done;
-  logic [1:0]   route_lane;
   logic [3:0]   cbw_valid;
   logic [3:0]   cbw_ready;
   logic [255:0] cbw_data;
@@ -98,6 +95,18 @@ module dlbp_top #(
   logic [3:0]        push_valid;
   logic [3:0]        push_slot;
   logic [7:0]        push_ctx;
+  logic [255:0]      push_data;
+  logic [3:0]        lane_push_valid;
+  logic [3:0][3:0]   lane_push_slot;
+  logic [3:0][7:0]   lane_push_ctx;
+  logic [3:0][255:0] lane_push_data;
+  logic [3:0]        lane_recall_valid;
+  logic [3:0][3:0]   lane_recall_slot;
+  logic [3:0]        lane_wb_valid;
+  logic [3:0]        lane_wb_ready;
+  logic [3:0][7:0]   lane_wb_ctx;
+  logic [3:0][3:0]   lane_wb_slot;
+  logic [3:0][127:0] lane_wb_data;
   logic [3:0]        ctx_wb_valid;
   logic [3:0]        ctx_wb_ready;
   logic [3:0][7:0]   ctx_wb_ctx;
@@ -234,9 +243,6 @@ module dlbp_top #(
     .decision_slot      (decision_slot),
     .decision_ctx       (decision_ctx),
     .decision_take      (decision_take),
-    .route_loading (route_loading),
-    .route_done    (route_done),
-    .route_lane    (route_lane),
     .cbw_valid     (cbw_valid),
     .cbw_ready     (cbw_ready),
     .cbw_data      (cbw_data),
@@ -261,11 +267,6 @@ module dlbp_top #(
     .decision_slot       (decision_slot),
     .decision_ctx        (decision_ctx),
     .decision_take       (decision_take),
-    .route_loading  (route_loading),
-    .route_done     (route_done),
-    .route_lane     (route_lane),
-    .sch_work       (sch_work),
-    .sch_pending    (sch_pending),
     .recall_valid   (recall_valid),
     .recall_slot    (recall_slot),
     .table_req_valid  (table_req_valid),
@@ -331,6 +332,7 @@ module dlbp_top #(
     .push_valid     (push_valid),
     .push_slot      (push_slot),
     .push_ctx       (push_ctx),
+    .push_data      (push_data),
     .ctx0_req       (ctx0_req),
     .ctx0_write     (ctx0_write),
     .ctx0_addr      (ctx0_addr),
@@ -538,6 +540,87 @@ module dlbp_top #(
     .miss_cell   (miss_cell)
   );
 
+  // context links beside each lane's north pins: push and recall take one
+  // more stage there, and a write-back is held there once on its way to the
+  // table, so no message crosses the die in one cycle
+  for (genvar l = 0; l < 4; l++) begin : g_link
+    logic         push_clk;
+    logic [3:0]   push_slot_q;
+    logic [7:0]   push_ctx_q;
+    logic [255:0] push_data_q;
+    logic         wb_take;
+    logic         wb_leave;
+    logic         wb_full_next;
+    logic         wb_clk;
+    logic [7:0]   wb_ctx_q;
+    logic [3:0]   wb_slot_q;
+    logic [127:0] wb_data_q;
+
+    clock_gate u_cg_push (
+      .clk       (clk),
+      .enable    (push_valid[l]),
+      .scan_en   (scan_en),
+      .gated_clk (push_clk)
+    );
+
+    always_ff @(posedge push_clk) begin
+      push_slot_q <= push_slot;
+      push_ctx_q  <= push_ctx;
+      push_data_q <= push_data;
+    end
+
+    assign lane_push_slot[l] = push_slot_q;
+    assign lane_push_ctx[l]  = push_ctx_q;
+    assign lane_push_data[l] = push_data_q;
+
+    always_ff @(posedge clk) begin
+      if (!north_rst_n) begin
+        lane_push_valid[l]   <= 1'b0;
+        lane_recall_valid[l] <= 1'b0;
+        lane_recall_slot[l]  <= '0;
+      end else begin
+        lane_push_valid[l]   <= push_valid[l];
+        lane_recall_valid[l] <= recall_valid[l];
+        if (recall_valid[l]) begin
+          lane_recall_slot[l] <= recall_slot[l];
+        end
+      end
+    end
+
+    // the lane sees a ready from a flop, so it hands over one entry every
+    // other cycle at most
+    assign wb_take      = lane_wb_valid[l] && lane_wb_ready[l];
+    assign wb_leave     = ctx_wb_valid[l] && ctx_wb_ready[l];
+    assign wb_full_next = (ctx_wb_valid[l] && !wb_leave) || wb_take;
+
+    always_ff @(posedge clk) begin
+      if (!north_rst_n) begin
+        ctx_wb_valid[l]  <= 1'b0;
+        lane_wb_ready[l] <= 1'b0;
+      end else begin
+        ctx_wb_valid[l]  <= wb_full_next;
+        lane_wb_ready[l] <= !wb_full_next;
+      end
+    end
+
+    clock_gate u_cg_wb (
+      .clk       (clk),
+      .enable    (wb_take),
+      .scan_en   (scan_en),
+      .gated_clk (wb_clk)
+    );
+
+    always_ff @(posedge wb_clk) begin
+      wb_ctx_q  <= lane_wb_ctx[l];
+      wb_slot_q <= lane_wb_slot[l];
+      wb_data_q <= lane_wb_data[l];
+    end
+
+    assign ctx_wb_ctx[l]  = wb_ctx_q;
+    assign ctx_wb_slot[l] = wb_slot_q;
+    assign ctx_wb_data[l] = wb_data_q;
+  end
+
   // lane partitions
   // the lanes are hardened with their default cache size, which the directory
   // above must match, so CONTEXT_CACHE_ENTRIES is changed in dlbp_pkg alone
@@ -554,17 +637,17 @@ module dlbp_top #(
     .cbw_last          (cbw_last),
     .cbw_slot          (cbw_slot),
     .cbw_ctx           (cbw_ctx),
-    .ctx_push_valid    (push_valid[0]),
-    .ctx_push_slot     (push_slot),
-    .ctx_push_ctx      (push_ctx),
-    .ctx_push_data     (read_data),
-    .ctx_recall_valid  (recall_valid[0]),
-    .ctx_recall_slot   (recall_slot[0]),
-    .ctx_wb_valid      (ctx_wb_valid[0]),
-    .ctx_wb_ready      (ctx_wb_ready[0]),
-    .ctx_wb_ctx        (ctx_wb_ctx[0]),
-    .ctx_wb_slot       (ctx_wb_slot[0]),
-    .ctx_wb_data       (ctx_wb_data[0]),
+    .ctx_push_valid    (lane_push_valid[0]),
+    .ctx_push_slot     (lane_push_slot[0]),
+    .ctx_push_ctx      (lane_push_ctx[0]),
+    .ctx_push_data     (lane_push_data[0]),
+    .ctx_recall_valid  (lane_recall_valid[0]),
+    .ctx_recall_slot   (lane_recall_slot[0]),
+    .ctx_wb_valid      (lane_wb_valid[0]),
+    .ctx_wb_ready      (lane_wb_ready[0]),
+    .ctx_wb_ctx        (lane_wb_ctx[0]),
+    .ctx_wb_slot       (lane_wb_slot[0]),
+    .ctx_wb_data       (lane_wb_data[0]),
     .sch_work          (sch_work[0]),
     .sch_pending       (sch_pending[0]),
     .sch_len_error     (sch_len_error[0]),
@@ -594,17 +677,17 @@ module dlbp_top #(
     .cbw_last          (cbw_last),
     .cbw_slot          (cbw_slot),
     .cbw_ctx           (cbw_ctx),
-    .ctx_push_valid    (push_valid[1]),
-    .ctx_push_slot     (push_slot),
-    .ctx_push_ctx      (push_ctx),
-    .ctx_push_data     (read_data),
-    .ctx_recall_valid  (recall_valid[1]),
-    .ctx_recall_slot   (recall_slot[1]),
-    .ctx_wb_valid      (ctx_wb_valid[1]),
-    .ctx_wb_ready      (ctx_wb_ready[1]),
-    .ctx_wb_ctx        (ctx_wb_ctx[1]),
-    .ctx_wb_slot       (ctx_wb_slot[1]),
-    .ctx_wb_data       (ctx_wb_data[1]),
+    .ctx_push_valid    (lane_push_valid[1]),
+    .ctx_push_slot     (lane_push_slot[1]),
+    .ctx_push_ctx      (lane_push_ctx[1]),
+    .ctx_push_data     (lane_push_data[1]),
+    .ctx_recall_valid  (lane_recall_valid[1]),
+    .ctx_recall_slot   (lane_recall_slot[1]),
+    .ctx_wb_valid      (lane_wb_valid[1]),
+    .ctx_wb_ready      (lane_wb_ready[1]),
+    .ctx_wb_ctx        (lane_wb_ctx[1]),
+    .ctx_wb_slot       (lane_wb_slot[1]),
+    .ctx_wb_data       (lane_wb_data[1]),
     .sch_work          (sch_work[1]),
     .sch_pending       (sch_pending[1]),
     .sch_len_error     (sch_len_error[1]),
@@ -634,17 +717,17 @@ module dlbp_top #(
     .cbw_last          (cbw_last),
     .cbw_slot          (cbw_slot),
     .cbw_ctx           (cbw_ctx),
-    .ctx_push_valid    (push_valid[2]),
-    .ctx_push_slot     (push_slot),
-    .ctx_push_ctx      (push_ctx),
-    .ctx_push_data     (read_data),
-    .ctx_recall_valid  (recall_valid[2]),
-    .ctx_recall_slot   (recall_slot[2]),
-    .ctx_wb_valid      (ctx_wb_valid[2]),
-    .ctx_wb_ready      (ctx_wb_ready[2]),
-    .ctx_wb_ctx        (ctx_wb_ctx[2]),
-    .ctx_wb_slot       (ctx_wb_slot[2]),
-    .ctx_wb_data       (ctx_wb_data[2]),
+    .ctx_push_valid    (lane_push_valid[2]),
+    .ctx_push_slot     (lane_push_slot[2]),
+    .ctx_push_ctx      (lane_push_ctx[2]),
+    .ctx_push_data     (lane_push_data[2]),
+    .ctx_recall_valid  (lane_recall_valid[2]),
+    .ctx_recall_slot   (lane_recall_slot[2]),
+    .ctx_wb_valid      (lane_wb_valid[2]),
+    .ctx_wb_ready      (lane_wb_ready[2]),
+    .ctx_wb_ctx        (lane_wb_ctx[2]),
+    .ctx_wb_slot       (lane_wb_slot[2]),
+    .ctx_wb_data       (lane_wb_data[2]),
     .sch_work          (sch_work[2]),
     .sch_pending       (sch_pending[2]),
     .sch_len_error     (sch_len_error[2]),
@@ -674,17 +757,17 @@ module dlbp_top #(
     .cbw_last          (cbw_last),
     .cbw_slot          (cbw_slot),
     .cbw_ctx           (cbw_ctx),
-    .ctx_push_valid    (push_valid[3]),
-    .ctx_push_slot     (push_slot),
-    .ctx_push_ctx      (push_ctx),
-    .ctx_push_data     (read_data),
-    .ctx_recall_valid  (recall_valid[3]),
-    .ctx_recall_slot   (recall_slot[3]),
-    .ctx_wb_valid      (ctx_wb_valid[3]),
-    .ctx_wb_ready      (ctx_wb_ready[3]),
-    .ctx_wb_ctx        (ctx_wb_ctx[3]),
-    .ctx_wb_slot       (ctx_wb_slot[3]),
-    .ctx_wb_data       (ctx_wb_data[3]),
+    .ctx_push_valid    (lane_push_valid[3]),
+    .ctx_push_slot     (lane_push_slot[3]),
+    .ctx_push_ctx      (lane_push_ctx[3]),
+    .ctx_push_data     (lane_push_data[3]),
+    .ctx_recall_valid  (lane_recall_valid[3]),
+    .ctx_recall_slot   (lane_recall_slot[3]),
+    .ctx_wb_valid      (lane_wb_valid[3]),
+    .ctx_wb_ready      (lane_wb_ready[3]),
+    .ctx_wb_ctx        (lane_wb_ctx[3]),
+    .ctx_wb_slot       (lane_wb_slot[3]),
+    .ctx_wb_data       (lane_wb_data[3]),
     .sch_work          (sch_work[3]),
     .sch_pending       (sch_pending[3]),
     .sch_len_error     (sch_len_error[3]),
@@ -702,13 +785,13 @@ module dlbp_top #(
   );
 
   // the top's own chains are stitched after placement, so their inputs
-  // stay open in RTL and the outputs are tied low; the low byte-address bits
-  // and the lanes' last-word marks are not used
+  // stay open in RTL and the outputs are tied low; the low byte-address bits,
+  // the lanes' last-word marks and their queue status are not used
   assign scan_out[39:32] = '0;
 
   /* verilator lint_off UNUSEDSIGNAL */
   logic unused_inputs;
-  assign unused_inputs = ^{scan_in[39:32], out_last, apb_paddr[1:0]};
+  assign unused_inputs = ^{scan_in[39:32], out_last, apb_paddr[1:0], sch_work, sch_pending};
   /* verilator lint_on UNUSEDSIGNAL */
 
 endmodule

@@ -38,6 +38,7 @@ module packer_lane (
   logic [3:0]   desc_cell     [8];
   logic [15:0]  desc_bits     [8];
   logic         desc_cwlast   [8];
+  logic [7:0]   desc_beats    [8];
   logic [3:0]   desc_wr;
   logic [3:0]   desc_build;
   logic [3:0]   desc_out;
@@ -80,7 +81,7 @@ module packer_lane (
   logic         out_slot;
   logic         head_load;
   logic         head_final;
-  logic [15:0]  head_bits;
+  logic [7:0]   head_bits;
 
   // descriptors, straight from the lane's ports
   for (genvar i = 0; i < 8; i++) begin : g_desc
@@ -111,6 +112,9 @@ module packer_lane (
     assign desc_cell[i]     = cell_q;
     assign desc_bits[i]     = bits_q;
     assign desc_cwlast[i]   = cwlast_q;
+
+    // beats of each waiting codeblock, formed off the head's load path
+    assign desc_beats[i] = bits_q[15:8] + 8'(bits_q[7:0] != '0);
   end
 
   // staging writes take the lane's words as they come
@@ -236,7 +240,7 @@ module packer_lane (
   end
 
   // head descriptor, kept in flops for the arbiter
-  assign head_bits  = desc_bits[desc_out[2:0]];
+  assign head_bits  = desc_bits[desc_out[2:0]][7:0];
   assign head_load  = !head_valid && (desc_out != desc_wr);
   assign head_final = (head_beats_left == 8'd1);
 
@@ -255,7 +259,7 @@ module packer_lane (
       head_settled    <= {head_settled[0], head_valid} & {2{!(beat_take && head_final)}};
       if (head_load) begin
         head_valid      <= 1'b1;
-        head_beats_left <= head_bits[15:8] + 8'(head_bits[7:0] != '0);
+        head_beats_left <= desc_beats[desc_out[2:0]];
       end
       if (beat_take) begin
         out_slot        <= !out_slot;
@@ -284,7 +288,7 @@ module packer_lane (
     head_deadline  <= desc_deadline[desc_out[2:0]];
     head_cell      <= desc_cell[desc_out[2:0]];
     head_cwlast    <= desc_cwlast[desc_out[2:0]];
-    head_last_user <= (head_bits[7:0] == '0) ? 9'd256 : {1'b0, head_bits[7:0]};
+    head_last_user <= (head_bits == '0) ? 9'd256 : {1'b0, head_bits};
   end
 
   always_ff @(posedge clk) begin

@@ -18,12 +18,7 @@ module scheduler
   output logic [3:0]       decision_slot,
   output logic [7:0]       decision_ctx,
   input  logic             decision_take,
-  input  logic             route_loading,
-  input  logic             route_done,
-  input  logic [1:0]       route_lane,
 
-  input  logic [3:0][15:0] sch_work,
-  input  logic [3:0][1:0]  sch_pending,
   output logic [3:0]       recall_valid,
   output logic [3:0][3:0]  recall_slot,
 
@@ -66,6 +61,10 @@ module scheduler
 
   localparam int TAGS = LANES * ENTRIES;
 
+  function automatic logic [11:0] min_share(logic [11:0] a, logic [11:0] b);
+    return (b < a) ? b : a;
+  endfunction
+
   localparam logic [1:0] TABLE_PUSH  = 2'd0;
   localparam logic [1:0] TABLE_WRITE = 2'd1;
   localparam logic [1:0] TABLE_READ  = 2'd2;
@@ -76,6 +75,7 @@ module scheduler
 
   typedef enum logic [1:0] {
     ST_IDLE,
+    ST_GATHER,
     ST_DECIDE,
     ST_APPLY
   } state_t;
@@ -100,6 +100,7 @@ module scheduler
   logic             tag_wb        [TAGS];
   logic             tag_wb_done   [TAGS];
   logic             tag_filling   [TAGS];
+  logic [9:0]       tag_words     [TAGS];
 
   // per lane message state
   logic [3:0]       evict_valid;
@@ -109,7 +110,7 @@ module scheduler
   logic [3:0]       push_pending;
   logic [2:0]       push_timer    [4];
   logic [3:0]       busy;
-  logic [9:0]       block_words      [4];
+  logic             filling_any;
 
   // victim candidates, registered
   logic [3:0]       empty_any_q;
@@ -120,25 +121,24 @@ module scheduler
   logic [3:0]       lru_slot      [4];
   logic [TAGS-1:0]  eligible;
 
-  // queued work
-  logic [15:0]      work_in_q     [4];
-  logic [1:0]       pending_in_q  [4];
-  logic [2:0]       pending_q        [4];
-  logic [12:0]      backlog_q     [4];
-  logic [16:0]      work_q        [4];
-  logic [17:0]      excess_q        [4];
-  logic [16:0]      pair_work_q   [2];
+  // lane shares, in output cycles of one codeblock of each owned context
+  logic [1:0][11:0] share_half    [4];
+  logic [1:0][11:0] share_half_q  [4];
+  logic [11:0]      share_q       [4];
+  logic [3:0]       target_ok_q;
+  logic [11:0]      target_share_q [4];
+  logic [3:0]       other_any;
+  logic [11:0]      other_share   [4];
+  logic [3:0]       place_ok;
+  logic [3:0]       place_ok_q;
   logic [1:0]       pair_lane_q   [2];
-  logic [16:0]      loser_work_q  [2];
-  logic [1:0]       loser_lane_q  [2];
-  logic [16:0]      min_work_q;
+  logic [11:0]      pair_share_q  [2];
+  logic [1:0]       pair_any_q;
   logic [1:0]       best_lane_q;
-  logic [1:0]       second_lane_q;
-  logic [2:0]       avoid_timer   [4];
-  logic [2:0]       landing_timer [4];
-  logic [3:0]       avoid;
-  logic [1:0]       target_lane;
-  logic [3:0]       recall_ok_q;
+  logic             best_any_q;
+  logic [11:0]      other_share_q [4];
+  logic [3:0]       other_any_q;
+  logic [TAGS-1:0]  move_ok_q;
 
   // operation pipeline
   state_t           state;
@@ -150,6 +150,10 @@ module scheduler
   logic             op_apb;
   logic [1:0]       op_cmd;
   logic [7:0]       op_ctx;
+  logic [TAGS-1:0]  match_req;
+  logic [TAGS-1:0]  match_cmd;
+  logic [3:0]       evict_req;
+  logic [3:0]       evict_cmd;
   logic [TAGS-1:0]  match_q;
   logic [3:0]       evict_match_q;
   logic             armed_q;
@@ -164,14 +168,15 @@ module scheduler
   logic [3:0]       action_slot_q;
   logic             action_last_q;
   logic             apply_go;
+  logic [TAGS-1:0]  match_live;
   logic             hit;
   logic             vanished;
-  logic [TAGS-1:0]  match_live;
   logic             evicting;
-  logic [4:0]       hit_inflight;
-  logic [7:0]       hit_remaining;
+  logic             hit_idle;
+  logic             hit_last;
   logic             hit_wb;
   logic             hit_filling;
+  logic             hit_move;
   logic [1:0]       hit_lane;
   logic [3:0]       hit_slot;
   logic [TAGS-1:0]  action_onehot;
@@ -212,100 +217,109 @@ module scheduler
     end
   end
 
-  // lane status, straight from the ports
+  // lane shares, summed in two registered halves
+  always_comb begin
+    for (int l = 0; l < 4; l++) begin
+      for (int h = 0; h < 2; h++) begin
+        share_half[l][h] = '0;
+        for (int s = h * ENTRIES / 2; s < (h + 1) * ENTRIES / 2; s++) begin
+          if (tag_valid[l*ENTRIES+s]) begin
+            share_half[l][h] = share_half[l][h] + 12'(tag_words[l*ENTRIES+s]);
+          end
+        end
+      end
+    end
+  end
+
   always_ff @(posedge clk) begin
     for (int l = 0; l < 4; l++) begin
-      work_in_q[l]    <= sch_work[l];
-      pending_in_q[l] <= sch_pending[l];
+      share_half_q[l] <= share_half[l];
+      share_q[l]      <= share_half_q[l][0] + share_half_q[l][1];
     end
   end
 
-  // queued work per lane, in output words
+  // a lane may take a new context when it has an empty slot, or when no lane
+  // has one and it holds an entry that can be evicted
+  always_comb begin
+    for (int l = 0; l < 4; l++) begin
+      place_ok[l] = (|empty_any_q) ? empty_any_q[l] : lru_any_q[l];
+    end
+  end
+
+  // placement: the lowest share among the lanes that may take a context,
+  // found over two registered steps
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      for (int l = 0; l < 4; l++) begin
-        pending_q[l] <= '0;
-        backlog_q[l] <= '0;
-        work_q[l]    <= '0;
-        excess_q[l]  <= '0;
-      end
+      place_ok_q  <= '0;
+      pair_any_q  <= '0;
+      best_any_q  <= 1'b0;
+      best_lane_q <= '0;
       for (int p = 0; p < 2; p++) begin
-        pair_work_q[p]  <= '0;
         pair_lane_q[p]  <= 2'(2*p);
-        loser_work_q[p] <= '0;
-        loser_lane_q[p] <= 2'(2*p+1);
+        pair_share_q[p] <= '0;
       end
-      min_work_q     <= '0;
-      best_lane_q    <= '0;
-      second_lane_q  <= 2'd1;
-      recall_ok_q    <= '0;
     end else begin
-      for (int l = 0; l < 4; l++) begin
-        pending_q[l] <= 3'(pending_in_q[l])
-                   + 3'(route_loading && route_lane == 2'(l))
-                   + 3'(landing_timer[l] != '0)
-                   + 3'(decision_held && !decision_drop && decision_lane == 2'(l));
-        backlog_q[l]   <= 13'(pending_q[l]) * 13'(block_words[l]);
-        work_q[l]      <= 17'(work_in_q[l]) + 17'(backlog_q[l]);
-        excess_q[l]    <= 18'(work_q[l]) - 18'(block_words[l]);
-        recall_ok_q[l] <= !excess_q[l][17] && (excess_q[l][16:0] > min_work_q);
-      end
+      place_ok_q <= place_ok;
       for (int p = 0; p < 2; p++) begin
-        if (work_q[2*p+1] < work_q[2*p]) begin
-          pair_work_q[p]  <= work_q[2*p+1];
+        pair_any_q[p] <= place_ok_q[2*p] || place_ok_q[2*p+1];
+        if (place_ok_q[2*p+1] && (!place_ok_q[2*p] || share_q[2*p+1] < share_q[2*p])) begin
           pair_lane_q[p]  <= 2'(2*p+1);
-          loser_work_q[p] <= work_q[2*p];
-          loser_lane_q[p] <= 2'(2*p);
+          pair_share_q[p] <= share_q[2*p+1];
         end else begin
-          pair_work_q[p]  <= work_q[2*p];
           pair_lane_q[p]  <= 2'(2*p);
-          loser_work_q[p] <= work_q[2*p+1];
-          loser_lane_q[p] <= 2'(2*p+1);
+          pair_share_q[p] <= share_q[2*p];
         end
       end
-      // the runner-up is the other pair's winner or the best one's partner
-      if (pair_work_q[1] < pair_work_q[0]) begin
-        min_work_q    <= pair_work_q[1];
-        best_lane_q   <= pair_lane_q[1];
-        second_lane_q <= (loser_work_q[1] < pair_work_q[0]) ? loser_lane_q[1] : pair_lane_q[0];
+      best_any_q <= |pair_any_q;
+      if (pair_any_q[1] && (!pair_any_q[0] || pair_share_q[1] < pair_share_q[0])) begin
+        best_lane_q <= pair_lane_q[1];
       end else begin
-        min_work_q    <= pair_work_q[0];
-        best_lane_q   <= pair_lane_q[0];
-        second_lane_q <= (loser_work_q[0] <= pair_work_q[1]) ? loser_lane_q[0] : pair_lane_q[1];
+        best_lane_q <= pair_lane_q[0];
       end
     end
   end
 
-  // a lane shows a codeblock in its status a few cycles after the last beat,
-  // and a lane that has just taken a new context does not show it in its
-  // queued work for a few cycles, so the next new context goes to the runner-up
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      for (int l = 0; l < 4; l++) begin
-        avoid_timer[l]   <= '0;
-        landing_timer[l] <= '0;
-      end
-    end else begin
-      for (int l = 0; l < 4; l++) begin
-        if (route_done && route_lane == 2'(l)) begin
-          landing_timer[l] <= 3'd4;
-        end else if (landing_timer[l] != '0) begin
-          landing_timer[l] <= landing_timer[l] - 1'b1;
-        end
-        if (apply_go && action_q == ACT_MISS && action_lane_q == 2'(l)) begin
-          avoid_timer[l] <= 3'd5;
-        end else if (avoid_timer[l] != '0) begin
-          avoid_timer[l] <= avoid_timer[l] - 1'b1;
-        end
-      end
+    for (int m = 0; m < 4; m++) begin
+      target_ok_q[m]    <= empty_any_q[m] && !busy[m];
+      target_share_q[m] <= (empty_any_q[m] && !busy[m]) ? share_q[m] : '1;
     end
   end
 
   always_comb begin
     for (int l = 0; l < 4; l++) begin
-      avoid[l] = (avoid_timer[l] != '0);
+      other_any[l] = 1'b0;
+      for (int m = 0; m < 4; m++) begin
+        if (m != l) begin
+          other_any[l] = other_any[l] || target_ok_q[m];
+        end
+      end
     end
-    target_lane = (avoid[best_lane_q] && !avoid[second_lane_q]) ? second_lane_q : best_lane_q;
+    other_share[0] = min_share(target_share_q[1], min_share(target_share_q[2], target_share_q[3]));
+    other_share[1] = min_share(target_share_q[0], min_share(target_share_q[2], target_share_q[3]));
+    other_share[2] = min_share(target_share_q[3], min_share(target_share_q[0], target_share_q[1]));
+    other_share[3] = min_share(target_share_q[2], min_share(target_share_q[0], target_share_q[1]));
+  end
+
+  // moves: an owned context with no codeblock in flight is recalled when
+  // another lane with an empty slot would still hold less after taking it
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      other_any_q <= '0;
+      move_ok_q   <= '0;
+      for (int l = 0; l < 4; l++) begin
+        other_share_q[l] <= '0;
+      end
+    end else begin
+      for (int l = 0; l < 4; l++) begin
+        other_any_q[l]   <= other_any[l];
+        other_share_q[l] <= other_share[l];
+      end
+      for (int t = 0; t < TAGS; t++) begin
+        move_ok_q[t] <= other_any_q[t / ENTRIES]
+                     && (13'(other_share_q[t / ENTRIES]) + 13'(tag_words[t]) < 13'(share_q[t / ENTRIES]));
+      end
+    end
   end
 
   // victim candidates
@@ -346,8 +360,10 @@ module scheduler
   end
 
   always_comb begin
+    filling_any = 1'b0;
     for (int l = 0; l < 4; l++) begin
-      busy[l] = evict_valid[l] || recall_pending[l] || push_pending[l] || (push_timer[l] != '0);
+      busy[l]     = evict_valid[l] || recall_pending[l] || push_pending[l] || (push_timer[l] != '0);
+      filling_any = filling_any || push_pending[l] || (push_timer[l] != '0);
     end
   end
 
@@ -359,8 +375,19 @@ module scheduler
   assign pick_apb   = apb_go && (!req_go || prefer_apb);
   assign lookup_ctx = pick_apb ? cmd_ctx : req_ctx;
 
-  // lookup; the armed bit matters only for a codeblock, so its read skips
-  // the choice of source
+  // lookup; both sources are compared against the tags at once and the
+  // choice comes last
+  always_comb begin
+    for (int t = 0; t < TAGS; t++) begin
+      match_req[t] = tag_valid[t] && (tag_ctx[t] == req_ctx);
+      match_cmd[t] = tag_valid[t] && (tag_ctx[t] == cmd_ctx);
+    end
+    for (int l = 0; l < 4; l++) begin
+      evict_req[l] = evict_valid[l] && (evict_ctx[l] == req_ctx);
+      evict_cmd[l] = evict_valid[l] && (evict_ctx[l] == cmd_ctx);
+    end
+  end
+
   logic lookup_clk;
 
   clock_gate u_cg_lookup (
@@ -371,51 +398,63 @@ module scheduler
   );
 
   always_ff @(posedge lookup_clk) begin
-    for (int t = 0; t < TAGS; t++) begin
-      match_q[t] <= tag_valid[t] && (tag_ctx[t] == lookup_ctx);
-    end
-    for (int l = 0; l < 4; l++) begin
-      evict_match_q[l] <= evict_valid[l] && (evict_ctx[l] == lookup_ctx);
-    end
-    armed_q <= (arm_change && arm_ctx == req_ctx) ? arm_value : armed[req_ctx];
-    op_ctx  <= lookup_ctx;
-    op_apb  <= pick_apb;
-    op_cmd  <= cmd_op;
+    match_q       <= pick_apb ? match_cmd : match_req;
+    evict_match_q <= pick_apb ? evict_cmd : evict_req;
+    op_ctx        <= lookup_ctx;
+    op_apb        <= pick_apb;
+    op_cmd        <= cmd_op;
   end
 
-  // decide; a tag freed since the lookup no longer counts as a hit
+  // gather the matching tag; a tag freed since the lookup no longer counts as
+  // a hit. Until the decision a tag can only drain, end its fill or end its
+  // eviction, apart from this pipeline's own operation, and a stale copy of
+  // those makes the codeblock wait or stay, so the decision uses the copy
   always_comb begin
     for (int t = 0; t < TAGS; t++) begin
       match_live[t] = match_q[t] && tag_valid[t];
     end
   end
 
-  always_comb begin
-    hit_inflight  = '0;
-    hit_remaining = '0;
-    hit_wb        = 1'b0;
-    hit_filling   = 1'b0;
-    hit_lane      = '0;
-    hit_slot      = '0;
+  logic gather_clk;
+
+  clock_gate u_cg_gather (
+    .clk       (clk),
+    .enable    (state == ST_GATHER),
+    .scan_en   (scan_en),
+    .gated_clk (gather_clk)
+  );
+
+  // the armed bit is read here from the registered context, away from the
+  // request queue's wide fan-out
+  always_ff @(posedge gather_clk) begin
+    armed_q     <= (arm_change && arm_ctx == op_ctx) ? arm_value : armed[op_ctx];
+    hit         <= |match_live;
+    vanished    <= (|match_q) && !(|match_live);
+    evicting    <= |evict_match_q;
+    hit_idle    <= 1'b0;
+    hit_last    <= 1'b0;
+    hit_wb      <= 1'b0;
+    hit_filling <= 1'b0;
+    hit_move    <= 1'b0;
+    hit_lane    <= '0;
+    hit_slot    <= '0;
     for (int t = 0; t < TAGS; t++) begin
       if (match_live[t]) begin
-        hit_inflight  = hit_inflight | tag_inflight[t];
-        hit_remaining = hit_remaining | tag_remaining[t];
-        hit_wb        = hit_wb | tag_wb[t];
-        hit_filling   = hit_filling | tag_filling[t];
-        hit_lane      = hit_lane | 2'(t / ENTRIES);
-        hit_slot      = hit_slot | 4'(t % ENTRIES);
+        hit_idle    <= (tag_inflight[t] == '0);
+        hit_last    <= (tag_remaining[t] == 8'd1);
+        hit_wb      <= tag_wb[t];
+        hit_filling <= tag_filling[t];
+        hit_move    <= move_ok_q[t];
+        hit_lane    <= 2'(t / ENTRIES);
+        hit_slot    <= 4'(t % ENTRIES);
       end
     end
   end
 
-  assign hit      = |match_live;
-  assign vanished = (|match_q) && !hit;
-  assign evicting = |evict_match_q;
-
+  // decide
   always_comb begin
     action      = ACT_WAIT;
-    action_lane = target_lane;
+    action_lane = best_lane_q;
     action_slot = '0;
     if (op_apb) begin
       case (op_cmd)
@@ -433,19 +472,21 @@ module scheduler
     end else if (hit) begin
       action_lane = hit_lane;
       action_slot = hit_slot;
-      if (hit_inflight == '0 && recall_ok_q[hit_lane] && best_lane_q != hit_lane && !busy[hit_lane]) begin
+      if (hit_idle && hit_move && best_lane_q != hit_lane && !busy[hit_lane]) begin
         action = ACT_RECALL;
       end else begin
         action = ACT_HIT;
       end
-    end else if (busy[target_lane]) begin
+    end else if (!best_any_q || busy[best_lane_q] || filling_any) begin
+      // a push in progress changes a share within the next few cycles, so
+      // a new context waits for the shares to settle
       action = ACT_WAIT;
-    end else if (empty_any_q[target_lane]) begin
+    end else if (empty_any_q[best_lane_q]) begin
       action      = ACT_MISS;
-      action_slot = empty_slot_q[target_lane];
-    end else if (lru_any_q[target_lane]) begin
+      action_slot = empty_slot_q[best_lane_q];
+    end else if (lru_any_q[best_lane_q]) begin
       action      = ACT_MISS;
-      action_slot = lru_slot_q[target_lane];
+      action_slot = lru_slot_q[best_lane_q];
     end
   end
 
@@ -454,7 +495,7 @@ module scheduler
       action_q      <= action;
       action_lane_q <= action_lane;
       action_slot_q <= action_slot;
-      action_last_q <= (hit_remaining == 8'd1);
+      action_last_q <= hit_last;
     end
   end
 
@@ -487,8 +528,11 @@ module scheduler
       case (state)
         ST_IDLE: begin
           if (req_go || apb_go) begin
-            state <= ST_DECIDE;
+            state <= ST_GATHER;
           end
+        end
+        ST_GATHER: begin
+          state <= ST_DECIDE;
         end
         ST_DECIDE: begin
           state <= ST_APPLY;
@@ -595,7 +639,6 @@ module scheduler
         evict_ctx[l]     <= '0;
         recall_slot_q[l] <= '0;
         push_timer[l]    <= '0;
-        block_words[l]   <= 10'd64;
       end
     end else begin
       for (int l = 0; l < 4; l++) begin
@@ -613,7 +656,6 @@ module scheduler
         if (fill_valid && fill_lane == 2'(l)) begin
           push_pending[l] <= 1'b0;
           push_timer[l]   <= 3'd4;
-          block_words[l]  <= fill_words;
         end
         if (apply_go && action_lane_q == 2'(l)) begin
           if (action_q == ACT_MISS) begin
@@ -660,6 +702,7 @@ module scheduler
         tag_wb[t]        <= 1'b0;
         tag_wb_done[t]   <= 1'b0;
         tag_filling[t]   <= 1'b0;
+        tag_words[t]     <= '0;
       end
     end else begin
       for (int t = 0; t < TAGS; t++) begin
@@ -671,6 +714,7 @@ module scheduler
           tag_wb[t]        <= 1'b0;
           tag_wb_done[t]   <= 1'b0;
           tag_filling[t]   <= 1'b1;
+          tag_words[t]     <= '0;
         end else begin
           tag_inflight[t] <= tag_inflight[t]
                            + 5'(apply_go && action_q == ACT_HIT && action_onehot[t])
@@ -687,6 +731,7 @@ module scheduler
           if (fill_valid && fill_lane == 2'(t / ENTRIES) && fill_slot == 4'(t % ENTRIES)) begin
             tag_filling[t]   <= 1'b0;
             tag_remaining[t] <= fill_remaining;
+            tag_words[t]     <= fill_words;
             if (fill_remaining == '0) begin
               tag_wb[t] <= 1'b1;
             end
