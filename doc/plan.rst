@@ -216,12 +216,28 @@ Scheduler
 
 A free-running cycle counter gives the time. Each codeblock carries its own
 deadline d0 + r step in the packer's descriptor, and comparisons are modulo
-the counter's width. A codeblock of an owned context goes to its owner. For a
-context that no lane owns, the scheduler picks the lane whose queued work
-(``sch_work`` plus E/64 for each pending codeblock) ends first. When an owned
-context has no codeblock in flight and its owner's queued work ends more than
-one codeblock later than another lane's, the scheduler recalls it and
-assigns it anew once it is free.
+the counter's width. A codeblock of an owned context goes to its owner.
+
+Lanes are balanced by share. The cost of one codeblock of a context is fixed
+when its entry is pushed, as the larger of its output time ceil(e0/64) and
+its load time floor(11 Zc/32) + 1 at three beats in four. A lane's share is
+the sum of the costs of the contexts that it owns. A context that no lane owns
+goes to the lane with the lowest share among the lanes that have an empty
+cache slot (or, when none has, an entry that can be evicted), the lower lane
+on a tie. The distributor waits while that lane has a message outstanding or
+while any push finished less than four cycles ago, so that the shares
+include it. An owned context of lane a with no codeblock in flight is
+recalled when its next codeblock is looked up, if another lane m has an empty
+slot and no message outstanding and share(m) plus the context's cost is
+below share(a). The move then lowers the larger share, so it is never undone
+and moves stop. The shares only steer the choice; every message still passes
+the directory's checks, so ownership does not depend on them.
+
+The distributor serves the encoder stream in order and a lane holds at most
+two codeblocks (the two halves of its codeblock buffer). A lane that is
+full therefore holds the stream, and the other lanes can run dry. The peak
+rate needs codeblocks in an order that keeps every lane supplied, such as
+contexts of equal cost sent in turn.
 
 Throughput
 ----------
