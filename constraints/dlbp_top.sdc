@@ -64,14 +64,24 @@ set_input_delay {*}$core_side -min 0 [get_ports pt_in]
 set_output_delay {*}$core_side -max 500 [get_ports pt_out]
 set_output_delay {*}$core_side -min 0 [get_ports pt_out]
 
-# scan
-set_input_delay {*}$core_side -max 400 [get_ports scan_in]
-set_input_delay {*}$core_side -min 0 [get_ports scan_in]
-set_output_delay {*}$core_side -max 400 [get_ports scan_out]
-set_output_delay {*}$core_side -min 0 [get_ports scan_out]
+# scan, with the pclk domain's chain on the last port pair
+set apb_side [at_mean_arrival pclk]
+set core_scan_in {}
+set core_scan_out {}
+for {set chain 0} {$chain < 39} {incr chain} {
+  lappend core_scan_in [get_ports "scan_in\[$chain\]"]
+  lappend core_scan_out [get_ports "scan_out\[$chain\]"]
+}
+set_input_delay {*}$core_side -max 400 $core_scan_in
+set_input_delay {*}$core_side -min 0 $core_scan_in
+set_output_delay {*}$core_side -max 400 $core_scan_out
+set_output_delay {*}$core_side -min 0 $core_scan_out
+set_input_delay {*}$apb_side -max 400 [get_ports {scan_in[39]}]
+set_input_delay {*}$apb_side -min 0 [get_ports {scan_in[39]}]
+set_output_delay {*}$apb_side -max 400 [get_ports {scan_out[39]}]
+set_output_delay {*}$apb_side -min 0 [get_ports {scan_out[39]}]
 
 # apb
-set apb_side [at_mean_arrival pclk]
 set apb_in [get_ports {apb_psel apb_penable apb_pwrite apb_paddr apb_pwdata}]
 set apb_out [get_ports {apb_prdata apb_pready apb_pslverr}]
 set_input_delay {*}$apb_side -max 4000 $apb_in
@@ -80,8 +90,15 @@ set_output_delay {*}$apb_side -max 4500 $apb_out
 set_output_delay {*}$apb_side -min 0 $apb_out
 
 # resets
-# rst_n and presetn assert asynchronously and reach only the first stage of their
-# two-flop synchronizers, so only a bound on the wire to that stage is kept
+# rst_n and presetn are asynchronous and reach only the first stage of their
+# two-flop synchronizers. Each gets an arrival at the start of its own domain's
+# cycle so that its path is timed at all.
+set_input_delay {*}$core_side -max 0 [get_ports rst_n]
+set_input_delay {*}$core_side -min 0 [get_ports rst_n]
+set_input_delay {*}$apb_side -max 0 [get_ports presetn]
+set_input_delay {*}$apb_side -min 0 [get_ports presetn]
+# the reset edge may fall anywhere in the cycle, so only the wire to the first
+# stage is bounded, and the synchronizer takes the place of a hold check
 set_max_delay 1000 -ignore_clock_latency -from [get_ports {rst_n presetn}]
 set_false_path -hold -from [get_ports {rst_n presetn}]
 

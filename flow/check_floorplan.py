@@ -342,7 +342,7 @@ def reaches_block(layout, loads, pins_of, net, blocks):
             if component in blocks and pin.startswith("scan_in"):
                 return True
             master = layout.components.get(component, ("",))[0]
-            if pin == "A" and re.match(r"(BUF|INV|HB)", master):
+            if pin == "A" and re.match(r"(BUF|CKINV|INV|HB)", master):
                 frontier.append(pins_of.get(component, {}).get("Y"))
     return False
 
@@ -365,7 +365,7 @@ def scan_loads(layout, loads, pins_of, net, scan_out):
             master = layout.components.get(component, ("",))[0]
             if pin == "SI":
                 flops.append(component)
-            elif pin == "A" and re.match(r"(BUF|INV|HB)", master):
+            elif pin == "A" and re.match(r"(BUF|CKINV|INV|HB)", master):
                 frontier.append(pins_of.get(component, {}).get("Y"))
     return flops, ends
 

@@ -13,10 +13,11 @@ foreach lef [split [string trim [expr {[info exists ::env(BLOCK_LEFS)] ? $::env(
   read_lef $lef
 }
 
-# slow corner only: placement is timed at SS
+# one corner a session, SS unless a view of another is written
+set corner [expr {[info exists ::env(CORNER)] ? $::env(CORNER) : "SS"}]
 foreach vt {RVT LVT SLVT} {
   foreach group {AO INVBUF OA SIMPLE SEQ} {
-    read_liberty [lindex [glob $platform/lib/NLDM/asap7sc7p5t_${group}_${vt}_SS_nldm_2*.lib*] 0]
+    read_liberty [lindex [lsort [glob $platform/lib/NLDM/asap7sc7p5t_${group}_${vt}_${corner}_nldm_2*.lib*]] 0]
   }
 }
 foreach macro {fakeram_256x128 fakeregfile_128x64} {

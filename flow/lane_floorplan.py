@@ -91,13 +91,17 @@ def place_macros(facts, core_width, core_height):
     return placed, (inner_left + HALO_X, inner_right - HALO_X)
 
 
-def place_pins(facts, die_width, die_height, span):
+def place_pins(facts, die_width, die_height, span, macros):
     start, end = span
     pins = []
 
-    # north: context push, codeblock writes over the corridor, write-back and scheduler status
+    # north: context push, codeblock writes over the corridor, write-back and scheduler status.
+    # No pin stands over the codeblock buffers, whose tops meet the core's edge: wires
+    # from there could only run down over the macro on M5 and turn at its side.
     north = in_order(facts.ports_matching("|".join(NORTH_ORDER)), NORTH_ORDER)
-    pins += [(n, x, die_height) for n, x in spread(north, start, end, PIN_TRACK)]
+    over_buffers = [(x - HALO_X, x + macro.width + HALO_X) for macro, x, y, orient in macros
+                    if macro.name.startswith("u_cbuf")]
+    pins += [(n, x, die_height) for n, x in spread(north, start, end, PIN_TRACK, over_buffers)]
 
     # south: test and reset west of the clock, output words east of it, scan outputs last
     centre = die_width / 2
@@ -124,7 +128,7 @@ def main(facts_path, plan_path):
     die_width = core_width + 2 * MARGIN
     die_height = core_height + 2 * MARGIN
     macros, span = place_macros(facts, core_width, core_height)
-    pins = place_pins(facts, die_width, die_height, span)
+    pins = place_pins(facts, die_width, die_height, span, macros)
 
     with open(plan_path, "w") as out:
         out.write(f"initialize_floorplan -die_area {{0 0 {fmt(die_width)} {fmt(die_height)}}} "

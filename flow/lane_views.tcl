@@ -8,5 +8,8 @@ read_sdc $::env(SDC)
 source $platform/setRC.tcl
 estimate_parasitics -placement
 
-write_abstract_lef -bloat_occupied_layers $::env(STAGE_DIR)/dlbp_lane.lef
-write_timing_model -library_name dlbp_lane_ss $::env(STAGE_DIR)/dlbp_lane_ss.lib
+set view [string tolower $corner]
+if {$view eq "ss"} {
+  write_abstract_lef -bloat_occupied_layers $::env(STAGE_DIR)/dlbp_lane.lef
+}
+write_timing_model -library_name dlbp_lane_$view $::env(STAGE_DIR)/dlbp_lane_$view.lib

@@ -1,5 +1,7 @@
 source $::env(FLOW_DIR)/kit.tcl
 source $::env(FLOW_DIR)/scan.tcl
+source $::env(FLOW_DIR)/pass_through.tcl
+source $::env(FLOW_DIR)/vt_share.tcl
 
 read_db $::env(STAGE_DIR)/floorplan.odb
 set block [ord::get_db_block]
@@ -9,7 +11,8 @@ set sdc_messages [utl::teeStringEnd]
 source $platform/setRC.tcl
 source_tool_hook place
 
-global_placement -timing_driven -density $::env(PLACE_DENSITY)
+hold_pass_through
+global_placement -timing_driven {*}$::env(PLACE_OPTIONS) -density $::env(PLACE_DENSITY)
 
 # chains by location, then placement again with the chain wires
 write_scan_flops $::env(STAGE_DIR)/scan_flops.txt
@@ -20,11 +23,23 @@ foreach count $::env(SCAN_CHAINS) {
 exec python3 $::env(FLOW_DIR)/scan_chains.py $::env(STAGE_DIR)/scan_flops.txt $::env(STAGE_DIR)/scan_chains.txt \
   {*}$counts >@ stdout
 apply_chains $::env(STAGE_DIR)/scan_chains.txt
-global_placement -timing_driven -incremental -density $::env(PLACE_DENSITY)
+global_placement -timing_driven -incremental {*}$::env(PLACE_OPTIONS) -density $::env(PLACE_DENSITY)
 
-# slew, capacitance and fanout, then every cell on a row, so that the
-# report times a legal placement; new buffers join the supplies
-repair_design
+# pass-through repeaters in the gaps between the lanes
+buffer_pass_through
+source_tool_hook repeaters
+
+# slew, capacitance and long wires, then every cell on a row
+estimate_parasitics -placement
+repair_design -max_wire_length $::env(MAX_WIRE_LENGTH)
+global_connect
+detailed_placement
+
+# setup at the slow corner with sign-off's derates, which the constraints set
+estimate_parasitics -placement
+# the tree is not built yet, so the repair must not lean on clock changes
+repair_timing -setup -skip_last_gasp
+limit_slvt_share $::env(SLVT_MAX_PCT)
 global_connect
 detailed_placement
 

@@ -16,6 +16,11 @@ if {[regexp {There are (\d+) unconstrained endpoints} $unconstrained -> endpoint
   lappend faults "timing: $endpoints unconstrained endpoints, such as [lrange [split [string trim $unconstrained] \n] 1 5]"
 }
 
+# the specification's share of SLVT cells
+if {[slvt_share] > $::env(SLVT_MAX_PCT)} {
+  lappend faults [format "cells: SLVT share %.1f%% is over %s%%" [slvt_share] $::env(SLVT_MAX_PCT)]
+}
+
 # cells on rows, apart, off the macros
 if {[catch {check_placement -verbose} message]} {
   lappend faults "placement: $message"

@@ -12,6 +12,8 @@ set report $::env(STAGE_DIR)/place_timing.rpt
 report_checks -path_delay max -group_path_count 20 -fields {slew cap fanout} -digits 1 > $report
 report_checks -path_delay min -group_path_count 5 -digits 1 >> $report
 report_clock_min_period >> $report
+report_checks -path_delay max -group_path_count 40 -endpoint_path_count 1 -format end \
+  > $::env(STAGE_DIR)/place_endpoints.rpt
 
 set wns [expr {[sta::worst_slack_cmd max] * 1e12}]
 set tns [expr {[sta::total_negative_slack_cmd max] * 1e12}]
@@ -56,6 +58,7 @@ puts $summary [format "utilization_pct %.1f" [expr {100.0 * ($cell_area + $tap_a
 foreach key {cells taps flops scan_flops clock_gates macros} {
   puts $summary "${key} $number($key)"
 }
+puts $summary [format "slvt_pct %.1f" [slvt_share]]
 close $summary
 puts [exec cat $::env(STAGE_DIR)/place_summary.txt]
 

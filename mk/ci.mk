@@ -17,8 +17,6 @@ ci-function:
 ci-lane: place-lane check-floorplan-lane equiv-lane
 
 # constraints and taps of each level before routing
-ci-early: place-lane synth-top
-	signoff run signoff/dlbp_lane.toml --early $(LANE_OUT)/place.def --out $(CI_OUT)/ci_early_lane
-	signoff run signoff/dlbp_top.toml --early $(SYNTH_DIR)/dlbp_top/synth.v --out $(CI_OUT)/ci_early_top
+ci-early: early-lane early-top
 
 .PHONY: ci ci-model ci-function ci-lane ci-early

@@ -12,6 +12,10 @@ LANE_SDC ?= constraints/dlbp_lane.sdc
 TOP_SDC ?= constraints/dlbp_top.sdc
 LANE_DENSITY ?= 0.60
 TOP_DENSITY ?= 0.60
+LANE_PLACE_OPTIONS ?= -routability_driven
+TOP_PLACE_OPTIONS ?=
+# the pass-through spans between lanes are up to 165 um and keep one repeater each
+MAX_WIRE_LENGTH ?= 200
 
 # scan chains of each level's own flops, by clock; the top's other 32 are the lanes'
 LANE_CHAINS := clk=8
@@ -19,10 +23,13 @@ TOP_CHAINS := clk=7 pclk=1
 
 LANE_OUT := $(FLOW_OUT)/dlbp_lane
 TOP_OUT := $(FLOW_OUT)/dlbp_top
-LANE_VIEWS := $(LANE_OUT)/dlbp_lane.lef $(LANE_OUT)/dlbp_lane_ss.lib
+LANE_CORNERS := ss tt ff
+LANE_VIEWS := $(LANE_OUT)/dlbp_lane.lef $(patsubst %,$(LANE_OUT)/dlbp_lane_%.lib,$(LANE_CORNERS))
 
 FLOW_COMMON := flow/kit.tcl flow/plan.py flow/facts.tcl flow/scan.tcl flow/scan_chains.py \
-  flow/place_report.tcl flow/place_checks.tcl $(wildcard tools/pnr_*.tcl)
+  flow/pass_through.tcl flow/vt_share.tcl flow/place_report.tcl flow/place_checks.tcl \
+  $(wildcard tools/pnr_*.tcl)
+PLACE_SETTINGS = $(MAX_WIRE_LENGTH) $(SLVT_MAX_PCT)
 
 flow_env = FLOW_DIR=$(CURDIR)/flow TOOLS_DIR=$(CURDIR)/tools PLATFORM_DIR=$(PLATFORM_DIR) \
   THREADS=$(PNR_THREADS) STAGE_DIR=$(abspath $(1))
@@ -38,45 +45,52 @@ endef
 # the stage's tool writes its database; a failed stage keeps it aside for inspection
 define run_stage
 	$(if $(PNR),,$(error PNR, the place-and-route command, is not set; tools/ names it))
-	cd $(1) && $(flow_env) $(3) $(PNR) $(CURDIR)/flow/$(2).tcl > $(2).log 2>&1 \
-	  || { tail -30 $(2).log; for f in $(4); do [ -f $$f ] && mv $$f $$f.failed; done; exit 1; }
+	cd $(1) && $(flow_env) $(3) $(PNR) $(CURDIR)/flow/$(2).tcl > $(or $(5),$(2)).log 2>&1 \
+	  || { tail -30 $(or $(5),$(2)).log; for f in $(4); do [ -f $$f ] && mv $$f $$f.failed; done; exit 1; }
 endef
 
 FORCE:
 
 # lane
-$(LANE_OUT)/floorplan.stamp: FORCE
+$(LANE_OUT)/floorplan.stamp: FORCE $(LANE_NETLIST)
 	$(call stamp,$(LANE_NETLIST) $(LANE_SDC) flow/lane_floorplan.tcl flow/lane_floorplan.py flow/lane_grid.tcl $(FLOW_COMMON),$(PLATFORM_DIR))
 
 $(LANE_OUT)/floorplan.odb: $(LANE_OUT)/floorplan.stamp
 	$(call run_stage,$(LANE_OUT),lane_floorplan,NETLIST=$(abspath $(LANE_NETLIST)) SDC=$(abspath $(LANE_SDC)),floorplan.odb)
 
 $(LANE_OUT)/place.stamp: FORCE $(LANE_OUT)/floorplan.odb
-	$(call stamp,$(LANE_OUT)/floorplan.odb $(LANE_SDC) flow/place.tcl $(FLOW_COMMON),$(LANE_DENSITY) $(LANE_CHAINS))
+	$(call stamp,$(LANE_OUT)/floorplan.odb $(LANE_SDC) flow/place.tcl $(FLOW_COMMON),$(LANE_DENSITY) $(LANE_CHAINS) $(LANE_PLACE_OPTIONS) $(PLACE_SETTINGS))
 
 $(LANE_OUT)/place.odb: $(LANE_OUT)/place.stamp
-	$(call run_stage,$(LANE_OUT),place,SDC=$(abspath $(LANE_SDC)) PLACE_DENSITY=$(LANE_DENSITY) SCAN_CHAINS='$(LANE_CHAINS)',place.odb)
+	$(call run_stage,$(LANE_OUT),place,SDC=$(abspath $(LANE_SDC)) PLACE_DENSITY=$(LANE_DENSITY) PLACE_OPTIONS='$(LANE_PLACE_OPTIONS)' SCAN_CHAINS='$(LANE_CHAINS)' MAX_WIRE_LENGTH=$(MAX_WIRE_LENGTH) SLVT_MAX_PCT=$(SLVT_MAX_PCT),place.odb)
+$(LANE_OUT)/place.def: $(LANE_OUT)/place.odb
 
-# abstract and slow-corner timing view of the placed lane, for the top
-$(LANE_OUT)/dlbp_lane.lef: $(LANE_OUT)/place.odb flow/lane_views.tcl
-	$(call run_stage,$(LANE_OUT),lane_views,SDC=$(abspath $(LANE_SDC)),dlbp_lane.lef dlbp_lane_ss.lib)
-$(LANE_OUT)/dlbp_lane_ss.lib: $(LANE_OUT)/dlbp_lane.lef
+# abstract of the placed lane, and a timing view for each corner, one session each
+$(LANE_OUT)/dlbp_lane.lef $(LANE_OUT)/dlbp_lane_ss.lib: $(LANE_OUT)/place.odb flow/lane_views.tcl flow/kit.tcl
+	$(call run_stage,$(LANE_OUT),lane_views,SDC=$(abspath $(LANE_SDC)) CORNER=SS,dlbp_lane.lef dlbp_lane_ss.lib,lane_views_ss)
+$(LANE_OUT)/dlbp_lane_tt.lib: $(LANE_OUT)/place.odb flow/lane_views.tcl flow/kit.tcl
+	$(call run_stage,$(LANE_OUT),lane_views,SDC=$(abspath $(LANE_SDC)) CORNER=TT,dlbp_lane_tt.lib,lane_views_tt)
+$(LANE_OUT)/dlbp_lane_ff.lib: $(LANE_OUT)/place.odb flow/lane_views.tcl flow/kit.tcl
+	$(call run_stage,$(LANE_OUT),lane_views,SDC=$(abspath $(LANE_SDC)) CORNER=FF,dlbp_lane_ff.lib,lane_views_ff)
+
+lane-views: $(LANE_VIEWS)
 
 floorplan-lane: $(LANE_OUT)/floorplan.odb
 place-lane: $(LANE_OUT)/place.odb
 
 # top
-$(TOP_OUT)/floorplan.stamp: FORCE $(LANE_VIEWS)
-	$(call stamp,$(TOP_NETLIST) $(TOP_SDC) $(LANE_VIEWS) flow/top_floorplan.tcl flow/top_floorplan.py flow/top_grid.tcl $(FLOW_COMMON),$(PLATFORM_DIR))
+$(TOP_OUT)/floorplan.stamp: FORCE $(TOP_NETLIST) $(LANE_OUT)/dlbp_lane.lef $(LANE_OUT)/dlbp_lane_ss.lib
+	$(call stamp,$(TOP_NETLIST) $(TOP_SDC) $(LANE_OUT)/dlbp_lane.lef $(LANE_OUT)/dlbp_lane_ss.lib flow/top_floorplan.tcl flow/top_floorplan.py flow/top_grid.tcl $(FLOW_COMMON),$(PLATFORM_DIR))
 
 $(TOP_OUT)/floorplan.odb: $(TOP_OUT)/floorplan.stamp
 	$(call run_stage,$(TOP_OUT),top_floorplan,NETLIST=$(abspath $(TOP_NETLIST)) SDC=$(abspath $(TOP_SDC)) BLOCK_LEFS=$(abspath $(LANE_OUT)/dlbp_lane.lef) BLOCK_LIBS=$(abspath $(LANE_OUT)/dlbp_lane_ss.lib),floorplan.odb)
 
 $(TOP_OUT)/place.stamp: FORCE $(TOP_OUT)/floorplan.odb
-	$(call stamp,$(TOP_OUT)/floorplan.odb $(TOP_SDC) flow/place.tcl $(FLOW_COMMON),$(TOP_DENSITY) $(TOP_CHAINS))
+	$(call stamp,$(TOP_OUT)/floorplan.odb $(TOP_SDC) flow/place.tcl $(FLOW_COMMON),$(TOP_DENSITY) $(TOP_CHAINS) $(TOP_PLACE_OPTIONS) $(PLACE_SETTINGS))
 
 $(TOP_OUT)/place.odb: $(TOP_OUT)/place.stamp
-	$(call run_stage,$(TOP_OUT),place,SDC=$(abspath $(TOP_SDC)) PLACE_DENSITY=$(TOP_DENSITY) SCAN_CHAINS='$(TOP_CHAINS)' BLOCK_LEFS=$(abspath $(LANE_OUT)/dlbp_lane.lef) BLOCK_LIBS=$(abspath $(LANE_OUT)/dlbp_lane_ss.lib),place.odb)
+	$(call run_stage,$(TOP_OUT),place,SDC=$(abspath $(TOP_SDC)) PLACE_DENSITY=$(TOP_DENSITY) PLACE_OPTIONS='$(TOP_PLACE_OPTIONS)' SCAN_CHAINS='$(TOP_CHAINS)' MAX_WIRE_LENGTH=$(MAX_WIRE_LENGTH) SLVT_MAX_PCT=$(SLVT_MAX_PCT) BLOCK_LEFS=$(abspath $(LANE_OUT)/dlbp_lane.lef) BLOCK_LIBS=$(abspath $(LANE_OUT)/dlbp_lane_ss.lib),place.odb)
+$(TOP_OUT)/place.def: $(TOP_OUT)/place.odb
 
 floorplan-top: $(TOP_OUT)/floorplan.odb
 place-top: $(TOP_OUT)/place.odb
@@ -98,8 +112,19 @@ picture-lane: $(LANE_OUT)/place.odb
 picture-top: $(TOP_OUT)/place.odb
 	$(call picture,$(abspath $(TOP_OUT)),dlbp_top.png,$(abspath $(LANE_OUT)/dlbp_lane.lef))
 
+# setup and hold across the lane boundaries, the top and its four lanes read flat
+FLAT_INPUTS = TOP_NETLIST=$(abspath $(TOP_OUT)/place.v) TOP_DEF=$(abspath $(TOP_OUT)/place.def) \
+  LANE_NETLIST=$(abspath $(LANE_OUT)/place.v) LANE_DEF=$(abspath $(LANE_OUT)/place.def) SDC=$(abspath $(TOP_SDC))
+
+flat-timing: $(TOP_OUT)/place.odb
+	rm -f $(TOP_OUT)/flat_*.spef $(TOP_OUT)/flat_timing.rpt $(TOP_OUT)/flat_timing_summary.txt
+	$(call run_stage,$(TOP_OUT),flat_timing,$(FLAT_INPUTS) FLAT_LEVEL=lane,,flat_timing_lane)
+	$(call run_stage,$(TOP_OUT),flat_timing,$(FLAT_INPUTS) FLAT_LEVEL=top BLOCK_LEFS=$(abspath $(LANE_OUT)/dlbp_lane.lef),,flat_timing_top)
+	$(call run_stage,$(TOP_OUT),flat_timing,$(FLAT_INPUTS),,flat_timing)
+	cat $(TOP_OUT)/flat_timing_summary.txt
+
 floorplan: floorplan-lane floorplan-top
 place: place-lane place-top
 
-.PHONY: FORCE floorplan place floorplan-lane place-lane floorplan-top place-top \
+.PHONY: FORCE floorplan place floorplan-lane place-lane floorplan-top place-top lane-views flat-timing \
   check-floorplan check-floorplan-lane check-floorplan-top picture-lane picture-top

@@ -61,13 +61,14 @@ equiv-lane: $(SYNTH_DIR)/dlbp_lane/synth.v
 equiv-top: $(SYNTH_DIR)/dlbp_top/synth.v
 	$(call equivalence,dlbp_top)
 
-# constraints against the specification's limits, on the synthesized netlist until a placed DEF exists
-EARLY_lane ?= $(SYNTH_DIR)/dlbp_lane/synth.v
+# constraints and taps against the specification's limits: the lane on its placed DEF,
+# the top on its netlist, with the placed lane's views for every corner
+EARLY_lane ?= $(BUILD)/flow/dlbp_lane/place.def
 EARLY_top ?= $(SYNTH_DIR)/dlbp_top/synth.v
 
 early-lane: $(EARLY_lane)
-	signoff run -j 2 signoff/dlbp_lane.toml --early $(EARLY_lane) --out $(BUILD)/signoff/synth_early_lane
-early-top: $(EARLY_top)
-	signoff run -j 2 signoff/dlbp_top.toml --early $(EARLY_top) --out $(BUILD)/signoff/synth_early_top
+	signoff run -j 2 signoff/dlbp_lane.toml --early $(EARLY_lane) --out $(BUILD)/signoff/flow_early_lane
+early-top: $(EARLY_top) $(LANE_VIEWS)
+	signoff run -j 2 signoff/dlbp_top.toml --early $(EARLY_top) --out $(BUILD)/signoff/flow_early_top
 
 .PHONY: synth synth-lane synth-top equiv-lane equiv-top early-lane early-top
