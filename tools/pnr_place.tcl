@@ -1,6 +1,5 @@
 # The distributor broadcast and the context push keep to M6 and M7, the
 # tracks that the top's floorplan reserves for them over the lanes' north band.
-# The pass-through between its two stages crosses the whole die on the same layers.
 set upper_nets {}
 foreach inst [[ord::get_db_block] getInsts] {
   if {[[$inst getMaster] getName] eq "dlbp_lane"} {
@@ -8,11 +7,6 @@ foreach inst [[ord::get_db_block] getInsts] {
       if {[regexp {^(cbw_|ctx_push_)} [[$iterm getMTerm] getName]] && [$iterm getNet] ne "NULL"} {
         lappend upper_nets [[$iterm getNet] getName]
       }
-    }
-  } elseif {[string match u_pt_stage1.* [$inst getName]]} {
-    set output [$inst findITerm QN]
-    if {$output ne "NULL" && [$output getNet] ne "NULL"} {
-      lappend upper_nets [[$output getNet] getName]
     }
   }
 }
