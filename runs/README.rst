@@ -1,0 +1,63 @@
+Runs
+====
+
+Every run that decided something, at the slow corner (SS, 0.63 V, 100 C)
+with 5% OCV, a 10% derate on the SRAMs and 30 ps of setup uncertainty.
+Before the clock tree, clocks are ideal and hold is read at input ports
+only. Congestion is the router's estimate of the worst spot against the
+capacity that detailed routing fills with ease. Figures that time through
+the SRAMs rest on their typical-only views and are estimates.
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - level
+     - stage reached
+     - WNS (ps)
+     - TNS (ps)
+     - hold (ps)
+     - overflow
+     - DRC
+     - area (um2)
+     - record
+   * - L0
+     - lane, 8 entries
+     - global placement
+     - -37.5
+     - -70.7
+     - -8.0
+     - 133% at one spot
+     - not routed
+     - 23,199
+     - `First placement <01_first_placement.rst>`_
+   * - T0
+     - top
+     - global placement, stopped at its checks
+     - -330.2
+     - -20,428.8
+     - -9.6
+     - 121% at one spot
+     - not routed
+     - 150,861
+     - `First placement <01_first_placement.rst>`_
+   * - L6
+     - lane, 4 entries
+     - placement with repair
+     - +51.7
+     - 0
+     - -9.7
+     - 136% at one spot
+     - not routed
+     - 22,578
+     - `Placement with repair <02_placement_repair.rst>`_
+   * - T8
+     - top
+     - placement with repair
+     - -66.6
+     - -540.4
+     - -4.6
+     - 121% at one spot
+     - not routed
+     - 147,678
+     - `Placement with repair <02_placement_repair.rst>`_
