@@ -37,10 +37,11 @@ module apb_core (
 
   localparam logic [31:0] ID_VALUE = 32'h444C_4250;
 
-  typedef enum logic [2:0] {
+  typedef enum logic [3:0] {
     ST_WAIT_LOW,
     ST_IDLE,
     ST_DECODE,
+    ST_READ,
     ST_CHECK,
     ST_COMMAND,
     ST_READ_WAIT,
@@ -78,6 +79,7 @@ module apb_core (
   logic [31:0] refused;
   logic [31:0] misses    [CELLS];
   logic [31:0] read_mux;
+  logic [31:0] read_q;
   logic        command_running;
 
   // parameter check
@@ -157,6 +159,11 @@ module apb_core (
     end
   end
 
+  // a register read answers one cycle after the decode, from a flop
+  always_ff @(posedge clk) begin
+    read_q <= read_mux;
+  end
+
   // transfer sequence
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -191,6 +198,8 @@ module apb_core (
           end else if (!held_write && sel_owned) begin
             owned_req <= 1'b1;
             state     <= ST_OWNED_WAIT;
+          end else if (!held_write) begin
+            state <= ST_READ;
           end
         end
         ST_CHECK: begin
@@ -271,12 +280,13 @@ module apb_core (
             finish       = 1'b1;
             finish_error = !(sel_stage || sel_dropped || sel_length || sel_refused || sel_misses);
           end
-        end else if (!sel_owned) begin
-          finish       = 1'b1;
-          finish_error = !(sel_id || sel_status || sel_time || sel_stage || sel_command || sel_armed
-                           || sel_dropped || sel_length || sel_refused || sel_misses);
-          finish_data  = read_mux;
         end
+      end
+      ST_READ: begin
+        finish       = 1'b1;
+        finish_error = !(sel_id || sel_status || sel_time || sel_stage || sel_command || sel_armed
+                         || sel_dropped || sel_length || sel_refused || sel_misses);
+        finish_data  = read_q;
       end
       ST_CHECK: begin
         if (check_step == 5'd19 && !check_ok) begin
@@ -387,7 +397,6 @@ module apb_core (
           zc_times_20 <= 14'(field_zc) * 14'd20;
           zc_times_66 <= 15'(field_zc) * 15'd66;
           qm_layers   <= 7'(field_qm) * 7'(field_layers);
-          e_second    <= 17'(field_e0) + 17'(field_qm) * 17'(field_layers);
           if (!(field_qm == 4'd1 || field_qm == 4'd2 || field_qm == 4'd4 || field_qm == 4'd6 || field_qm == 4'd8)
               || field_layers == 3'd0 || field_layers > 3'd4
               || field_zc < 9'd2 || field_zc > 9'd384 || !zc_lifting
@@ -398,18 +407,19 @@ module apb_core (
           end
         end
         5'd1: begin
+          e_second <= 17'(field_e0) + 17'(qm_layers);
           if (field_ncb > zc_times_66 || field_ncb < 15'd64) begin
             check_ok <= 1'b0;
           end
           if (field_filler != '0 && (15'(zc_times_20) < field_filler + 15'd64 || 16'(zc_times_20) + 16'd64 > 16'(field_ncb))) begin
             check_ok <= 1'b0;
           end
-          if (field_split < field_c && 32'(e_second) > E_MAX) begin
-            check_ok <= 1'b0;
-          end
         end
         5'd18: begin
           if (remainder != '0) begin
+            check_ok <= 1'b0;
+          end
+          if (field_split < field_c && 32'(e_second) > E_MAX) begin
             check_ok <= 1'b0;
           end
         end
@@ -432,9 +442,26 @@ module apb_core (
   logic [2:0] length_pending;
   logic       length_event;
 
-  assign clear_dropped = (state == ST_DECODE) && held_write && sel_dropped;
-  assign clear_length  = (state == ST_DECODE) && held_write && sel_length;
-  assign clear_refused = (state == ST_DECODE) && held_write && sel_refused;
+  logic [CELLS-1:0] clear_misses;
+
+  // a clearing write takes effect one cycle after its decode, from flops,
+  // since every clear fans out to a whole counter
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      clear_dropped <= 1'b0;
+      clear_length  <= 1'b0;
+      clear_refused <= 1'b0;
+      clear_misses  <= '0;
+    end else begin
+      clear_dropped <= (state == ST_DECODE) && held_write && sel_dropped;
+      clear_length  <= (state == ST_DECODE) && held_write && sel_length;
+      clear_refused <= (state == ST_DECODE) && held_write && sel_refused;
+      for (int k = 0; k < CELLS; k++) begin
+        clear_misses[k] <= (state == ST_DECODE) && held_write && sel_misses && (word[3:0] == 4'(k));
+      end
+    end
+  end
+
   assign refuse_event  = refuse_now || (state == ST_COMMAND && cmd_ack && cmd_refused);
 
   event_counter u_dropped (
@@ -504,7 +531,7 @@ module apb_core (
       .clk      (clk),
       .rst_n    (rst_n),
       .scan_en  (scan_en),
-      .clear    ((state == ST_DECODE) && held_write && sel_misses && (word[3:0] == 4'(k))),
+      .clear    (clear_misses[k]),
       .event_in (miss_q && (miss_cell_q == 4'(k))),
       .count    (misses[k])
     );

@@ -61,10 +61,10 @@ module dlbp_top #(
   logic         decision_take;
   logic [3:0]   cbw_valid;
   logic [3:0]   cbw_ready;
-  logic [255:0] cbw_data;
-  logic         cbw_last;
-  logic [3:0]   cbw_slot;
-  logic [7:0]   cbw_ctx;
+  logic [1:0][255:0] cbw_data;
+  logic [1:0]   cbw_last;
+  logic [1:0][3:0] cbw_slot;
+  logic [1:0][7:0] cbw_ctx;
 
   // scheduler and context table
   logic [31:0]       now;
@@ -633,10 +633,10 @@ module dlbp_top #(
     .scan_out          (scan_out[7:0]),
     .cbw_valid         (cbw_valid[0]),
     .cbw_ready         (cbw_ready[0]),
-    .cbw_data          (cbw_data),
-    .cbw_last          (cbw_last),
-    .cbw_slot          (cbw_slot),
-    .cbw_ctx           (cbw_ctx),
+    .cbw_data          (cbw_data[0]),
+    .cbw_last          (cbw_last[0]),
+    .cbw_slot          (cbw_slot[0]),
+    .cbw_ctx           (cbw_ctx[0]),
     .ctx_push_valid    (lane_push_valid[0]),
     .ctx_push_slot     (lane_push_slot[0]),
     .ctx_push_ctx      (lane_push_ctx[0]),
@@ -673,10 +673,10 @@ module dlbp_top #(
     .scan_out          (scan_out[15:8]),
     .cbw_valid         (cbw_valid[1]),
     .cbw_ready         (cbw_ready[1]),
-    .cbw_data          (cbw_data),
-    .cbw_last          (cbw_last),
-    .cbw_slot          (cbw_slot),
-    .cbw_ctx           (cbw_ctx),
+    .cbw_data          (cbw_data[0]),
+    .cbw_last          (cbw_last[0]),
+    .cbw_slot          (cbw_slot[0]),
+    .cbw_ctx           (cbw_ctx[0]),
     .ctx_push_valid    (lane_push_valid[1]),
     .ctx_push_slot     (lane_push_slot[1]),
     .ctx_push_ctx      (lane_push_ctx[1]),
@@ -713,10 +713,10 @@ module dlbp_top #(
     .scan_out          (scan_out[23:16]),
     .cbw_valid         (cbw_valid[2]),
     .cbw_ready         (cbw_ready[2]),
-    .cbw_data          (cbw_data),
-    .cbw_last          (cbw_last),
-    .cbw_slot          (cbw_slot),
-    .cbw_ctx           (cbw_ctx),
+    .cbw_data          (cbw_data[1]),
+    .cbw_last          (cbw_last[1]),
+    .cbw_slot          (cbw_slot[1]),
+    .cbw_ctx           (cbw_ctx[1]),
     .ctx_push_valid    (lane_push_valid[2]),
     .ctx_push_slot     (lane_push_slot[2]),
     .ctx_push_ctx      (lane_push_ctx[2]),
@@ -753,10 +753,10 @@ module dlbp_top #(
     .scan_out          (scan_out[31:24]),
     .cbw_valid         (cbw_valid[3]),
     .cbw_ready         (cbw_ready[3]),
-    .cbw_data          (cbw_data),
-    .cbw_last          (cbw_last),
-    .cbw_slot          (cbw_slot),
-    .cbw_ctx           (cbw_ctx),
+    .cbw_data          (cbw_data[1]),
+    .cbw_last          (cbw_last[1]),
+    .cbw_slot          (cbw_slot[1]),
+    .cbw_ctx           (cbw_ctx[1]),
     .ctx_push_valid    (lane_push_valid[3]),
     .ctx_push_slot     (lane_push_slot[3]),
     .ctx_push_ctx      (lane_push_ctx[3]),

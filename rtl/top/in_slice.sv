@@ -104,14 +104,15 @@ module in_slice #(
     end
   end
 
-  // ready for the next cycle; the count includes this cycle's pop, so the
-  // lanes' ready reaches this flop through the distributor
+  // ready for the next cycle counts this cycle's pushes but not its pops, so
+  // neither the lanes' ready nor the scheduler reaches this flop; at full rate
+  // the queue settles two entries deep
   always_ff @(posedge clk) begin
     if (!port_rst_n || !rst_n || !lanes_up) begin
       s_axis_tready <= 1'b0;
     end else begin
-      s_axis_tready <= (count_next < (PW+1)'(DEPTH))
-                    && (req_count_next < (RPW+1)'(REQ_DEPTH));
+      s_axis_tready <= (count + (PW+1)'(push) < (PW+1)'(DEPTH))
+                    && (req_count + (RPW+1)'(req_push) < (RPW+1)'(REQ_DEPTH));
     end
   end
 

@@ -61,10 +61,6 @@ module scheduler
 
   localparam int TAGS = LANES * ENTRIES;
 
-  function automatic logic [11:0] min_share(logic [11:0] a, logic [11:0] b);
-    return (b < a) ? b : a;
-  endfunction
-
   localparam logic [1:0] TABLE_PUSH  = 2'd0;
   localparam logic [1:0] TABLE_WRITE = 2'd1;
   localparam logic [1:0] TABLE_READ  = 2'd2;
@@ -127,6 +123,7 @@ module scheduler
   logic [11:0]      share_q       [4];
   logic [3:0]       target_ok_q;
   logic [11:0]      target_share_q [4];
+  logic             target_below [4][4];
   logic [3:0]       other_any;
   logic [11:0]      other_share   [4];
   logic [3:0]       place_ok;
@@ -156,10 +153,15 @@ module scheduler
   logic [3:0]       evict_cmd;
   logic [TAGS-1:0]  match_q;
   logic [3:0]       evict_match_q;
+  logic [15:0]      armed_row_q;
   logic             armed_q;
   logic             arm_change;
   logic             arm_value;
   logic [7:0]       arm_ctx;
+  logic             arm_late_change;
+  logic             arm_late_value;
+  logic [7:0]       arm_late_ctx;
+  logic             take_request;
   action_t          action;
   action_t          action_q;
   logic [1:0]       action_lane;
@@ -295,10 +297,31 @@ module scheduler
         end
       end
     end
-    other_share[0] = min_share(target_share_q[1], min_share(target_share_q[2], target_share_q[3]));
-    other_share[1] = min_share(target_share_q[0], min_share(target_share_q[2], target_share_q[3]));
-    other_share[2] = min_share(target_share_q[3], min_share(target_share_q[0], target_share_q[1]));
-    other_share[3] = min_share(target_share_q[2], min_share(target_share_q[0], target_share_q[1]));
+  end
+
+  // the lowest target share seen from each lane; the six pairs are compared
+  // side by side, so the choice is one comparison deep
+  always_comb begin
+    for (int i = 0; i < 4; i++) begin
+      for (int j = i + 1; j < 4; j++) begin
+        target_below[i][j] = (target_share_q[i] <= target_share_q[j]);
+        target_below[j][i] = !target_below[i][j];
+      end
+      target_below[i][i] = 1'b1;
+    end
+    for (int l = 0; l < 4; l++) begin
+      other_share[l] = '0;
+      for (int m = 0; m < 4; m++) begin
+        logic lowest;
+        lowest = (m != l);
+        for (int k = 0; k < 4; k++) begin
+          if (k != l && !target_below[m][k]) begin
+            lowest = 1'b0;
+          end
+        end
+        other_share[l] = other_share[l] | (lowest ? target_share_q[m] : 12'd0);
+      end
+    end
   end
 
   // moves: an owned context with no codeblock in flight is recalled when
@@ -398,6 +421,7 @@ module scheduler
   );
 
   always_ff @(posedge lookup_clk) begin
+    armed_row_q   <= armed[16*req_ctx[7:4] +: 16];
     match_q       <= pick_apb ? match_cmd : match_req;
     evict_match_q <= pick_apb ? evict_cmd : evict_req;
     op_ctx        <= lookup_ctx;
@@ -424,10 +448,18 @@ module scheduler
     .gated_clk (gather_clk)
   );
 
-  // the armed bit is read here from the registered context, away from the
-  // request queue's wide fan-out
+  // the armed bit comes from the row of sixteen taken at the lookup, so the
+  // wide select is split over two cycles. A change that reached the armed
+  // bits in the lookup cycle is missing from that row and is taken from its
+  // delayed copy. A command reads no armed bit.
   always_ff @(posedge gather_clk) begin
-    armed_q     <= (arm_change && arm_ctx == op_ctx) ? arm_value : armed[op_ctx];
+    if (arm_change && arm_ctx == op_ctx) begin
+      armed_q <= arm_value;
+    end else if (arm_late_change && arm_late_ctx == op_ctx) begin
+      armed_q <= arm_late_value;
+    end else begin
+      armed_q <= armed_row_q[op_ctx[3:0]];
+    end
     hit         <= |match_live;
     vanished    <= (|match_q) && !(|match_live);
     evicting    <= |evict_match_q;
@@ -549,8 +581,18 @@ module scheduler
     end
   end
 
-  assign req_pop = apply_go && !op_apb
-                && (action_q == ACT_HIT || action_q == ACT_MISS || action_q == ACT_DROP);
+  assign take_request = apply_go && !op_apb
+                     && (action_q == ACT_HIT || action_q == ACT_MISS || action_q == ACT_DROP);
+
+  // the request queue pops one cycle after the decision, from a flop; the
+  // held decision keeps the next lookup off the queue's head until then
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      req_pop <= 1'b0;
+    end else begin
+      req_pop <= take_request;
+    end
+  end
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -573,7 +615,7 @@ module scheduler
       decision_lane     <= '0;
       decision_slot     <= '0;
       decision_ctx      <= '0;
-    end else if (req_pop) begin
+    end else if (take_request) begin
       decision_held     <= 1'b1;
       decision_released <= (action_q != ACT_MISS);
       decision_drop     <= (action_q == ACT_DROP);
@@ -755,10 +797,16 @@ module scheduler
   // 256 bits one cycle later, so the next lookup takes it from that register
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      arm_change <= 1'b0;
-      arm_value  <= 1'b0;
-      arm_ctx    <= '0;
+      arm_change      <= 1'b0;
+      arm_value       <= 1'b0;
+      arm_ctx         <= '0;
+      arm_late_change <= 1'b0;
+      arm_late_value  <= 1'b0;
+      arm_late_ctx    <= '0;
     end else begin
+      arm_late_change <= arm_change;
+      arm_late_value  <= arm_value;
+      arm_late_ctx    <= arm_ctx;
       arm_change <= apply_go && (action_q == ACT_WRITE || action_q == ACT_DISARM
                                  || (action_q == ACT_HIT && action_last_q));
       arm_value  <= (action_q == ACT_WRITE);

@@ -142,6 +142,114 @@ module top_directory_tb #(
     end
   end
 
+  // share rule, checked against the directory's own tags once they have
+  // been still long enough to have passed the scheduler's share pipeline:
+  // a new context goes to the lowest share among the lanes with room, the
+  // lower lane on a tie, and a recall moves a context only to a lane whose
+  // share plus the context's cost stays below the owner's share
+  localparam int TAGS    = 4 * ENTRIES;
+  localparam int SETTLED = 8;
+
+  int          share_placements = 0;
+  int          share_moves      = 0;
+  int          share_errors     = 0;
+  int          tags_still       = 0;
+  int          room_still       = 0;
+  logic [31:0] tags_sum_last    = '0;
+  logic [31:0] room_sum_last    = '0;
+
+  function automatic int context_cost(context_t c);
+    int output_time;
+    int load_time;
+    output_time = (c.e0 + 63) / 64;
+    load_time   = (11 * c.zc) / 32 + 1;
+    return (output_time > load_time) ? output_time : load_time;
+  endfunction
+
+  always @(posedge clk) begin
+    int          share [4];
+    logic [3:0]  empty;
+    logic [3:0]  evictable;
+    logic [3:0]  room;
+    logic [31:0] tags_sum;
+    logic [31:0] room_sum;
+    int          expected;
+    if (checking) begin
+      tags_sum = '0;
+      room_sum = '0;
+      for (int l = 0; l < 4; l++) begin
+        share[l]     = 0;
+        empty[l]     = 1'b0;
+        evictable[l] = 1'b0;
+        for (int s = 0; s < ENTRIES; s++) begin
+          int t;
+          t = l * ENTRIES + s;
+          if (u_dut.u_scheduler.tag_valid[t]) begin
+            share[l] += int'(u_dut.u_scheduler.tag_words[t]);
+            if (!u_dut.u_scheduler.tag_wb[t] && !u_dut.u_scheduler.tag_filling[t]
+                && u_dut.u_scheduler.tag_inflight[t] == '0) begin
+              evictable[l] = 1'b1;
+            end
+            if (!u_dut.u_scheduler.tag_filling[t]
+                && int'(u_dut.u_scheduler.tag_words[t]) != context_cost(cfg[u_dut.u_scheduler.tag_ctx[t]])) begin
+              share_errors++;
+              $error("context %0d costs %0d in the directory, expected %0d", u_dut.u_scheduler.tag_ctx[t],
+                     u_dut.u_scheduler.tag_words[t], context_cost(cfg[u_dut.u_scheduler.tag_ctx[t]]));
+            end
+          end else begin
+            empty[l] = 1'b1;
+          end
+          tags_sum = tags_sum * 33 + {u_dut.u_scheduler.tag_valid[t], u_dut.u_scheduler.tag_words[t]};
+        end
+      end
+      room = (|empty) ? empty : evictable;
+      for (int l = 0; l < 4; l++) begin
+        room_sum = room_sum * 5 + {room[l], u_dut.u_scheduler.busy[l]};
+      end
+      tags_still <= (tags_sum == tags_sum_last) ? tags_still + 1 : 0;
+      room_still <= (room_sum == room_sum_last) ? room_still + 1 : 0;
+      tags_sum_last <= tags_sum;
+      room_sum_last <= room_sum;
+
+      if (u_dut.u_scheduler.state.name() == "ST_DECIDE" && tags_still >= SETTLED && room_still >= SETTLED) begin
+        if (u_dut.u_scheduler.action.name() == "ACT_MISS") begin
+          expected = -1;
+          for (int l = 0; l < 4; l++) begin
+            if (room[l] && (expected < 0 || share[l] < share[expected])) begin
+              expected = l;
+            end
+          end
+          share_placements++;
+          if (int'(u_dut.u_scheduler.action_lane) != expected) begin
+            share_errors++;
+            $error("context %0d placed in lane %0d, expected lane %0d (shares %0d %0d %0d %0d, room %b)",
+                   u_dut.u_scheduler.op_ctx, u_dut.u_scheduler.action_lane, expected,
+                   share[0], share[1], share[2], share[3], room);
+          end
+        end
+        if (u_dut.u_scheduler.action.name() == "ACT_RECALL") begin
+          int   owner;
+          int   cost;
+          logic lowers;
+          owner  = int'(u_dut.u_scheduler.hit_lane);
+          cost   = int'(u_dut.u_scheduler.tag_words[owner * ENTRIES + int'(u_dut.u_scheduler.hit_slot)]);
+          lowers = 1'b0;
+          for (int m = 0; m < 4; m++) begin
+            if (m != owner && empty[m] && share[m] + cost < share[owner]) begin
+              lowers = 1'b1;
+            end
+          end
+          share_moves++;
+          if (!lowers) begin
+            share_errors++;
+            $error("context %0d recalled from lane %0d though no move lowers its share (shares %0d %0d %0d %0d, cost %0d)",
+                   u_dut.u_scheduler.op_ctx, owner, share[0], share[1], share[2], share[3], cost);
+          end
+        end
+      end
+    end
+  end
+
   // trace of the scheduler's decisions for one context
   int trace_ctx = -1;
 
@@ -478,6 +586,12 @@ module top_directory_tb #(
     if ($test$plusargs("expect_recalls")) begin
       check(recalls > 0, "no recall");
     end
+    $display("share rule: %0d placements and %0d moves checked", share_placements, share_moves);
+    check(share_placements > 0, "no placement was checked against the share rule");
+    if ($test$plusargs("expect_moves")) begin
+      check(share_moves > 0, "no move was checked against the share rule");
+    end
+    errors += share_errors;
     if (errors == 0) begin
       $display("PASS top_directory_tb");
     end else begin

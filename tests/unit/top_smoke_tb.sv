@@ -1,7 +1,7 @@
 `timescale 1ns/1ps
 
 module top_smoke_tb #(
-  parameter int ENTRIES = 8
+  parameter int ENTRIES = dlbp_pkg::CACHE_ENTRIES
 );
 
   import dlbp_pkg::*;
