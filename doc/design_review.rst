@@ -4,9 +4,10 @@ Design review
 The plan was reviewed twice against the requirements, each time by working
 concrete cases through it. Each finding below is a fault shown by such a
 case. Findings R1 to R10 come from the first review and S1 to S5 from the
-second, which also changed four fixes of the first. The runs named in the
-last column are those of the verification plan (Verification, section
-Testbench).
+second, which also changed four fixes of the first. Q1 to Q8 come from a
+review of the plan as changed by those fixes, and Q2 and Q6 remain open.
+The runs named in the last column are those of the verification plan
+(Verification, section Testbench) and the placement runs of the project.
 
 .. list-table::
    :header-rows: 1
@@ -170,3 +171,90 @@ Testbench).
        clears when the last one is assigned, so the early codeblock is
        dropped and counted.
      - ``reuse``, ``messages`` model
+   * - Q1
+     - The floorplan was still sized for 26,000 cells of 0.14 um2, while the
+       four-entry lane synthesized at about 30,000 cells, a third of them
+       flops. By
+       the plan's own figures the lane would have been at 55.4% against the
+       52% target, with the outline about to be frozen.
+     - high
+     - The flow derives the lane's outline from the synthesized cell area at
+       52%, and the top's from the lane. The plan's floorplan table gives the
+       first estimate beside the sizes that the flow uses, with the north
+       strip, the revision B cut and the side pin limit recomputed for the
+       new height.
+     - run L6, ``floorplan check``
+   * - Q2
+     - The recall rule turns a cache hit into a move. Lane 0 owns A and E
+       (share 8), lanes 1 and 2 own one context of cost 4 each and lane 3
+       none. Codeblock A1 would hit on lane 0, but A is recalled, and the
+       in-order stream stops for the round trip while lanes 1 and 2 run dry.
+       A move can also be undone when the old owner's share falls.
+     - medium
+     - Open, with no RTL change in this round. The plan (Fritzlar-DLBP,
+       section Scheduler) now states that a recall costs the round trip of
+       write-back, table write, release and push, during which the stream
+       waits, and that a move can be undone.
+     - open
+   * - Q3
+     - A 1-beat codeblock of a new context X, assigned to the slot of a
+       victim V, can reach the lane before its push. If the select stage
+       stalled only while its entry was being filled, it would start X with
+       V's fields.
+     - medium
+     - Already handled in the RTL. The lane starts a codeblock only when its
+       slot is valid and the slot's context equals ``cbw_ctx``, so a
+       codeblock that arrives before its push waits. The plan states this
+       hit test (Fritzlar-DLBP, section Context cache and ownership).
+     - lane front unit testbench (case "codeblock before its push"),
+       ``eviction``
+   * - Q4
+     - The push and write-back registers of the pipelined top were missing
+       from the plan. Ports and budgets implied a single-cycle route of at
+       least 425 um from the table to lane 0, and the 4-cycle constants of
+       the message rules were not derived from any latency.
+     - medium
+     - The plan gives the registers' places, a cycle table of push, recall
+       and write-back, and their reset (the core reset, like the rest of the
+       top's control state). The 4 cycles count from the push's fill notice
+       (Fritzlar-DLBP, section Context links).
+     - run T8, ``flat timing``
+   * - Q5
+     - The sustained workload asked for codewords of whole beats, but every
+       codeblock ends with its own beat. With C 2, Qm 6 and E 1,152 a
+       codeword of 9 beats of data is sent in 10, so the goal of 256 cannot
+       be met.
+     - medium
+     - The workload is defined with every codeblock's E a multiple of 256
+       bits, mixed lifting sizes, Qm and layer counts, and all four lanes
+       kept supplied. The ``workload`` case uses E 11,520 for every context.
+     - ``workload``
+   * - Q6
+     - Four contexts of Qm 6, E 32,766 and Zc 360 sent in turn give each lane
+       consecutive codeblocks of one context with 2 S = 132, so each waits
+       for the previous one to be read. A lane then gives 34.8 bits a cycle.
+     - low
+     - Open, a deviation from requirement 2 at the largest Qm 6 sizes, with
+       no fix in this round. The limit is stated in Ports and registers,
+       section Interleaver ring.
+     - open
+   * - Q7
+     - With R below 64 bits the writer takes one row a cycle, which the
+       cycle model left out. For Qm 8 and E 64 the model let the read start
+       at U + 2, while row 7 can only be read from U + 9, and it admitted the
+       next codeblock while the writer was still busy.
+     - medium
+     - The RTL's reader already waits on the writer's progress registers, so
+       no stale row is read. The cycle model adds T_j >= U_j + Qm_j - 1 + P
+       and U_(j+1) >= U_j + max(L_j, Qm_j).
+     - ``continuity`` (rows below 64 bits)
+   * - Q8
+     - A codeblock of a context whose last codeblock has been assigned, sent
+       while that context is being written back, was both dropped at the
+       normal rate (Errors) and held at the distributor until the release
+       (Shared resources).
+     - low
+     - The RTL checks the armed bit first and drops such a codeblock at
+       once, also during the write-back. Errors and Shared resources now say
+       so.
+     - ``reuse``

@@ -275,9 +275,10 @@ Errors
    * - condition
      - outcome
    * - codeblock for a context that is not armed
-     - All its beats are taken and discarded, and DROPPED counts one. This
-       includes a codeblock that arrives after the codeword's last one has
-       been assigned.
+     - All its beats are taken and discarded at once, and DROPPED counts
+       one. This includes a codeblock that arrives after the codeword's last
+       one has been assigned, also while that context is still being
+       written back.
    * - wrong beat count (the beats up to ``s_axis_tlast`` differ from
        ceil(66 Zc/256))
      - The codeblock keeps its place: r and the scrambler state advance as
@@ -334,8 +335,10 @@ below. An order not listed here is free.
        disarm is refused.
    * - codeblock for a context that a COMMAND write is writing, or whose
        entry is being written back
-     - The codeblock waits at the distributor (``s_axis_tready`` low) until
-       the write, or the write-back and the release of ownership, is done.
+     - The armed bit is checked first, and a codeblock of an unarmed context
+       is dropped at once (see Errors). An armed one waits at the
+       distributor (``s_axis_tready`` low) until the write, or the
+       write-back and the release of ownership, is done.
    * - table port: write-back, push read and APB command
      - One access a cycle, in this order of priority: write-back, push read,
        APB command. An APB write against a write-back of another context is
@@ -416,8 +419,9 @@ for example, give at most 240).
 
 The throughput figure is printed by the sustained workload as
 ``FIGURE peak_bits_per_cycle``. It is the payload bits of the mapper stream
-divided by the cycles of a window in which all four lanes stay loaded, with
-codewords of whole beats and mixed codeblock sizes. The goal is 256.
+divided by the cycles of a window in which all four lanes are kept
+supplied, every codeblock's E is a multiple of 256 bits, and the codeblocks
+mix lifting sizes, Qm and layer counts. The goal is 256.
 
 Interleaver ring
 ~~~~~~~~~~~~~~~~
@@ -444,24 +448,31 @@ word completed by the selected word of cycle t can be read from cycle t + P,
 with P = 2. Each of U_j and T_j is the earliest cycle that satisfies all of
 
 * T_j >= U_j + D_j - 1 + P
+* T_j >= U_j + Qm_j - 1 + P
 * T_j >= T_(j-1) + L_(j-1)
-* U_j >= U_(j-1) + L_(j-1)
+* U_j >= U_(j-1) + max(L_(j-1), Qm_(j-1))
 * in cycle U_j fewer than three codeblocks hold ring words, and S_j words are
   free in every bank
 * in cycle U_j codeblock j is loaded, its context is in the lane's cache, and
   the lane has output credit
 
+The terms in Qm matter only when R_j is below 64 bits, because the writer
+then writes one row a cycle and the read stage waits until every row has
+been written. For R_j of 64 or more, D_j >= Qm_j and L_j >= Qm_j.
+
 The lane's output has no idle cycle from T_1 to T_n + L_n - 1 exactly when
 T_j = T_(j-1) + L_(j-1) for every j from 2 to n. When every codeblock is
 ready in time and the ring never blocks, T_j - U_j stays at the lag
-max(D_k) - 1 + P, taken over the codeblocks since the lane was last idle.
-Cycles are then lost only in two cases:
+max(D_k, Qm_k) - 1 + P, taken over the codeblocks since the lane was last
+idle. Cycles are then lost only in these cases:
 
-* a codeblock whose D_j exceeds every earlier D since the lane was idle,
-  which costs the difference
+* a codeblock whose max(D_j, Qm_j) exceeds every earlier one since the lane
+  was idle, which costs the difference
+* a codeblock j whose L_j is below Qm_j, which delays the next one by the
+  difference
 * a codeblock j + 1 that does not fit, which happens when S_(j+1) plus the
   S_k of every held k exceeds 128, or three are held, where k is held when
-  L_(k+1) + ... + L_j is below the lag
+  the sum of max(L, Qm) over codeblocks k + 1 to j is below the lag
 
 A slot of the codeblock buffer is free from the cycle after the last selected
 word of the codeblock in it. A codeblock of B beats is written in at least B

@@ -18,7 +18,10 @@ Data flow
 
 A codeblock arrives on the encoder stream with its context number in
 ``s_axis_tid``. The distributor asks the scheduler for a lane and writes the
-beats into a free slot of that lane's codeblock buffer. The lane selects,
+beats into a free slot of that lane's codeblock buffer. It drives the lanes
+from one beat register per pair of lanes (``u_distributor.g_pair[0]`` for
+lanes 0 and 1, ``g_pair[1]`` for lanes 2 and 3), each placed beside its pair,
+with a valid flop per lane. The lane selects,
 interleaves and scrambles the codeblock and passes 64-bit words to the output
 packer, which joins them into 256-bit beats on the mapper stream. Software
 describes each codeword in the context table over APB.
@@ -31,8 +34,8 @@ unit                     work
 ======================== =======================================================
 input slice              registers the encoder stream at the north pins
 distributor              checks the armed bit, holds a codeblock whose context
-                         is being written, and broadcasts its beats to the
-                         lanes with the slot of the lane that takes it
+                         is being written, and registers its beats beside the
+                         pair of lanes that takes it, with the slot
 scheduler and directory  assigns codeblocks to lanes, keeps the owner of every
                          context and a copy of every lane's cache tags, issues
                          push and recall, and runs the time counter
@@ -108,7 +111,9 @@ read. The
 writer assembles row words in registers and writes only complete words. One
 incoming word completes at most two row words, which are consecutive words
 of one row and so lie in adjacent banks. A codeblock with R below 64 bits is
-written one row a cycle. The exact no-loss condition and the bound on E for
+written one row a cycle. The reader starts a codeblock only when the writer's
+progress registers show that the rows it needs have been written, so it never
+reads a stale row. The exact no-loss condition and the bound on E for
 each Qm are given in the interface specification.
 
 Scrambler
@@ -183,11 +188,15 @@ The protocol follows these rules:
   back in the same cycle, and names its slot in the push.
 * A lane writes an entry back only on a push that replaces it (if valid),
   on a recall, and after the codeword's last codeblock (r = C) with
-  done = 1, when it also frees the slot. An assign without a push is
-  therefore always a hit.
-* At most one push and one recall are outstanding to a lane. The next is
-  sent only after the lane has sent the write-back that the previous one
-  causes, or 4 cycles after it when the slot was empty.
+  done = 1, when it also frees the slot.
+* A lane starts a codeblock only when the codeblock's slot holds a valid
+  entry that is not being written back and whose context equals the
+  codeblock's (``cbw_ctx``). A codeblock that arrives before its push, or
+  while the push waits for the old entry's write-back, therefore waits.
+* At most one push and one recall are outstanding to a lane. The next
+  message to that lane is sent only after the write-back that the previous
+  one causes has reached the table, and after a push only once 4 cycles
+  have passed since its fill notice (see Context links).
 * The lane holds a push until the write-back of the old entry has been
   accepted. Push data are valid in the cycle of ``ctx_push_valid`` only.
 * The count of codeblocks still to be assigned is loaded from C - r at the
@@ -197,7 +206,9 @@ The protocol follows these rules:
   recalled and never chosen as a victim. Its lane writes it back on its own
   after the last codeblock, and a recall or push in that window would meet
   that write-back instead of the one it causes.
-* A codeblock of a context that is being written back waits at the
+* The armed bit is checked first. A codeblock of an unarmed context is
+  dropped at once, even while its context is being written back, and a
+  codeblock of an armed context that is being written back waits at the
   distributor. The directory frees a context only after its write-back has
   reached the table and its old owner's last beat has drained, so a context
   that moves to another lane never overtakes its own earlier bits.
@@ -208,8 +219,47 @@ The protocol follows these rules:
 Inside the lane, the select stage reads the static fields and reads and
 increments r at codeblock start, and the scramble stage reads x1 and x2 at
 codeblock start and writes them at codeblock end. The select stage stalls
-only while its entry is being filled, while the ring is full and while output
-credit is out.
+only while its slot fails the hit test above, while the ring is full and
+while output credit is out.
+
+Context links
+~~~~~~~~~~~~~
+
+No message crosses the die in one cycle. The push is registered beside the
+context macros in the east column (one register with a valid flop per lane)
+and again beside the lane's north pins. A recall leaves a scheduler register
+and is registered again beside the lane. A write-back is held once beside the
+lane and once beside the table, in one hold register per lane. The link
+registers beside the lanes stand in the north band with the pair registers.
+Their valid flops are cleared by the core reset (``rst_n``) with the rest of
+the top's control state, and the data registers have no reset.
+
+The table gives the cycles from the directory's decision (cycle 0) with the
+table port free. A write-back is counted from the cycle w in which it
+leaves the lane's output register.
+
+========== =================================================== =======
+message    step                                                cycle
+========== =================================================== =======
+push       request at the table port                           1
+push       entry out of the macro's output register            4
+push       register beside the table                           5
+push       link register beside the lane                       6
+push       lane's pin register, fill notice to the directory   7
+recall     scheduler register                                  1
+recall     link register beside the lane                       2
+recall     lane's pin register                                 3
+recall     write-back leaves the lane                          5
+write-back link register beside the lane                       w + 1
+write-back hold register beside the table                      w + 2
+write-back table written, directory told                       w + 3
+========== =================================================== =======
+
+Only after the fill notice does the distributor release the codeblock
+that waits for the push, so the codeblock reaches the lane about five cycles
+after its entry. The 4 cycles of the message rules count from the fill
+notice. They let the new cost pass the share sums (two registered steps)
+and the placement (two more) before the next decision reads them.
 
 Scheduler
 ~~~~~~~~~
@@ -225,13 +275,20 @@ the sum of the costs of the contexts that it owns. A context that no lane owns
 goes to the lane with the lowest share among the lanes that have an empty
 cache slot (or, when none has, an entry that can be evicted), the lower lane
 on a tie. The distributor waits while that lane has a message outstanding or
-while any push finished less than four cycles ago, so that the shares
-include it. An owned context of lane a with no codeblock in flight is
-recalled when its next codeblock is looked up, if another lane m has an empty
-slot and no message outstanding and share(m) plus the context's cost is
-below share(a). The move then lowers the larger share, so it is never undone
-and moves stop. The shares only steer the choice; every message still passes
-the directory's checks, so ownership does not depend on them.
+while any push is in progress or within the 4 cycles after its fill notice,
+so that the shares include it. An owned context of lane a with no codeblock
+in flight is recalled when its next codeblock is looked up, if another lane
+m has an empty slot and no message outstanding and share(m) plus the
+context's cost is below share(a).
+
+A recall turns what would be a cache hit into a move, and the in-order
+stream waits for the whole round trip. The write-back reaches the table 8
+cycles after the recall, the directory releases the context, and the
+codeblock is looked up again and pushed to its new owner, about 25 cycles in
+all by the table of Context links. A move can also be undone. When the old owner's
+share later falls, for example when its other contexts drain, the same rule
+can move the context back. The shares only steer the choice. Every message
+still passes the directory's checks, so ownership does not depend on them.
 
 The distributor serves the encoder stream in order and a lane holds at most
 two codeblocks (the two halves of its codeblock buffer). A lane that is
@@ -252,7 +309,7 @@ workload measures this with the planned cache size. Two other limits apply:
   E is at least 4N/3. At higher code rates the encoder stream sets the rate.
 * Every codeblock ends with its own beat on the mapper stream, which bounds
   the payload as the interface specification gives. The peak is reached only
-  with whole-beat codeblocks.
+  when every codeblock's E is a multiple of 256 bits.
 
 Memories
 --------
@@ -424,43 +481,59 @@ pass-through stage 2, and a west column holds pass-through stage 1. The
 lane row's area is set by the lanes, and the strips and columns by their
 macros and routing, so the top's own cells fill only a small part of them.
 
-All sizes below are first estimates and are replaced by the figures of the
-first synthesis. They stand in this one table. Rows are 0.27 um high and
-sites 0.054 um wide.
+The first estimate sized the lane from a cell count. The flow instead
+derives the lane's outline from the synthesized cell area (with scan), the
+macros and the taps at 52% utilization, and the top's outline from the lane
+and the strips and columns around it. Both are given below, the flow's
+figures from placement runs L6 and T8. The final outline is given at RTL
+freeze. Rows are 0.27 um high and sites 0.054 um wide, and the lane has a
+1.08 um margin around its core.
 
-====================== ================ ============================================
-item                   value            derivation
-====================== ================ ============================================
-lane cells             3,640 um2        26,000 cells of 0.14 um2
-lane macros            5,056 um2        2 x 16.72 x 84.0 + 8 x 8.36 x 33.6 um
-lane taps              75 um2           about 5 taps of 0.029 um2 in each of 504
-                                        rows
-lane area              16,870 um2       (cells + taps + macros) / 0.52
-lane height            136.08 um        buffer pair 84.0, halo 2.0, row banks
-                                        33.6, two halos 4.0, output rows 12.48
-                                        (504 rows)
-lane width             124.20 um        lane area / lane height, up to the site
-lane utilization       51.9%            8,771 / (124.20 x 136.08)
-channel                10.80 um         at most 12 um
-west column            10.80 um         stage 1 flops and their pins
-east column            42.00 um         2.0 gap, context macros 16.72, halo 2.0,
-                                        logic 21.28
-die width              582.00 um        10.80 + 4 x 124.20 + 3 x 10.80 + 42.00
-south strip            37.80 um         staging macro 33.6 with 2.1 halos
-                                        (140 rows)
-north strip            20.25 um         8.37 um left after the revision B cut
-                                        (75 rows)
-die height             194.13 um        37.80 + 136.08 + 20.25 (719 rows)
-aspect ratio           3.00             582.00 / 194.13
-revision B cut         11.88 um         6% of 194.13 is 11.65, up to whole rows
-                                        (44 rows)
-revision B height      182.25 um        194.13 - 11.88
-side pin limit         y at most 180.0  below the revision B edge and below 94%
-                                        of the die height (182.48)
-====================== ================ ============================================
+=================== ============= =============== ==========================================
+item                first         flow, L6 and T8 derivation in the flow
+                    estimate
+=================== ============= =============== ==========================================
+lane cells          3,640 um2     about 6,160 um2 synthesized area with scan, 29,899 to
+                                                  31,319 cells (the first estimate took
+                                                  0.14 um2 a cell). Placement with scan,
+                                                  repair buffers and taps gives 34,353.
+lane macros         5,056 um2     5,056 um2       2 x 16.72 x 84.0 + 8 x 8.36 x 33.6 um
+lane taps           75 um2        about 180 um2   about 10.8 taps of 0.029 um2 in each of
+                                                  577 rows
+lane core           16,870 um2    21,923 um2      (cells + taps + macros) / 0.52
+lane height         136.08 um     157.95 um       core of 577 rows (155.79 um, about the
+                                                  square root of the core area x 136/123)
+                                                  and two margins
+lane width          124.20 um     142.88 um       core area / core height, up to the site,
+                                                  and two margins
+lane utilization    51.9%         52.5%           cells, taps and macros over the core,
+                                                  after placement
+channel             10.80 um      10.6 to 11.1 um 10.80 at most 12, lane places snapped to
+                                                  the 0.432 um macro grid
+west column         10.80 um      12.96 um        stage 1 flops and their pins
+east column         42.00 um      60.05 um        scheduler and APB 27.0, context macros
+                                                  16.72 with two halos of 1.08, stage 2
+                                                  12.96, margin 1.08
+die width           582.00 um     676.84 um       west column + 4 lanes + 3 channels + east
+                                                  column, up to the site
+south strip         37.80 um      38.88 um        staging macro 33.6 with two halos of 1.08,
+                                                  a 0.54 foot and the margin, up to the
+                                                  2.16 um macro grid
+north strip         20.25 um      21.33 um        8.10 left after the revision B cut (7.02
+                                                  of rows and the margin)
+die height          194.13 um     218.16 um       (38.88 + 157.95 + 8.10) / 0.94, up to
+                                                  whole rows (808)
+aspect ratio        3.00          3.10            die width / die height
+revision B cut      11.88 um      13.23 um        6% of 218.16 is 13.09, up to whole rows
+                                                  (49)
+revision B height   182.25 um     204.93 um       die height - revision B cut (759 rows)
+side pin limit      y at most     y at most       the lanes' north edge, below the revision
+                    180.0         196.83          B edge and below 94% of the die height
+                                                  (205.07)
+=================== ============= =============== ==========================================
 
-Macro places are given from each level's south-west corner, before the flow
-snaps them to its grid. The macros have all pins on their west edge on M4, so
+Macro places are given from each level's south-west corner. The top's are
+those of run T8, and the lane's those of the first estimate. The macros have all pins on their west edge on M4, so
 they are placed R0 (pins west) or MY (pins east) only, facing the logic that
 they serve.
 
@@ -471,11 +544,10 @@ lane u_cbuf0                    38.38                                 50.08    M
 lane u_cbuf1                    69.10                                 50.08    R0
 lane u_bank0, 2, 4, 6           3.66, 33.38, 63.10, 92.82             14.48    MY
 lane u_bank1, 3, 5, 7           23.02, 52.74, 82.46, 112.18           14.48    R0
-top u_lane0 to u_lane3          10.80, 145.80, 280.80, 415.80         37.80    R0
-top u_stage0, u_stage1          68.72, 203.72                         2.10     MY
-top u_stage2, u_stage3          338.72, 473.72                        2.10     R0
-top u_ctx0, u_ctx1              542.00                                4.00,    MY
-                                                                      90.00
+top u_lane0 to u_lane3          12.96, 166.75, 320.54, 473.90         38.88    R0
+top u_stage0 to u_stage3        101.52, 255.31, 409.10, 562.46        2.16     R0
+top u_ctx0, u_ctx1              644.98                                2.16,    R0
+                                                                      88.56
 =============================== ===================================== ======== ===========
 
 Inside a lane the buffer pair stands in the north part near the ``cbw_``
@@ -485,12 +557,11 @@ stage. The row banks stand below it in four facing pairs, each pair sharing an
 channels and the rows below. The scrambler and output stage sit in the
 12.48 um of rows at the south edge near the ``out_`` pins.
 
-In the top each staging macro stands upright below its lane's ``out_`` pins.
-Those of lanes 0 and 1 face east and those of lanes 2 and 3 face west, toward
-the packer and the output slice in the middle of the south strip beside the
-mapper pins. The two context macros stand upright one above the other in the
-east column and face east, toward the table port registers, the scheduler,
-the APB interface and pass-through stage 2.
+In the top each staging macro stands upright below its lane's ``out_`` pins,
+right of the lane's centre, and faces west toward that lane's part of the
+packer. The two context macros stand upright one above the other in the
+east column and face west, toward the table port registers, the scheduler
+and the APB interface. Pass-through stage 2 lies east of them.
 
 Pins
 ~~~~
@@ -501,9 +572,9 @@ pins                              edge   place
 ``s_axis_*``                      north  centred over the distributor, M5 and M7
 ``m_axis_*``, ``clk``, ``rst_n``  south  centred between lanes 1 and 2, M5 and M7
 ``scan_*``, ``test_mode``         south  beside the mapper pins
-``pt_in``                         west   y 40 to 172, M4 and M6
-``pt_out``                        east   y 40 to 172, M4 and M6
-``pclk``, ``presetn``, ``apb_*``  east   y 4 to 36, M4 and M6
+``pt_in``                         west   y 78.4 to 196.8, M4 and M6
+``pt_out``                        east   y 78.4 to 196.8, M4 and M6
+``pclk``, ``presetn``, ``apb_*``  east   y 18.9 to 77.4, M4 and M6
 ================================= ====== ==========================================
 
 Every west and east pin lies below the side pin limit, so the outline change
@@ -514,17 +585,19 @@ Routing layers
 
 Lanes route on M1 to M5 and the top on M1 to M7. M8 and M9 carry only power.
 Over a lane the top has only M6 for horizontal wires, with M7 for vertical
-jogs. A lane is 2,126 M6 tracks high (0.064 um pitch). The pass-through
-(512), the distributor broadcast (268), the context push (270), the
-write-backs of the lanes to the west (up to 3 x 141 over lane 3) and the
-scheduler status take about 1,500 of them over lane 3, before power via
-stacks.
+jogs. A lane is 2,468 M6 tracks high (0.064 um pitch). Over lane 3 the
+pass-through (512), the pair bus of lanes 2 and 3 (269 nets and two valid
+flops), the context push from the table's register (268 nets and four valid
+flops), the write-backs of the lanes to the west (3 x 141), the recalls and
+the scheduler status take about 1,500 of them, before power via stacks. The
+pair bus of lanes 0 and 1 does not cross lane 3.
 
-The distributor broadcast and the context push run on M6 over the lanes'
-north band, in tracks reserved for them in both revisions: the top 36.0 um of
-every lane (562 tracks). Revision B leaves the north strip only 8.37 um, so
-the strip holds the input slice and the bus drivers and the buses themselves
-stay over the lanes. No via stack of the power mesh lies in the reserved
+The pair buses and the context push run on M6 over the lanes' north band,
+in tracks reserved for them in both revisions: the top 40.0 um of every lane
+(625 tracks). The link and pair registers beside the lanes stand in the same
+band. Revision B leaves the north strip only a few rows above the lanes
+(floorplan table), so the strip holds the input slice and the bus drivers
+and the buses themselves stay over the lanes. No via stack of the power mesh lies in the reserved
 band.
 
 Power grid

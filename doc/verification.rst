@@ -64,8 +64,10 @@ minutes.
 Both models check single ownership (at most one lane holds an entry, and it
 is the directory's owner), scrambler-state continuity (every codeblock starts
 from the state that its predecessor saved), per-context output order, and
-freedom from deadlock. Every counterexample that a model gives is replayed as
-a sequence of commands and codeblocks in the ``eviction`` run.
+freedom from deadlock. The ``eviction`` run replays the two lane-chosen
+eviction findings with its vectors. The other findings are described as
+testbench sequences in ``model/murphi/README.rst`` (section Testbench
+sequences).
 
 Testbench
 ---------
@@ -97,9 +99,11 @@ Every run checks the following:
      - stimulus
      - checks beyond the common ones
    * - workload
-     - Sustained traffic of case ``workload``: mixed Zc, Qm and codeblock
-       sizes, every E a multiple of 256 and at least 4/3 of 66 Zc, no idle
-       input cycle, ``m_axis_tready`` high.
+     - Sustained traffic of case ``workload``, in which every codeblock's E
+       is a multiple of 256 bits (11,520 for every context), Zc, Qm and
+       layers are mixed, every E is at least 4/3 of 66 Zc, and all four
+       lanes are kept supplied. No idle input cycle, ``m_axis_tready``
+       high.
      - Prints ``FIGURE peak_bits_per_cycle``, the payload bits over the
        cycles of the window from 2,000 cycles after the first output beat to
        the last input beat. The goal is 256. Its activity gives power.
@@ -118,8 +122,9 @@ Every run checks the following:
        output beat to the last input beat.
    * - eviction
      - Case ``eviction``: more contexts per lane than cache entries, in round
-       robin, with random ``m_axis_tready`` back-pressure, and the models'
-       counterexamples.
+       robin, with random ``m_axis_tready`` back-pressure. This is the
+       sequence of the two lane-chosen eviction findings of the messages
+       model.
      - Bit-exact output and no hang. OWNED reads 0 for every context at the
        end.
    * - deadlines
@@ -134,13 +139,15 @@ Every run checks the following:
      - Cases ``continuity`` and ``rowbank``: C of 2 or more with E not a
        multiple of 64 for every Qm (among them Qm 6, C 2, E 6,000), rows
        ending inside a word with W mod 8 = 2 (Qm 8 E 4,800, Qm 4 E 2,400),
-       and rows below 64 bits.
+       and rows below 64 bits, where the read must wait for the writer's
+       one row a cycle.
      - Bit-exact output and final scrambler state.
    * - reuse
      - Case ``reuse``: one context for two codewords, written again in
        between. Then ``rst_n`` in mid-codeword, after which the contexts are
        written again and the codeword is sent again. Last, a codeblock sent
-       after its codeword's last one.
+       right behind its codeword's last one, while that context is still
+       owned.
      - Bit-exact output after the reset. The late codeblock is dropped and
        counted, and the lane does not hang.
    * - resets
@@ -175,6 +182,10 @@ Every run checks the following:
      - Random ``pt_in`` every cycle, with both resets pulsed, and no other
        traffic.
      - The common pass-through check in every cycle, resets included.
+
+The lane front, the lane back and parts of the top also have unit
+testbenches in ``tests/unit/``. The lane front's sends one codeblock ahead
+of its push (case "codeblock before its push").
 
 Project scripts
 ---------------
