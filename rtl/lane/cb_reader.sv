@@ -21,6 +21,9 @@ module cb_reader
   input  logic [14:0]         rec_skip_thr,
   input  logic [14:0]         rec_wrap_add,
   input  logic [14:0]         rec_skip_add,
+  input  logic [16:0]         rec_wrap_thr_skip,
+  input  logic [16:0]         rec_skip_thr_wrap,
+  input  logic                rec_cross_first,
   input  logic [9:0]          rec_words,
   input  logic [6:0]          rec_last_bits,
   input  logic [8:0]          rec_first_need,
@@ -79,6 +82,9 @@ module cb_reader
     logic [14:0]       skip_thr;
     logic [14:0]       wrap_add;
     logic [14:0]       skip_add;
+    logic [16:0]       wrap_thr_skip;
+    logic [16:0]       skip_thr_wrap;
+    logic              cross_first;
     logic [9:0]        words;
     logic [6:0]        last_bits;
     logic [8:0]        first_need;
@@ -105,6 +111,9 @@ module cb_reader
     skip_thr:  rec_skip_thr,
     wrap_add:  rec_wrap_add,
     skip_add:  rec_skip_add,
+    wrap_thr_skip: rec_wrap_thr_skip,
+    skip_thr_wrap: rec_skip_thr_wrap,
+    cross_first: rec_cross_first,
     words:     rec_words,
     last_bits: rec_last_bits,
     first_need: rec_first_need,
@@ -143,14 +152,12 @@ module cb_reader
   logic        fetch_go;
   logic        fetch_last;
   logic        fetch_prime;
-  logic        fetch_next_ready;
   logic [14:0] seg_end_m1;
   logic        seg_at_end;
   logic [7:0]  last_bit;
   logic [1:0]  granule_first;
   logic [1:0]  granule_last;
   logic [2:0]  granule_count;
-  logic [8:0]  fetch_bits;
   logic [14:0] pos_step;
   logic [15:0] end_step;
   logic        seg_step;
@@ -160,13 +167,14 @@ module cb_reader
   logic [3:0]  request_tail;
   logic [1:0]  request_first;
   logic [2:0]  request_count;
-  logic [8:0]  request_bits;
+  logic [7:0]  request_last_bit;
+  logic [7:0]  request_first_bit;
   logic        request_last;
-  logic [3:0]  meta_tail   [1:3];
-  logic [1:0]  meta_first  [1:3];
-  logic [2:0]  meta_count  [1:3];
+  logic [3:0]  meta_tail   [1:2];
+  logic [1:0]  meta_first  [1:2];
+  logic [2:0]  meta_count  [1:2];
   logic [8:0]  meta_bits   [1:3];
-  logic        meta_last   [1:3];
+  logic        meta_last   [1:2];
   logic [3:0]  meta_valid;
   logic        request_clk;
 
@@ -181,10 +189,25 @@ module cb_reader
   // request register, to keep the granule count out of the request decision
   assign tail_now  = tail_reserved + (meta_valid[0] ? 5'(request_count) : 5'd0);
   assign occupancy = tail_now - head;
-  assign space_ok  = occupancy <= 5'd12;
+
+  // The room check is registered, from the tail and head of the next cycle.
+  // At the last word of a codeblock the head is taken one granule on, the
+  // least that it moves, to keep the search for the end flag out of the check.
+  logic [4:0] occupancy_next;
+  logic [2:0] granule_bound;
+  logic [4:0] head_after;
+
+  assign occupancy_next = tail_now + (fetch_go ? 5'(granule_bound) : 5'd0) - head_after;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      space_ok <= 1'b0;
+    end else begin
+      space_ok <= occupancy_next <= 5'd12;
+    end
+  end
 
   assign fetch_have       = rec_valid[fetch_buffer] && !rec_fetched[fetch_buffer];
-  assign fetch_next_ready = rec_valid[!fetch_buffer] && !rec_fetched[!fetch_buffer];
   assign fetch_go         = fetch_primed && fetch_have && space_ok;
 
   // constants of the segment being walked, kept in registers so that the
@@ -240,7 +263,11 @@ module cb_reader
   assign granule_first = fetch_pos[7:6];
   assign granule_last  = last_bit[7:6];
   assign granule_count = 3'(granule_last - granule_first) + 3'd1;
-  assign fetch_bits    = 9'(last_bit - fetch_pos[7:0]) + 9'd1;
+
+  // For the room check the granules of a request are counted up to the end of
+  // the segment or the word, which leaves the codeblock's end out of it and
+  // only ever counts more at a codeblock's last word.
+  assign granule_bound = 3'((seg_at_end ? seg_end_m1[7:6] : 2'd3) - granule_first) + 3'd1;
 
   // next word, or the first word of the next segment
   always_comb begin
@@ -258,15 +285,13 @@ module cb_reader
     end
   end
 
-  // the walk loads from a record at the end of the previous codeblock, or
-  // when the record arrives
-  logic       prime_buffer;
-
-  assign fetch_prime   = (fetch_go && fetch_last && fetch_next_ready) || (!fetch_primed && fetch_have);
-  assign prime_buffer  = fetch_primed ? !fetch_buffer : fetch_buffer;
-  assign segment_prime = segment_of(record[prime_buffer].seg, record[prime_buffer].ncb_m1,
-                                    record[prime_buffer].fs_m1, record[prime_buffer].fe,
-                                    record[prime_buffer].wrap_step, record[prime_buffer].skip_step);
+  // The walk loads from a record in the cycle after the previous codeblock's
+  // last word, or when the record arrives. Loading it in the cycle of the last
+  // word would make the end test select every walk register.
+  assign fetch_prime   = !fetch_primed && fetch_have;
+  assign segment_prime = segment_of(record[fetch_buffer].seg, record[fetch_buffer].ncb_m1,
+                                    record[fetch_buffer].fs_m1, record[fetch_buffer].fe,
+                                    record[fetch_buffer].wrap_step, record[fetch_buffer].skip_step);
 
   clock_gate u_fetch_gate (
     .clk      (clk),
@@ -276,10 +301,10 @@ module cb_reader
   );
 
   always_ff @(posedge fetch_clk) begin
-    if (fetch_prime) begin
-      fetch_pos    <= record[prime_buffer].k0;
-      fetch_end_m1 <= record[prime_buffer].end_m1;
-      fetch_seg    <= record[prime_buffer].seg;
+    if (!fetch_primed) begin
+      fetch_pos    <= record[fetch_buffer].k0;
+      fetch_end_m1 <= record[fetch_buffer].end_m1;
+      fetch_seg    <= record[fetch_buffer].seg;
       segment      <= segment_prime;
     end else begin
       fetch_pos    <= pos_step;
@@ -297,7 +322,7 @@ module cb_reader
     end else begin
       if (fetch_go && fetch_last) begin
         fetch_buffer <= !fetch_buffer;
-        fetch_primed <= fetch_next_ready;
+        fetch_primed <= 1'b0;
       end else if (fetch_prime) begin
         fetch_primed <= 1'b1;
       end
@@ -322,7 +347,8 @@ module cb_reader
     request_tail  <= tail_now[3:0];
     request_first <= granule_first;
     request_count <= granule_count;
-    request_bits  <= fetch_bits;
+    request_last_bit  <= last_bit;
+    request_first_bit <= fetch_pos[7:0];
     request_last  <= fetch_last;
   end
 
@@ -330,15 +356,14 @@ module cb_reader
     meta_tail[1]  <= request_tail;
     meta_first[1] <= request_first;
     meta_count[1] <= request_count;
-    meta_bits[1]  <= request_bits;
+    meta_bits[1]  <= 9'(request_last_bit - request_first_bit) + 9'd1;
     meta_last[1]  <= request_last;
-    for (int s = 2; s < 4; s++) begin
-      meta_tail[s]  <= meta_tail[s-1];
-      meta_first[s] <= meta_first[s-1];
-      meta_count[s] <= meta_count[s-1];
-      meta_bits[s]  <= meta_bits[s-1];
-      meta_last[s]  <= meta_last[s-1];
-    end
+    meta_tail[2]  <= meta_tail[1];
+    meta_first[2] <= meta_first[1];
+    meta_count[2] <= meta_count[1];
+    meta_bits[2]  <= meta_bits[1];
+    meta_last[2]  <= meta_last[1];
+    meta_bits[3]  <= meta_bits[2];
   end
 
   always_ff @(posedge clk) begin
@@ -361,53 +386,54 @@ module cb_reader
   assign arrive      = meta_valid[3];
   assign arrive_bits = arrive ? meta_bits[3] : 9'd0;
 
-  for (genvar b = 0; b < 4; b++) begin : g_bank
-    logic [1:0]           offset;
-    logic                 wrapped;
-    logic                 bank_write;
-    logic [1:0]           bank_slot;
-    logic [1:0]           source;
-    logic [LANE_WORD-1:0] bank_data;
-    logic                 bank_flag;
+  // The bank controls of an arriving word are worked out a cycle ahead from
+  // the request's second copy, with a source select for each half word, so
+  // that the read data only passes a multiplexer on its way into the queue.
+  logic [3:0][3:0]      arrive_write;
+  logic [3:0][1:0][1:0] arrive_source;
+  logic [3:0]           arrive_flag;
 
-    assign offset     = 2'(b) - meta_tail[3][1:0];
-
-    if (b == 0) begin : g_first
-      assign wrapped = meta_tail[3][1:0] != 2'd0;
-    end else if (b == 3) begin : g_last
-      assign wrapped = 1'b0;
-    end else begin : g_middle
-      assign wrapped = meta_tail[3][1:0] > 2'(b);
+  always_ff @(posedge clk) begin
+    for (int b = 0; b < 4; b++) begin
+      logic [1:0] offset;
+      logic [3:0] slot_base;
+      offset    = 2'(b) - meta_tail[2][1:0];
+      slot_base = meta_tail[2] + 4'(3 - b);
+      for (int e = 0; e < 4; e++) begin
+        arrive_write[b][e] <= rst_n && meta_valid[2] && {1'b0, offset} < meta_count[2] &&
+                              slot_base[3:2] == 2'(e);
+      end
+      arrive_source[b] <= {2{meta_first[2] + offset}};
+      arrive_flag[b]   <= meta_last[2] && {1'b0, offset} == meta_count[2] - 3'd1;
     end
-    assign bank_write = arrive && {1'b0, offset} < meta_count[3];
-    assign bank_slot  = meta_tail[3][3:2] + (wrapped ? 2'd1 : 2'd0);
-    assign source     = meta_first[3] + offset;
-    assign bank_data  = read_data[source*LANE_WORD +: LANE_WORD];
-    assign bank_flag  = meta_last[3] && {1'b0, offset} == meta_count[3] - 3'd1;
+  end
 
-    for (genvar s = 0; s < 4; s++) begin : g_slot
-      logic entry_write;
+  for (genvar b = 0; b < 4; b++) begin : g_bank
+    logic [LANE_WORD-1:0] bank_data;
+
+    for (genvar h = 0; h < 2; h++) begin : g_half
+      assign bank_data[32*h +: 32] = read_data[arrive_source[b][h]*LANE_WORD + 32*h +: 32];
+    end
+
+    for (genvar e = 0; e < 4; e++) begin : g_slot
       logic entry_clk;
-
-      assign entry_write = bank_write && bank_slot == 2'(s);
+      logic [LANE_WORD-1:0] data_q;
+      logic                 flag_q;
 
       clock_gate u_entry_gate (
         .clk      (clk),
-        .enable   (entry_write),
+        .enable   (arrive_write[b][e]),
         .scan_en  (scan_en),
         .gated_clk(entry_clk)
       );
 
-      logic [LANE_WORD-1:0] data_q;
-      logic                 flag_q;
-
       always_ff @(posedge entry_clk) begin
         data_q <= bank_data;
-        flag_q <= bank_flag;
+        flag_q <= arrive_flag[b];
       end
 
-      assign granule[s*4+b]      = data_q;
-      assign granule_flag[s*4+b] = flag_q;
+      assign granule[e*4+b]      = data_q;
+      assign granule_flag[e*4+b] = flag_q;
     end
   end
 
@@ -415,6 +441,18 @@ module cb_reader
 
   logic        p_loaded;
   logic        p_take;
+  logic [3:0]  p_take_copy;
+  record_t     record_const;
+  record_t     record_sums;
+  record_t     record_state;
+  record_t     record_desc;
+
+  // the record in use is read through four copies of p_take, for the plain
+  // constants, the constants with sums, the pointer state and the descriptor
+  assign record_const = record[p_take_copy[0]];
+  assign record_state = record[p_take_copy[1]];
+  assign record_desc  = record[p_take_copy[2]];
+  assign record_sums  = record[p_take_copy[3]];
   logic [14:0] p_pos;
   logic        p_seg;
   logic [9:0]  p_words;
@@ -433,7 +471,6 @@ module cb_reader
   logic [14:0] p_wrap_add;
   logic [14:0] p_skip_add;
   logic [6:0]  p_last_bits;
-  logic [8:0]  p_first_need;
   logic [8:0]  p_need;
 
   logic        p_last_word;
@@ -451,30 +488,55 @@ module cb_reader
   logic        pop_last;
   logic [1:0]  desc_count;
 
-  assign p_bits      = p_last_word ? p_last_bits : 7'd64;
-  assign p_fire      = p_loaded && credit < 3'(OUT_DEPTH) && bits_avail >= {2'd0, p_need};
-
   // A codeblock starts only with its first 256 bits at hand (or all of them).
   // That covers the fetch latency when its first words lie around a skip or a
-  // wrap, and a prefetched codeblock has them long before.
-  assign p_need = p_first ? p_first_need : {2'd0, p_bits};
+  // wrap, and a prefetched codeblock has them long before. The need of the
+  // next word is registered with the pointer. The bits of a fired word leave
+  // the count one cycle later, so the fire decision compares against the need
+  // plus the bits still to leave (need_total), and the count adds registers only.
+  logic [9:0]  need_total;
+  logic [6:0]  fired_bits;
+
+  assign p_bits      = p_last_word ? p_last_bits : 7'd64;
+  assign p_fire      = p_loaded && credit < 3'(OUT_DEPTH) && bits_avail >= {1'b0, need_total};
 
   // Of the four cases of the pointer update, p+64+F-Ncb never occurs, because
   // the acceptance rule keeps the skip and the wrap at least 64 bits apart.
-  assign p_cross      = p_seg ? p_pos >= p_wrap_thr : (p_filler_on && p_pos >= p_skip_thr);
+  // The jump flag p_cross is a register. Each step adds 64, the wrap add or
+  // the skip add to p, so the flag of the next word compares p itself against
+  // the threshold of the next segment less that step, all worked out at the
+  // switch, and the compares run beside the adders.
+  logic signed [16:0] p_step_thr_wrap;
+  logic signed [16:0] p_step_thr_skip;
+  logic signed [16:0] p_wrap_thr_wrap;
+  logic signed [16:0] p_wrap_thr_skip;
+  logic signed [16:0] p_skip_thr_wrap;
+  logic signed [16:0] p_pos_long;
+  logic [14:0]        p_jump_add;
+  logic               p_cross_next;
+  logic               p_cross_first;
+
+  assign p_pos_long   = {2'b00, p_pos};
   assign p_seg_end_m1 = p_seg ? p_ncb_m1 : p_fs_m1;
+
+  always_comb begin
+    if (!p_cross) begin
+      p_cross_next = p_seg ? p_pos_long >= p_step_thr_wrap : p_filler_on && p_pos_long >= p_step_thr_skip;
+    end else if (p_seg) begin
+      p_cross_next = p_filler_on ? p_pos_long >= p_wrap_thr_skip : p_pos_long >= p_wrap_thr_wrap;
+    end else begin
+      p_cross_next = p_pos_long >= p_skip_thr_wrap;
+    end
+  end
+
+  assign p_cross_first = record_state.cross_first;
 
   always_comb begin
     p_step     = {p_pos[14:6] + 9'd1, p_pos[5:0]};
     p_seg_step = p_seg;
     if (p_cross) begin
-      if (p_seg) begin
-        p_step     = p_pos + p_wrap_add;
-        p_seg_step = !p_filler_on;
-      end else begin
-        p_step     = p_pos + p_skip_add;
-        p_seg_step = 1'b1;
-      end
+      p_step     = p_pos + p_jump_add;
+      p_seg_step = p_seg ? !p_filler_on : 1'b1;
     end
   end
 
@@ -495,17 +557,21 @@ module cb_reader
   );
 
   always_ff @(posedge p_const_clk) begin
-    p_filler_on  <= record[p_take].filler_on;
-    p_ncb_m1     <= record[p_take].ncb_m1;
-    p_fs_m1      <= record[p_take].fs_m1;
-    p_wrap_shift <= 7'd63 - record[p_take].ncb_m1[6:0];
-    p_skip_shift <= {1'b0, record[p_take].fe[5:0]} + 7'd63 - record[p_take].fs_m1[6:0];
-    p_wrap_thr   <= record[p_take].wrap_thr;
-    p_skip_thr   <= record[p_take].skip_thr;
-    p_wrap_add   <= record[p_take].wrap_add;
-    p_skip_add   <= record[p_take].skip_add;
-    p_last_bits  <= record[p_take].last_bits;
-    p_first_need <= record[p_take].first_need;
+    p_filler_on  <= record_const.filler_on;
+    p_ncb_m1     <= record_const.ncb_m1;
+    p_fs_m1      <= record_const.fs_m1;
+    p_wrap_shift <= 7'd63 - record_sums.ncb_m1[6:0];
+    p_skip_shift <= {1'b0, record_sums.fe[5:0]} + 7'd63 - record_sums.fs_m1[6:0];
+    p_wrap_thr   <= record_const.wrap_thr;
+    p_skip_thr   <= record_const.skip_thr;
+    p_step_thr_wrap <= 17'(record_sums.wrap_thr) - 17'sd64;
+    p_step_thr_skip <= 17'(record_sums.skip_thr) - 17'sd64;
+    p_wrap_thr_wrap <= {1'b0, record_sums.wrap_thr, 1'b0};
+    p_wrap_thr_skip <= record_const.wrap_thr_skip;
+    p_skip_thr_wrap <= record_const.skip_thr_wrap;
+    p_wrap_add   <= record_const.wrap_add;
+    p_skip_add   <= record_const.skip_add;
+    p_last_bits  <= record_const.last_bits;
   end
 
   logic p_state_clk;
@@ -517,17 +583,26 @@ module cb_reader
     .gated_clk(p_state_clk)
   );
 
+  // The state registers only clock at a fire or a switch, and a fire of the
+  // last word that finds no next record leaves them unused until the switch,
+  // so the registered condition picks the switch values.
   always_ff @(posedge p_state_clk) begin
-    if (p_switch) begin
-      p_pos       <= record[p_take].k0;
-      p_seg       <= record[p_take].seg;
-      p_words     <= record[p_take].words;
-      p_last_word <= record[p_take].words == 10'd1;
+    if (!p_loaded || p_last_word) begin
+      p_pos       <= record_state.k0;
+      p_seg       <= record_state.seg;
+      p_words     <= record_state.words;
+      p_last_word <= record_state.words == 10'd1;
+      p_need      <= record_state.first_need;
+      p_cross     <= p_cross_first;
+      p_jump_add  <= record_state.seg ? record_state.wrap_add : record_state.skip_add;
     end else begin
       p_pos       <= p_step;
       p_seg       <= p_seg_step;
       p_words     <= p_words - 10'd1;
       p_last_word <= p_words == 10'd2;
+      p_need      <= (p_words == 10'd2) ? {2'd0, p_last_bits} : 9'd64;
+      p_cross     <= p_cross_next;
+      p_jump_add  <= p_seg_step ? p_wrap_add : p_skip_add;
     end
   end
 
@@ -535,13 +610,17 @@ module cb_reader
     if (!rst_n) begin
       p_loaded   <= 1'b0;
       p_take     <= 1'b0;
+      p_take_copy <= '0;
       p_first    <= 1'b0;
       bits_avail <= '0;
+      fired_bits <= '0;
+      need_total <= '0;
       credit     <= '0;
     end else begin
       if (p_switch) begin
         p_loaded <= 1'b1;
         p_take   <= !p_take;
+        p_take_copy <= ~p_take_copy;
         p_first  <= 1'b1;
       end else if (p_fire) begin
         p_first <= 1'b0;
@@ -549,7 +628,15 @@ module cb_reader
           p_loaded <= 1'b0;
         end
       end
-      bits_avail <= bits_avail + {2'b00, arrive_bits} - (p_fire ? {4'd0, p_bits} : 11'd0);
+      bits_avail <= bits_avail + {2'b00, arrive_bits} - {4'd0, fired_bits};
+      fired_bits <= p_fire ? p_bits : 7'd0;
+      if (p_switch) begin
+        need_total <= {1'b0, record_state.first_need} + (p_fire ? {3'd0, p_bits} : 10'd0);
+      end else if (p_fire) begin
+        need_total <= ((p_words == 10'd2) ? {3'd0, p_last_bits} : 10'd64) + {3'd0, p_bits};
+      end else begin
+        need_total <= {1'b0, p_need};
+      end
       credit     <= credit + (p_fire ? 3'd1 : 3'd0) - (pop_word ? 3'd1 : 3'd0);
     end
   end
@@ -599,7 +686,7 @@ module cb_reader
     );
 
     always_ff @(posedge desc_clk) begin
-      desc_q <= record[p_take].desc;
+      desc_q <= record_desc.desc;
     end
 
     assign desc[i] = desc_q;
@@ -631,6 +718,7 @@ module cb_reader
   logic [6:0] s1_run;
   logic       s1_cross;
   logic       s1_two_before;
+  logic [3:0] s1_pair_select;
   logic [6:0] s1_after_shift;
   logic [6:0] s1_bits;
   logic       s1_last;
@@ -650,44 +738,37 @@ module cb_reader
     s1_run         <= p_run;
     s1_cross       <= p_cross;
     s1_two_before  <= p_two_before;
+    s1_pair_select <= {4{p_two_before}};
     s1_after_shift <= p_pos[6:0] + (p_seg ? p_wrap_shift : p_skip_shift);
     s1_bits        <= p_bits;
     s1_last        <= p_last_word;
     s1_first       <= p_first;
   end
 
-  // window of four granules from the head
+  // window of four granules from the head. The selects are registered beside
+  // the head, in copies for each bank and each half word, since the head
+  // itself would drive every multiplexer of the window.
   logic [LANE_WORD-1:0] bank_out [4];
   logic [LANE_WORD-1:0] window   [4];
   logic [3:0]           window_flag;
   logic [1:0]           pops_normal;
   logic [2:0]           pops_last;
   logic [2:0]           pops;
+  logic [3:0][1:0][1:0] bank_slot;
+  logic [3:0][1:0][1:0] window_bank;
+  logic [3:0][3:0]      flag_index;
 
   for (genvar b = 0; b < 4; b++) begin : g_window
-    logic       wrapped;
-    logic [1:0] slot;
-
-    if (b == 0) begin : g_first
-      assign wrapped = head[1:0] != 2'd0;
-    end else if (b == 3) begin : g_last
-      assign wrapped = 1'b0;
-    end else begin : g_middle
-      assign wrapped = head[1:0] > 2'(b);
+    for (genvar h = 0; h < 2; h++) begin : g_half
+      assign bank_out[b][32*h +: 32] = granule[{bank_slot[b][h], 2'(b)}][32*h +: 32];
     end
-
-    assign slot        = head[3:2] + (wrapped ? 2'd1 : 2'd0);
-    assign bank_out[b] = granule[{slot, 2'(b)}];
   end
 
   for (genvar j = 0; j < 4; j++) begin : g_rotate
-    logic [1:0] bank;
-    logic [3:0] index;
-
-    assign bank           = head[1:0] + 2'(j);
-    assign index          = head[3:0] + 4'(j);
-    assign window[j]      = bank_out[bank];
-    assign window_flag[j] = granule_flag[index];
+    for (genvar h = 0; h < 2; h++) begin : g_half
+      assign window[j][32*h +: 32] = bank_out[window_bank[j][h]][32*h +: 32];
+    end
+    assign window_flag[j] = granule_flag[flag_index[j]];
   end
 
   // granules passed, one more when the run after the jump starts in the
@@ -710,14 +791,46 @@ module cb_reader
 
   assign pops = s1_last ? pops_last : {1'b0, pops_normal};
 
+  // head + pops + m for m = 0 to 3, from sums of the head alone
+  logic [4:0] head_plus [8];
+  logic [4:0] head_next [4];
+
+  always_comb begin
+    for (int k = 0; k < 8; k++) begin
+      head_plus[k] = head + 5'(k);
+    end
+    for (int m = 0; m < 4; m++) begin
+      head_next[m] = head_plus[m];
+      for (int n = 1; n < 5; n++) begin
+        if (pops == 3'(n)) begin
+          head_next[m] = head_plus[n + m];
+        end
+      end
+    end
+  end
+
+  assign head_after = !v1     ? head :
+                      s1_last ? head_plus[1] : head + {3'd0, pops_normal};
+
+  // bank b holds granule head + (b - head) mod 4 in slot (head + 3 - b) / 4
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      head <= '0;
-      v1   <= 1'b0;
+      head        <= '0;
+      bank_slot   <= '0;
+      window_bank <= {2'd3, 2'd3, 2'd2, 2'd2, 2'd1, 2'd1, 2'd0, 2'd0};
+      flag_index  <= {4'd3, 4'd2, 4'd1, 4'd0};
+      v1          <= 1'b0;
     end else begin
       v1 <= p_fire;
       if (v1) begin
-        head <= head + {2'b00, pops};
+        head       <= head_next[0];
+        for (int b = 0; b < 4; b++) begin
+          bank_slot[b] <= {2{head_next[3 - b][3:2]}};
+        end
+        for (int j = 0; j < 4; j++) begin
+          window_bank[j] <= {2{head_next[j][1:0]}};
+          flag_index[j]  <= head_next[j][3:0];
+        end
       end
     end
   end
@@ -739,7 +852,16 @@ module cb_reader
   logic                 s2_clk;
 
   assign pair_before = {window[1], window[0]};
-  assign pair_after  = s1_two_before ? {window[3], window[2]} : {window[2], window[1]};
+  // the pair select has its own copies, one for each 32 bits of the pair
+  logic [127:0] pair_late;
+  logic [127:0] pair_early;
+
+  assign pair_late  = {window[3], window[2]};
+  assign pair_early = {window[2], window[1]};
+
+  for (genvar k = 0; k < 4; k++) begin : g_pair
+    assign pair_after[32*k +: 32] = s1_pair_select[k] ? pair_late[32*k +: 32] : pair_early[32*k +: 32];
+  end
 
   clock_gate u_s2_gate (
     .clk      (clk),
@@ -873,11 +995,32 @@ module cb_reader
     end
   end
 
+  // Checks hold once a reset of at least four cycles has acted. Shorter low
+  // pulses come only from the random start state of the reset flops ahead of
+  // the lane, behind which the top is not reset yet. The start values serve the
+  // checks alone, which synthesis drops.
+  logic [2:0] reset_low  = '0;
+  logic       reset_seen = 1'b0;
+
   always_ff @(posedge clk) begin
     if (rst_n) begin
+      reset_low <= '0;
+    end else if (reset_low != 3'd4) begin
+      reset_low <= reset_low + 3'd1;
+    end
+    if (reset_low == 3'd4) begin
+      reset_seen <= 1'b1;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst_n && reset_seen) begin
       a_queue_room: assert (!(v3 && out_count == 3'(OUT_DEPTH) && !pop_word));
       a_granule_room: assert (occupancy <= 5'd16);
       a_last_found: assert (!(v1 && s1_last && window_flag == 4'd0));
+      a_take_copies: assert (p_take_copy == {4{p_take}});
+      a_cross_flag: assert (!(p_loaded && p_cross != (p_seg ? p_pos >= p_wrap_thr
+                                                            : p_filler_on && p_pos >= p_skip_thr)));
     end
   end
 

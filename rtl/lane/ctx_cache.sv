@@ -29,6 +29,7 @@ module ctx_cache
   // codeblock start, entry read and r advanced
   input  logic                start_valid,
   input  logic [3:0]          start_slot,
+  input  logic [7:0][3:0]     start_select,
   output logic [X1_LSB-1:0]   start_entry,
 
   // codeword end flag of each started codeblock
@@ -59,6 +60,7 @@ module ctx_cache
   logic                push_held;
   logic                install;
   logic [3:0]          push_slot_q;
+  logic [ENTRIES-1:0]  push_target;
   logic [CTX_W-1:0]    push_ctx_q;
   logic [ENTRY_W-1:0]  push_data_q;
   logic                recall_q;
@@ -72,8 +74,10 @@ module ctx_cache
     .gated_clk(push_clk)
   );
 
+  // the slot of a held push is also kept decoded, for the per-entry install
   always_ff @(posedge push_clk) begin
     push_slot_q <= push_slot;
+    push_target <= ENTRIES'(1) << push_slot[SLOT_W-1:0];
     push_ctx_q  <= push_ctx;
     push_data_q <= push_data;
   end
@@ -133,7 +137,7 @@ module ctx_cache
   assign save_done = order_cwlast_q[order_rp];
 
   // a push into an occupied slot waits until the old entry has been taken
-  // into the write-back register
+  // into the write-back register and the slot is free, one cycle later
   logic [SLOT_W-1:0]   push_index;
   logic                wb_load;
   logic                pending_any;
@@ -141,7 +145,7 @@ module ctx_cache
   logic                wb_clk;
 
   assign push_index = push_slot_q[SLOT_W-1:0];
-  assign install    = push_held && (!valid[push_index] || (wb_load && pending_index == push_index));
+  assign install    = push_held && !valid[push_index];
 
   // write-back selection
   always_comb begin
@@ -201,7 +205,7 @@ module ctx_cache
     logic                done_q;
     logic                error_q;
 
-    assign push_here   = install && push_index == SLOT_W'(i);
+    assign push_here   = push_held && push_target[i] && !valid[i];
     assign evict_here  = push_held && push_index == SLOT_W'(i) && valid[i];
     assign recall_here = recall_q && recall_slot_q[SLOT_W-1:0] == SLOT_W'(i);
     assign start_here  = start_valid && start_slot[SLOT_W-1:0] == SLOT_W'(i);
@@ -283,19 +287,41 @@ module ctx_cache
   end
 
   // read ports
-  assign start_entry = entry[start_slot[SLOT_W-1:0]][X1_LSB-1:0];
+  for (genvar k = 0; k < 8; k++) begin : g_start_read
+    assign start_entry[24*k +: 24] = entry[start_select[k][SLOT_W-1:0]][24*k +: 24];
+  end
+
   assign scr_x1      = entry[scr_slot[SLOT_W-1:0]][X1_LSB+X1_W-1:X1_LSB];
   assign scr_x2      = entry[scr_slot[SLOT_W-1:0]][X2_LSB+X2_W-1:X2_LSB];
 
-  // directory rules that the cache relies on
+  // Checks hold once a reset of at least four cycles has acted. Shorter low
+  // pulses come only from the random start state of the reset flops ahead of
+  // the lane, behind which the top is not reset yet. The start values serve the
+  // checks alone, which synthesis drops.
+  logic [2:0] reset_low  = '0;
+  logic       reset_seen = 1'b0;
+
   always_ff @(posedge clk) begin
     if (rst_n) begin
+      reset_low <= '0;
+    end else if (reset_low != 3'd4) begin
+      reset_low <= reset_low + 3'd1;
+    end
+    if (reset_low == 3'd4) begin
+      reset_seen <= 1'b1;
+    end
+  end
+
+  // directory rules that the cache relies on
+  always_ff @(posedge clk) begin
+    if (rst_n && reset_seen) begin
       a_one_push: assert (!(push_valid && push_held));
       a_save_order: assert (!(scr_save_valid && order_slot_q[order_rp] != scr_save_slot));
       a_order_room: assert (!(order_valid && order_wp + 4'd1 == order_rp));
       a_push_range: assert (!(push_held && {1'b0, push_slot_q} >= 5'(ENTRIES)));
       a_recall_range: assert (!(recall_q && {1'b0, recall_slot_q} >= 5'(ENTRIES)));
       a_start_range: assert (!(start_valid && {1'b0, start_slot} >= 5'(ENTRIES)));
+      a_start_copies: assert (!(start_valid && start_select != {8{start_slot}}));
       a_error_range: assert (!(error_valid && {1'b0, error_slot} >= 5'(ENTRIES)));
       a_scr_range: assert (!(scr_save_valid && {1'b0, scr_slot} >= 5'(ENTRIES)));
     end

@@ -18,6 +18,8 @@ module il_reader (
 
   // writer progress and ring release
   input  logic [7:0]       written,
+  input  logic             written_now,
+  input  logic [2:0]       written_index,
   input  logic             write_active,
   input  logic [2:0]       write_index,
   input  logic [9:0]       write_last_row_words,
@@ -167,18 +169,21 @@ module il_reader (
   logic [8:0]      groups_left;
   logic            first_group;
   logic            last_group;
-  logic [7:0][6:0] row_address;
+  logic [7:0][6:0] row_start;
   logic [3:0]      gap;
   logic            cb_clk;
 
   logic [3:0]      group_words;
+  logic [8:0]      group_ready;
+  logic [2:0]      group_rotate;
   logic            data_ready;
   logic            issue;
+  logic            cb_written;
+  logic            cb_writing;
 
-  assign group_words = last_group ? cb_last_words : cb_qm;
-  assign data_ready  = written[cb_index]
-                       || (write_active && write_index == cb_index
-                           && write_last_row_words > {1'b0, group});
+  // group_ready and group_rotate are copies of the group counter, so that the
+  // issue decision and the bank addresses do not share one heavily loaded register
+  assign data_ready  = cb_written || (cb_writing && write_last_row_words > {1'b0, group_ready});
   assign issue       = cb_valid && gap == 4'd0 && data_ready
                        && credit_words >= {4'd0, group_words}
                        && (!first_group || credit_desc);
@@ -192,6 +197,7 @@ module il_reader (
   );
 
   always_ff @(posedge cb_clk) begin
+    row_start     <= next_row_address;
     cb_index      <= prep_index;
     cb_qm         <= next_qm;
     cb_slot       <= next_slot;
@@ -200,6 +206,24 @@ module il_reader (
     cb_footprint  <= next_footprint;
     cb_words_m1   <= next_words_m1;
     cb_bits       <= next_bits;
+  end
+
+  // The writer's state of the codeblock being read is registered. The end is
+  // taken from the writer's own pulse, so it counts from the next cycle as the
+  // written flags do. Being written is one cycle late, which never matters: a
+  // codeblock is allocated two cycles before it can be read, and once it is
+  // written the end flag decides.
+  logic [2:0] cb_index_next;
+
+  assign cb_index_next = switch_cb ? prep_index : cb_index;
+
+  always_ff @(posedge clk) begin
+    if (switch_cb) begin
+      cb_written <= written[prep_index] || (written_now && written_index == prep_index);
+    end else begin
+      cb_written <= cb_written || (written_now && written_index == cb_index);
+    end
+    cb_writing <= write_active && write_index == cb_index_next;
   end
 
   always_ff @(posedge clk) begin
@@ -212,9 +236,14 @@ module il_reader (
       end else if (issue && last_group) begin
         cb_valid <= 1'b0;
       end
-      // words of the group, one more after a codeblock of one word so that its saved state is ready
+      // Words of the group, one more after a codeblock of one word when the next
+      // one has the same slot, whose saved state is then a cycle late, or starts
+      // a codeword, whose initial x2 follows the queue head a cycle late. A next
+      // codeblock not yet prepared still shows this one's fields, and then
+      // cannot follow in the next cycle anyway.
       if (issue) begin
-        gap <= group_words - 4'd1 + {3'd0, last_group && cb_words_m1 == 9'd0};
+        gap <= group_words - 4'd1 + {3'd0, last_group && cb_words_m1 == 9'd0 &&
+                                           (next_slot == cb_slot || next_first_cb)};
       end else if (gap != 4'd0) begin
         gap <= gap - 4'd1;
       end
@@ -230,23 +259,25 @@ module il_reader (
     .gated_clk(address_clk)
   );
 
+  // Past the last group the counters are only read again after a switch, so
+  // they load on the registered condition rather than on switch_cb itself.
   always_ff @(posedge address_clk) begin
-    if (switch_cb) begin
-      group       <= '0;
-      groups_left <= next_groups_m1;
-      first_group <= 1'b1;
-      last_group  <= next_groups_m1 == 9'd0;
-      row_address <= next_row_address;
+    if (!cb_valid || last_group) begin
+      group        <= '0;
+      group_ready  <= '0;
+      group_rotate <= '0;
+      groups_left  <= next_groups_m1;
+      first_group  <= 1'b1;
+      last_group   <= next_groups_m1 == 9'd0;
+      group_words  <= next_groups_m1 == 9'd0 ? next_last_words : next_qm;
     end else begin
-      group       <= group + 9'd1;
-      groups_left <= groups_left - 9'd1;
-      first_group <= 1'b0;
-      last_group  <= groups_left == 9'd1;
-      if (group[2:0] == 3'd7) begin
-        for (int i = 0; i < 8; i++) begin
-          row_address[i] <= row_address[i] + 7'd1;
-        end
-      end
+      group        <= group + 9'd1;
+      group_ready  <= group + 9'd1;
+      group_rotate <= group_rotate + 3'd1;
+      groups_left  <= groups_left - 9'd1;
+      first_group  <= 1'b0;
+      last_group   <= groups_left == 9'd1;
+      group_words  <= groups_left == 9'd1 ? cb_last_words : cb_qm;
     end
   end
 
@@ -272,14 +303,14 @@ module il_reader (
       bank_read <= '0;
     end else begin
       for (int b = 0; b < 8; b++) begin
-        bank_read[b] <= issue && {1'b0, 3'(3'(b) - group[2:0])} < cb_qm;
+        bank_read[b] <= issue && {1'b0, 3'(3'(b) - group_rotate)} < cb_qm;
       end
     end
   end
 
   always_ff @(posedge read_clk) begin
     for (int b = 0; b < 8; b++) begin
-      bank_raddr[b] <= row_address[3'(3'(b) - group[2:0])];
+      bank_raddr[b] <= row_start[3'(3'(b) - group_rotate)] + 7'(group[8:3]);
     end
   end
 
@@ -300,7 +331,7 @@ module il_reader (
   group_tag_t tag [4];
 
   assign tag_issue.valid    = issue;
-  assign tag_issue.rotate   = group[2:0];
+  assign tag_issue.rotate   = group_rotate;
   assign tag_issue.qm       = cb_qm;
   assign tag_issue.words    = group_words;
   assign tag_issue.first    = first_group;
@@ -455,9 +486,27 @@ module il_reader (
     end
   end
 
+  // Checks hold once a reset of at least four cycles has acted. Shorter low
+  // pulses come only from the random start state of the reset flops ahead of
+  // the lane, behind which the top is not reset yet. The start values serve the
+  // checks alone, which synthesis drops.
+  logic [2:0] reset_low  = '0;
+  logic       reset_seen = 1'b0;
+
+  always_ff @(posedge clk) begin
+    if (rst_n) begin
+      reset_low <= '0;
+    end else if (reset_low != 3'd4) begin
+      reset_low <= reset_low + 3'd1;
+    end
+    if (reset_low == 3'd4) begin
+      reset_seen <= 1'b1;
+    end
+  end
+
   // a new group arrives only after the last word of the one before
   always_ff @(posedge clk) begin
-    if (rst_n && tag[3].valid) begin
+    if (rst_n && reset_seen && tag[3].valid) begin
       assert (words_left <= 4'd1)
         else $error("il_reader: group overwritten before all its words left");
     end

@@ -30,6 +30,8 @@ module il_writer (
 
   // progress seen by the reader
   output logic [7:0]       written,
+  output logic             written_now,
+  output logic [2:0]       written_index,
   output logic             write_active,
   output logic [2:0]       write_index,
   output logic [9:0]       write_last_row_words,
@@ -252,22 +254,52 @@ module il_writer (
   logic       load;
   logic       allocate;
 
-  assign ring_room   = s3_footprint <= ring_space && ring_codeblocks < 2'(RING_CODEBLOCKS);
+  // The room test reads a register, the space left once the codeblock in s3
+  // takes its footprint, so that it does not wait for a comparison. The margin
+  // follows the footprint that s3 will hold and the space after this cycle.
+  logic signed [9:0] room_margin;
+  logic signed [9:0] margin_base;
+  logic              s3_loading;
+
+  // An allocation leaves ring_space a cycle later, so that the late allocate
+  // only goes into registers; space_now is the space of this cycle.
+  logic              taken;
+  logic [7:0]        taken_words;
+  logic [7:0]        space_now;
+
+  assign space_now = ring_space - (taken ? taken_words : 8'd0);
+
+  assign ring_room   = !room_margin[9] && ring_codeblocks < 2'(RING_CODEBLOCKS);
   assign alloc_block = s3_valid && s3_start && !ring_room;
   assign load        = advance && s3_valid;
   assign allocate    = load && s3_start;
+  assign s3_loading  = advance && s2_valid;
+
+  always_comb begin
+    if (!s3_loading) begin
+      margin_base = room_margin;
+    end else if (allocate) begin
+      margin_base = room_margin - 10'(s2_footprint);
+    end else begin
+      margin_base = 10'(space_now) - 10'(s2_footprint);
+    end
+  end
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
+      room_margin     <= '0;
+      taken           <= 1'b0;
       ring_space      <= 8'(RING_WORDS);
       ring_codeblocks <= '0;
       ring_next_base  <= '0;
       alloc_next      <= '0;
     end else begin
-      ring_space <= ring_space - (allocate ? s3_footprint : 8'd0)
-                               + (ring_free ? ring_free_words : 8'd0);
+      room_margin     <= margin_base + (ring_free ? 10'(ring_free_words) : 10'd0);
+      taken           <= allocate;
+      ring_space      <= space_now + (ring_free ? ring_free_words : 8'd0);
       ring_codeblocks <= ring_codeblocks + {1'b0, allocate} - {1'b0, ring_free};
       if (allocate) begin
+        taken_words    <= s3_footprint;
         ring_next_base <= ring_next_base + s3_footprint[6:0];
         alloc_next     <= s3_index + 3'd1;
       end
@@ -302,13 +334,28 @@ module il_writer (
     win_last <= s3_last;
   end
 
-  // codeblock geometry
-  logic [3:0] cb_qm;
-  logic [8:0] cb_groups_m1;
-  logic [6:0] cb_last_columns;
-  logic [6:0] cb_group_rows;
-  logic [2:0] cb_index;
-  logic       cb_clk;
+  // codeblock geometry, with the bounds of the cursor flags worked out at
+  // allocation so that the flags compare the offset against registers
+  logic [2:0]        cb_last_row;
+  logic [8:0]        cb_groups_m1;
+  logic              cb_one_group;
+  logic [6:0]        cb_last_columns;
+  logic [6:0]        cb_group_rows;
+  logic [2:0]        cb_index;
+  logic signed [9:0] bound_emit;
+  logic signed [9:0] bound_emit_load;
+  logic signed [9:0] bound_load;
+  logic signed [9:0] bound_tail;
+  logic signed [9:0] bound_double;
+  logic signed [9:0] bound_double_load;
+  logic signed [9:0] s3_last_once;
+  logic signed [9:0] s3_last_twice;
+  logic signed [9:0] s3_last_thrice;
+  logic              cb_clk;
+
+  assign s3_last_once   = 10'(s3_last_columns);
+  assign s3_last_twice  = 10'({s3_last_columns, 1'b0});
+  assign s3_last_thrice = s3_last_once + s3_last_twice;
 
   clock_gate u_cb_gate (
     .clk      (clk),
@@ -318,11 +365,18 @@ module il_writer (
   );
 
   always_ff @(posedge cb_clk) begin
-    cb_qm           <= s3_qm;
-    cb_groups_m1    <= s3_groups_m1;
-    cb_last_columns <= s3_last_columns;
-    cb_group_rows   <= s3_group_rows;
-    cb_index        <= s3_index;
+    cb_last_row       <= 3'(s3_qm - 4'd1);
+    cb_groups_m1      <= s3_groups_m1;
+    cb_one_group      <= s3_groups_m1 == 9'd0;
+    cb_last_columns   <= s3_last_columns;
+    cb_group_rows     <= s3_group_rows;
+    cb_index          <= s3_index;
+    bound_emit        <= 10'sd64 - s3_last_thrice;
+    bound_emit_load   <= 10'sd128 - s3_last_thrice;
+    bound_load        <= 10'sd128 - s3_last_twice;
+    bound_tail        <= 10'sd64 - s3_last_once;
+    bound_double      <= 10'sd0 - s3_last_twice;
+    bound_double_load <= 10'sd64 - s3_last_twice;
   end
 
   // cursor: next row word to complete, offset counted from bit 0 of win_cur
@@ -340,69 +394,74 @@ module il_writer (
   logic signed [8:0] offset_wide;
   logic signed [8:0] last_wide;
   logic signed [8:0] length_wide;
+  logic signed [9:0] offset_long;
   logic              last_row;
   logic              row_end_a;
   logic              emit_b;
   logic              row_done;
   logic              cb_done;
   logic              hold;
-  logic signed [8:0] offset_next;
   logic [6:0]        length_a;
 
   assign length_a    = at_last ? cb_last_columns : 7'd64;
   assign offset_wide = 9'(offset);
+  assign offset_long = 10'(offset);
   assign last_wide   = {2'b0, cb_last_columns};
   assign length_wide = {2'b0, length_a};
   assign row_end_a   = at_last;
   assign emit_b      = pending && at_penult && tail_fits;
-  assign row_done  = row_end_a || emit_b;
-  assign cb_done   = pending && row_done && last_row;
+  assign row_done    = row_end_a || emit_b;
+  assign cb_done     = pending && row_done && last_row;
 
-  always_comb begin
-    if (emit_b) begin
-      offset_next = offset_wide + 9'sd64 + last_wide;
-    end else if (row_end_a) begin
-      offset_next = offset_wide + last_wide;
-    end else begin
-      offset_next = offset_wide + 9'sd64;
-    end
-  end
+  assign written_now   = cb_done;
+  assign written_index = cb_index;
 
   // rows shorter than a word go one a cycle, so hold the window while the next row also ends in it
-  logic signed [9:0] fit_emit;
-  logic signed [9:0] fit_load;
-  logic              fits_emit;
-  logic              fits_emit_load;
-  logic              fits_load;
+  assign hold     = pending && cb_one_group && !last_row && next_row_fits;
 
-  assign last_row = {1'b0, row} == cb_qm - 4'd1;
-  assign hold     = pending && cb_groups_m1 == 9'd0 && !last_row && next_row_fits;
+  // flags for the offset written below, from the old one (a load moves the window by 64):
+  // the next row fits after an emission (offset + 3 last <= 64, or <= 128 with a load)
+  // or after a load alone (offset + 2 last <= 128)
+  logic fits_emit;
+  logic fits_emit_load;
+  logic fits_load;
 
-  // flag for the offset written below, computed from the old one (a load moves the window by 64)
-  assign fit_emit       = 10'(offset_wide) + 10'(last_wide) + 10'(last_wide <<< 1);
-  assign fit_load       = 10'(offset_wide) + 10'(last_wide <<< 1);
-  assign fits_emit      = fit_emit <= 10'sd64;
-  assign fits_emit_load = fit_emit <= 10'sd128;
-  assign fits_load      = fit_load <= 10'sd128;
+  assign fits_emit      = offset_long <= bound_emit;
+  assign fits_emit_load = offset_long <= bound_emit_load;
+  assign fits_load      = offset_long <= bound_load;
 
   // tail_fits: the last word of the row ends in the window with the one before it,
   // kept as a flag (offset + last columns <= 0) to keep the adder out of the cursor loop
-  logic signed [9:0] tail_sum;
-  logic signed [9:0] tail_double;
-  logic              tail_fits_next;
-
-  assign tail_sum    = 10'(offset_wide) + 10'(last_wide);
-  assign tail_double = 10'(offset_wide) + 10'(last_wide <<< 1);
+  logic tail_fits_next;
 
   always_comb begin
     if (!pending) begin
-      tail_fits_next = tail_sum <= 10'sd64;
+      tail_fits_next = offset_long <= bound_tail;
     end else if (!row_done) begin
       tail_fits_next = load && tail_fits;
     end else if (emit_b) begin
-      tail_fits_next = load && tail_double <= 10'sd0;
+      tail_fits_next = load && offset_long <= bound_double;
     end else begin
-      tail_fits_next = load ? tail_double <= 10'sd64 : tail_double <= 10'sd0;
+      tail_fits_next = load ? offset_long <= bound_double_load : offset_long <= bound_double;
+    end
+  end
+
+  // the next offset: 64 for a plain word, the last columns at a row end, both
+  // for an emission, less 64 when a word is loaded; 64 only touches the top two bits
+  logic [7:0] offset_row;
+  logic [7:0] offset_load;
+  logic [7:0] offset_next;
+
+  assign offset_row  = offset + 8'(cb_last_columns);
+  assign offset_load = offset - 8'd64;
+
+  always_comb begin
+    if (emit_b) begin
+      offset_next = load ? offset_row : offset_row + 8'd64;
+    end else if (row_end_a) begin
+      offset_next = load ? offset_row - 8'd64 : offset_row;
+    end else begin
+      offset_next = load ? offset : offset + 8'd64;
     end
   end
 
@@ -416,11 +475,17 @@ module il_writer (
     end
   end
 
+  // The funnel has its own copies of the shift, one for each 16 bits of the row
+  // words, because a single register would drive every multiplexer of the funnel.
+  logic [7:0][6:0] shift;
+
   always_ff @(posedge clk) begin
     if (allocate) begin
       row       <= '0;
+      last_row  <= s3_qm == 4'd1;
       word      <= '0;
       offset    <= '0;
+      shift     <= {8{7'd64}};
       bank      <= '0;
       address   <= ring_next_base;
       row_base  <= ring_next_base;
@@ -431,6 +496,7 @@ module il_writer (
     end else if (pending) begin
       if (row_done) begin
         row       <= row + 3'd1;
+        last_row  <= row + 3'd1 == cb_last_row;
         word      <= '0;
         bank      <= row + 3'd1;
         row_base  <= row_base + cb_group_rows;
@@ -444,11 +510,13 @@ module il_writer (
         at_last   <= at_penult;
         at_penult <= word + 9'd2 == cb_groups_m1;
       end
-      offset        <= load ? 8'(offset_next - 9'sd64) : 8'(offset_next);
+      offset        <= offset_next;
+      shift         <= {8{~offset_next[6], offset_next[5:0]}};
       next_row_fits <= load ? fits_emit_load : fits_emit;
       tail_fits     <= tail_fits_next;
     end else if (load) begin
-      offset        <= offset - 8'sd64;
+      offset        <= offset_load;
+      shift         <= {8{~offset_load[6], offset_load[5:0]}};
       next_row_fits <= fits_load;
       tail_fits     <= tail_fits_next;
     end
@@ -457,13 +525,14 @@ module il_writer (
   // funnel: the row word starts at bit 64 + offset of {cur, prev}
   // bits past the end of a row are left in place, they only reach output positions at or above E,
   // which the scrambler clears
-  logic [191:0] window;
-  logic [6:0]   shift;
+  logic [255:0] window;
   logic [127:0] shifted;
 
-  assign window  = {64'd0, win_cur, win_prev};
-  assign shift   = {~offset[6], offset[5:0]};
-  assign shifted = 128'(window >> shift);
+  assign window = {128'd0, win_cur, win_prev};
+
+  for (genvar k = 0; k < 8; k++) begin : g_funnel
+    assign shifted[16*k +: 16] = 16'(window[16*k +: 144] >> shift[k]);
+  end
 
   // write stage
   logic        write_a;
@@ -536,21 +605,47 @@ module il_writer (
     end
   end
 
+  // Checks hold once a reset of at least four cycles has acted. Shorter low
+  // pulses come only from the random start state of the reset flops ahead of
+  // the lane, behind which the top is not reset yet. The start values serve the
+  // checks alone, which synthesis drops.
+  logic [2:0] reset_low  = '0;
+  logic       reset_seen = 1'b0;
+
+  always_ff @(posedge clk) begin
+    if (rst_n) begin
+      reset_low <= '0;
+    end else if (reset_low != 3'd4) begin
+      reset_low <= reset_low + 3'd1;
+    end
+    if (reset_low == 3'd4) begin
+      reset_seen <= 1'b1;
+    end
+  end
+
   // emissions only happen for a word that holds the end of a row word
   always_ff @(posedge clk) begin
-    if (rst_n && pending) begin
+    if (rst_n && reset_seen && pending) begin
       assert (offset_wide + length_wide <= 9'sd64)
         else $error("il_writer: row word does not end in the window");
     end
-    if (rst_n && pending && at_penult) begin
+    if (rst_n && reset_seen && pending && at_penult) begin
       assert (tail_fits == (offset_wide + last_wide <= 9'sd0))
         else $error("il_writer: tail flag out of step with the offset");
     end
-    if (rst_n && cb_done) begin
+    if (rst_n && reset_seen && s3_valid && s3_start) begin
+      assert (room_margin == 10'(space_now) - 10'(s3_footprint))
+        else $error("il_writer: room margin out of step with the ring space");
+    end
+    if (rst_n && reset_seen && pending) begin
+      assert (last_row == (row == cb_last_row))
+        else $error("il_writer: last-row flag out of step with the row");
+    end
+    if (rst_n && reset_seen && cb_done) begin
       assert (win_last)
         else $error("il_writer: codeblock ends before its last selected word");
     end
-    if (rst_n && load && !s3_start) begin
+    if (rst_n && reset_seen && load && !s3_start) begin
       assert (pending && !cb_done || !pending && write_active)
         else $error("il_writer: selected word after the end of its codeblock");
     end

@@ -132,6 +132,8 @@ module lane_back (
 
   // interleaver write side
   logic [7:0] written;
+  logic       written_now;
+  logic [2:0] written_index;
   logic       write_active;
   logic [2:0] write_index;
   logic [9:0] write_last_row_words;
@@ -161,6 +163,8 @@ module lane_back (
     .ring_free            (ring_free),
     .ring_free_words      (ring_free_words),
     .written              (written),
+    .written_now          (written_now),
+    .written_index        (written_index),
     .write_active         (write_active),
     .write_index          (write_index),
     .write_last_row_words (write_last_row_words),
@@ -199,6 +203,8 @@ module lane_back (
     .read_footprint       (read_footprint),
     .alloc_next           (alloc_next),
     .written              (written),
+    .written_now          (written_now),
+    .written_index        (written_index),
     .write_active         (write_active),
     .write_index          (write_index),
     .write_last_row_words (write_last_row_words),

@@ -40,6 +40,13 @@ module lane_out (
   logic       desc_return;
   logic [3:0] desc_count;
 
+  // both sums are formed before the late reserve picks one
+  logic [7:0] credit_kept;
+  logic [7:0] credit_taken;
+
+  assign credit_kept  = credit_words + {7'd0, word_return};
+  assign credit_taken = credit_kept - {4'd0, reserve_words};
+
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       word_return  <= 1'b0;
@@ -49,7 +56,7 @@ module lane_out (
     end else begin
       word_return  <= out_credit;
       desc_return  <= out_desc_credit;
-      credit_words <= credit_words + {7'd0, word_return} - (reserve ? {4'd0, reserve_words} : 8'd0);
+      credit_words <= reserve ? credit_taken : credit_kept;
       desc_count   <= desc_count + {3'd0, desc_return} - {3'd0, desc_issue};
     end
   end
@@ -99,9 +106,27 @@ module lane_out (
     end
   end
 
-  // credits never go below zero nor above their reset values
+  // Checks hold once a reset of at least four cycles has acted. Shorter low
+  // pulses come only from the random start state of the reset flops ahead of
+  // the lane, behind which the top is not reset yet. The start values serve the
+  // checks alone, which synthesis drops.
+  logic [2:0] reset_low  = '0;
+  logic       reset_seen = 1'b0;
+
   always_ff @(posedge clk) begin
     if (rst_n) begin
+      reset_low <= '0;
+    end else if (reset_low != 3'd4) begin
+      reset_low <= reset_low + 3'd1;
+    end
+    if (reset_low == 3'd4) begin
+      reset_seen <= 1'b1;
+    end
+  end
+
+  // credits never go below zero nor above their reset values
+  always_ff @(posedge clk) begin
+    if (rst_n && reset_seen) begin
       assert (credit_words <= 8'(STAGE_WORDS))
         else $error("lane_out: more word credits returned than taken");
       assert (desc_count <= 4'(DESC_SLOTS))

@@ -107,7 +107,17 @@ module scrambler (
   logic        held_penult;
   logic [3:0]  held_slot;
   logic [6:0]  held_bits;
+  logic [2:0]  held_bytes_x1;
+  logic [2:0]  held_bytes_x2;
+  logic [2:0]  held_fine;
+  logic [5:0]  word_shift;
   logic        held_clk;
+
+  // The saved state lies bits - 1 steps into the window of the last word. The
+  // shift is split into whole bytes, taken when the end window is loaded, and
+  // the rest, taken at the save; each byte shift has its own copy of the amount
+  // to keep the fan-out low.
+  assign word_shift = 6'(word_bits - 7'd1);
 
   clock_gate u_held_gate (
     .clk      (clk),
@@ -117,12 +127,15 @@ module scrambler (
   );
 
   always_ff @(posedge held_clk) begin
-    held_data   <= word_data;
-    held_first  <= word_first;
-    held_last   <= word_last;
-    held_penult <= word_penult;
-    held_slot   <= word_slot;
-    held_bits   <= word_bits;
+    held_data     <= word_data;
+    held_first    <= word_first;
+    held_last     <= word_last;
+    held_penult   <= word_penult;
+    held_slot     <= word_slot;
+    held_bits     <= word_bits;
+    held_bytes_x1 <= word_shift[5:3];
+    held_bytes_x2 <= word_shift[5:3];
+    held_fine     <= word_shift[2:0];
   end
 
   always_ff @(posedge clk) begin
@@ -147,15 +160,20 @@ module scrambler (
   end
 
   // state after the codeblock's last valid bit, from the word before the last
-  logic [93:0] end_x1;
-  logic [93:0] end_x2;
-  logic [6:0]  end_bits;
+  logic [93:0] end_window_x1;
+  logic [93:0] end_window_x2;
+  logic [37:0] end_x1;
+  logic [37:0] end_x2;
+  logic [2:0]  end_fine_x1;
+  logic [2:0]  end_fine_x2;
   logic [3:0]  end_slot;
   logic        end_single;
   logic        end_load;
   logic        end_clk;
 
-  assign end_load = held_valid && (held_penult || (held_first && held_last));
+  assign end_load      = held_valid && (held_penult || (held_first && held_last));
+  assign end_window_x1 = held_penult ? x1_sequence[158:65] : x1_sequence[94:1];
+  assign end_window_x2 = held_penult ? x2_sequence[158:65] : x2_sequence[94:1];
 
   clock_gate u_end_gate (
     .clk      (clk),
@@ -165,15 +183,11 @@ module scrambler (
   );
 
   always_ff @(posedge end_clk) begin
-    if (held_penult) begin
-      end_x1 <= x1_sequence[158:65];
-      end_x2 <= x2_sequence[158:65];
-    end else begin
-      end_x1 <= x1_sequence[94:1];
-      end_x2 <= x2_sequence[94:1];
-    end
-    end_bits <= held_bits;
-    end_slot <= held_slot;
+    end_x1      <= 38'(end_window_x1 >> {held_bytes_x1, 3'd0});
+    end_x2      <= 38'(end_window_x2 >> {held_bytes_x2, 3'd0});
+    end_fine_x1 <= held_fine;
+    end_fine_x2 <= held_fine;
+    end_slot    <= held_slot;
   end
 
   always_ff @(posedge clk) begin
@@ -184,18 +198,10 @@ module scrambler (
     end
   end
 
-  logic [6:0]  end_shift;
-  logic [30:0] end_x1_shifted;
-  logic [30:0] end_x2_shifted;
-
-  assign end_shift      = end_bits - 7'd1;
-  assign end_x1_shifted = 31'(end_x1 >> end_shift);
-  assign end_x2_shifted = 31'(end_x2 >> end_shift);
-
   assign scr_save_valid = end_single || (held_valid && held_last && !held_first);
   assign scr_save_slot  = end_slot;
-  assign scr_save_x1    = end_x1_shifted;
-  assign scr_save_x2    = end_x2_shifted;
+  assign scr_save_x1    = 31'(end_x1 >> end_fine_x1);
+  assign scr_save_x2    = 31'(end_x2 >> end_fine_x2);
 
   // start of the next codeblock: the only bypass takes a save of the same slot in this cycle
   logic start;

@@ -48,7 +48,69 @@ module lane_back_tb;
   logic                 out_desc_cwlast;
   logic                 out_desc_credit;
 
-  lane_back u_dut (.*);
+  // inputs reach the device 100 ps after the clock edge, as from a flop; driven
+  // on the edge itself, a gated register takes the new value in Verilator
+  localparam realtime HOLD = 0.1;
+
+  wire        late_rst_n;
+  wire        late_sel_valid;
+  wire [63:0] late_sel_data;
+  wire        late_sel_last;
+  wire        late_sel_start;
+  wire [15:0] late_sel_e;
+  wire [3:0]  late_sel_qm;
+  wire [3:0]  late_sel_slot;
+  wire [7:0]  late_sel_ctx;
+  wire        late_sel_first_cb;
+  wire [30:0] late_sel_cinit;
+  wire [31:0] late_sel_deadline;
+  wire [3:0]  late_sel_cell;
+  wire        late_sel_cwlast;
+  wire [30:0] late_scr_x1;
+  wire [30:0] late_scr_x2;
+  wire        late_out_credit;
+  wire        late_out_desc_credit;
+
+  assign #HOLD late_rst_n = rst_n;
+  assign #HOLD late_sel_valid = sel_valid;
+  assign #HOLD late_sel_data = sel_data;
+  assign #HOLD late_sel_last = sel_last;
+  assign #HOLD late_sel_start = sel_start;
+  assign #HOLD late_sel_e = sel_e;
+  assign #HOLD late_sel_qm = sel_qm;
+  assign #HOLD late_sel_slot = sel_slot;
+  assign #HOLD late_sel_ctx = sel_ctx;
+  assign #HOLD late_sel_first_cb = sel_first_cb;
+  assign #HOLD late_sel_cinit = sel_cinit;
+  assign #HOLD late_sel_deadline = sel_deadline;
+  assign #HOLD late_sel_cell = sel_cell;
+  assign #HOLD late_sel_cwlast = sel_cwlast;
+  assign #HOLD late_scr_x1 = scr_x1;
+  assign #HOLD late_scr_x2 = scr_x2;
+  assign #HOLD late_out_credit = out_credit;
+  assign #HOLD late_out_desc_credit = out_desc_credit;
+
+  lane_back u_dut (
+    .*,
+    .rst_n           (late_rst_n),
+    .sel_valid       (late_sel_valid),
+    .sel_data        (late_sel_data),
+    .sel_last        (late_sel_last),
+    .sel_start       (late_sel_start),
+    .sel_e           (late_sel_e),
+    .sel_qm          (late_sel_qm),
+    .sel_slot        (late_sel_slot),
+    .sel_ctx         (late_sel_ctx),
+    .sel_first_cb    (late_sel_first_cb),
+    .sel_cinit       (late_sel_cinit),
+    .sel_deadline    (late_sel_deadline),
+    .sel_cell        (late_sel_cell),
+    .sel_cwlast      (late_sel_cwlast),
+    .scr_x1          (late_scr_x1),
+    .scr_x2          (late_scr_x2),
+    .out_credit      (late_out_credit),
+    .out_desc_credit (late_out_desc_credit)
+  );
 
   for (genvar b = 0; b < 8; b++) begin : g_bank
     rf_128x64 u_bank (
@@ -416,6 +478,48 @@ module lane_back_tb;
     drain(20000);
   endtask
 
+  // one-word codeblocks between codeblocks of another context, no idle output
+  // cycle; the idle count starts at the first output word
+  bit arm_idle = 1'b0;
+  int armed_cycle;
+
+  always @(negedge clk) begin
+    if (arm_idle && out_valid) begin
+      arm_idle    = 1'b0;
+      track_idle  = 1'b1;
+      idle_cycles = 0;
+      armed_cycle = int'(cycle);
+    end
+  end
+
+  task automatic run_single_words();
+    codeblock_t cb;
+    arm_idle = 1'b1;
+    for (int k = 0; k < 8; k++) begin
+      cb = make_cb(512, 8, 8, 62, k == 0, 1'b0);
+      send_codeblock(cb);
+      cb = make_cb(64, 1, 9, 63 + k, 1'b1, 1'b1);
+      send_codeblock(cb);
+    end
+    cb = make_cb(512, 8, 8, 62, 1'b0, 1'b1);
+    send_codeblock(cb);
+    wait (expected_words.size() == 0);
+    @(negedge clk);
+    track_idle = 1'b0;
+    $display("single words: 80 words in %0d cycles, %0d idle", int'(cycle) - armed_cycle, idle_cycles);
+    if (idle_cycles != 0) begin
+      fail($sformatf("%0d idle output cycles around one-word codeblocks", idle_cycles));
+    end
+    // a one-word codeblock right before the first codeblock of another codeword
+    for (int k = 0; k < 3; k++) begin
+      cb = make_cb(64, 1, 10, 70 + k, 1'b1, 1'b1);
+      send_codeblock(cb);
+      cb = make_cb(128 + 64 * k, 2, 11, 80 + k, 1'b1, 1'b1);
+      send_codeblock(cb);
+    end
+    drain(20000);
+  endtask
+
   // random mix under back-pressure
   task automatic run_random(int count);
     int qms [5] = '{1, 2, 4, 6, 8};
@@ -474,6 +578,7 @@ module lane_back_tb;
     run_continuity();
     $display("continuity done, %0d words checked", words_checked);
     run_switches();
+    run_single_words();
     gap_percent    = 20;
     credit_percent = 30;
     run_random(60);

@@ -1,10 +1,11 @@
 `timescale 1ns/1ps
 
-module lane_front_tb;
+module lane_front_tb #(
+  parameter int ENTRIES = dlbp_pkg::CACHE_ENTRIES
+);
 
   import dlbp_pkg::*;
 
-  localparam int ENTRIES = 8;
   localparam int MAX_N   = 66 * 384;
   localparam int MAX_E   = 32768;
 
@@ -13,7 +14,6 @@ module lane_front_tb;
 
   always #0.5 clk = !clk;
 
-  // ------------------------------------------------------------------
   // device
 
   logic                 cbw_valid;
@@ -63,40 +63,84 @@ module lane_front_tb;
   logic [X1_W-1:0]      scr_save_x1;
   logic [X2_W-1:0]      scr_save_x2;
 
+  // inputs reach the device 100 ps after the clock edge, as from a flop; driven
+  // on the edge itself, a gated register takes the new value in Verilator
+  localparam realtime HOLD = 0.1;
+
+  wire                     late_rst_n;
+  wire                     late_cbw_valid;
+  wire [BEAT_W-1:0]        late_cbw_data;
+  wire                     late_cbw_last;
+  wire [3:0]                late_cbw_slot;
+  wire [CTX_W-1:0]         late_cbw_ctx;
+  wire                     late_ctx_push_valid;
+  wire [3:0]                late_ctx_push_slot;
+  wire [CTX_W-1:0]         late_ctx_push_ctx;
+  wire [ENTRY_W-1:0]       late_ctx_push_data;
+  wire                     late_ctx_recall_valid;
+  wire [3:0]                late_ctx_recall_slot;
+  wire                     late_ctx_wb_ready;
+  wire                     late_sel_ready;
+  wire [3:0]                late_scr_slot;
+  wire                     late_scr_save_valid;
+  wire [3:0]                late_scr_save_slot;
+  wire [X1_W-1:0]          late_scr_save_x1;
+  wire [X2_W-1:0]          late_scr_save_x2;
+
+  assign #HOLD late_rst_n = rst_n;
+  assign #HOLD late_cbw_valid = cbw_valid;
+  assign #HOLD late_cbw_data = cbw_data;
+  assign #HOLD late_cbw_last = cbw_last;
+  assign #HOLD late_cbw_slot = cbw_slot;
+  assign #HOLD late_cbw_ctx = cbw_ctx;
+  assign #HOLD late_ctx_push_valid = ctx_push_valid;
+  assign #HOLD late_ctx_push_slot = ctx_push_slot;
+  assign #HOLD late_ctx_push_ctx = ctx_push_ctx;
+  assign #HOLD late_ctx_push_data = ctx_push_data;
+  assign #HOLD late_ctx_recall_valid = ctx_recall_valid;
+  assign #HOLD late_ctx_recall_slot = ctx_recall_slot;
+  assign #HOLD late_ctx_wb_ready = ctx_wb_ready;
+  assign #HOLD late_sel_ready = sel_ready;
+  assign #HOLD late_scr_slot = scr_slot;
+  assign #HOLD late_scr_save_valid = scr_save_valid;
+  assign #HOLD late_scr_save_slot = scr_save_slot;
+  assign #HOLD late_scr_save_x1 = scr_save_x1;
+  assign #HOLD late_scr_save_x2 = scr_save_x2;
+
   lane_front #(
     .CONTEXT_CACHE_ENTRIES(ENTRIES)
   ) dut (
     .clk             (clk),
-    .rst_n           (rst_n),
+    .rst_n           (late_rst_n),
     .scan_en         (1'b0),
-    .cbw_valid       (cbw_valid),
+    .cbw_valid       (late_cbw_valid),
     .cbw_ready       (cbw_ready),
-    .cbw_data        (cbw_data),
-    .cbw_last        (cbw_last),
-    .cbw_slot        (cbw_slot),
-    .cbw_ctx         (cbw_ctx),
-    .ctx_push_valid  (ctx_push_valid),
-    .ctx_push_slot   (ctx_push_slot),
-    .ctx_push_ctx    (ctx_push_ctx),
-    .ctx_push_data   (ctx_push_data),
-    .ctx_recall_valid(ctx_recall_valid),
-    .ctx_recall_slot (ctx_recall_slot),
+    .cbw_data        (late_cbw_data),
+    .cbw_last        (late_cbw_last),
+    .cbw_slot        (late_cbw_slot),
+    .cbw_ctx         (late_cbw_ctx),
+    .ctx_push_valid  (late_ctx_push_valid),
+    .ctx_push_slot   (late_ctx_push_slot),
+    .ctx_push_ctx    (late_ctx_push_ctx),
+    .ctx_push_data   (late_ctx_push_data),
+    .ctx_recall_valid(late_ctx_recall_valid),
+    .ctx_recall_slot (late_ctx_recall_slot),
     .ctx_wb_valid    (ctx_wb_valid),
-    .ctx_wb_ready    (ctx_wb_ready),
+    .ctx_wb_ready    (late_ctx_wb_ready),
     .ctx_wb_ctx      (ctx_wb_ctx),
     .ctx_wb_slot     (ctx_wb_slot),
     .ctx_wb_data     (ctx_wb_data),
     .sch_work        (sch_work),
     .sch_pending     (sch_pending),
     .sch_len_error   (sch_len_error),
-    .out_word        (sel_valid && sel_ready),
+    .out_word        (sel_valid && late_sel_ready),
     .cbuf_req        (cbuf_req),
     .cbuf_write      (cbuf_write),
     .cbuf_addr       (cbuf_addr),
     .cbuf_wdata      (cbuf_wdata),
     .cbuf_rdata      (cbuf_rdata),
     .sel_valid       (sel_valid),
-    .sel_ready       (sel_ready),
+    .sel_ready       (late_sel_ready),
     .sel_data        (sel_data),
     .sel_last        (sel_last),
     .sel_start       (sel_start),
@@ -109,13 +153,13 @@ module lane_front_tb;
     .sel_deadline    (sel_deadline),
     .sel_cell        (sel_cell),
     .sel_cwlast      (sel_cwlast),
-    .scr_slot        (scr_slot),
+    .scr_slot        (late_scr_slot),
     .scr_x1          (scr_x1),
     .scr_x2          (scr_x2),
-    .scr_save_valid  (scr_save_valid),
-    .scr_save_slot   (scr_save_slot),
-    .scr_save_x1     (scr_save_x1),
-    .scr_save_x2     (scr_save_x2)
+    .scr_save_valid  (late_scr_save_valid),
+    .scr_save_slot   (late_scr_save_slot),
+    .scr_save_x1     (late_scr_save_x1),
+    .scr_save_x2     (late_scr_save_x2)
   );
 
   sram_256x128 u_cbuf0 (
@@ -136,7 +180,6 @@ module lane_front_tb;
     .rdata(cbuf_rdata[255:128])
   );
 
-  // ------------------------------------------------------------------
   // contexts
 
   typedef struct {
@@ -223,7 +266,6 @@ module lane_front_tb;
     return x;
   endfunction
 
-  // ------------------------------------------------------------------
   // reference rate matching, kept per codeblock in send order
 
   typedef struct {
@@ -275,7 +317,6 @@ module lane_front_tb;
     expected.push_back(x);
   endfunction
 
-  // ------------------------------------------------------------------
   // driver: pushes and codeblock beats
 
   int  ready_percent = 70;
@@ -401,7 +442,6 @@ module lane_front_tb;
     end
   endtask
 
-  // ------------------------------------------------------------------
   // write-back side
 
 
@@ -449,7 +489,6 @@ module lane_front_tb;
     end
   end
 
-  // ------------------------------------------------------------------
   // back side: take words, compare, save scrambler state in order
 
   int  idle_cycles = 0;
@@ -586,7 +625,6 @@ module lane_front_tb;
     readback_x2 = scr_save_x2;
   end
 
-  // ------------------------------------------------------------------
   // cases
 
   task automatic wait_drained();
