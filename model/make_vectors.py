@@ -132,15 +132,16 @@ def write_hex(path, records, width):
 
 def workload():
     case = Case("workload", sustained=True)
-    sizes = [16, 24, 32, 40, 48, 56, 64, 80, 96, 104, 112, 128]
+    # lifting sizes up to 64 keep a round of four loads inside one codeblock's output time
+    sizes = [16, 20, 24, 28, 32, 36, 40, 44, 48, 52, 56, 64]
     for ctx in range(16):
         zc = sizes[ctx % len(sizes)]
         qm = (1, 2, 4, 6, 8)[ctx % 5]
         layers = 1 + ctx % 4
-        # one E for every context, so that every lane spends the same time on a codeblock
+        # one E and one codeblock count for every context, so that every lane has the same work
         e0 = 11520
         filler = int(case.rng.integers(0, 4)) * zc
-        case.write(ctx, case.context(zc, qm, e0, int(case.rng.integers(4, 10)), rv=ctx % 4, filler=filler,
+        case.write(ctx, case.context(zc, qm, e0, 7, rv=ctx % 4, filler=filler,
                                      layers=layers, cell=ctx % 16))
     case.interleave(range(16))
     return case
