@@ -37,3 +37,19 @@ define simulate
 poppy sim -f $(1) --top dlbp_tb --seed $(BENCH_SEED) --threads $(BENCH_THREADS) --cache $(BENCH_DIR)/4state $(2) $(3)
 endef
 SIM_RANDOM_START = --two-state=random:$(BENCH_SEED) --two-state-module dlbp_top
+
+# proof of level $(1)'s placed netlist $(2) against its rtl; the stitched scan outputs are taken off both
+# sides and the flops are proved in functional mode with scan_en and test_mode held at 0
+define equivalence_placed
+rm -rf $(realpath $(BUILD))/eqcheck/$(1)_placed
+mkdir -p $(realpath $(BUILD))/eqcheck/$(1)_placed/in
+$(GATESYN) ref --top $(1) $(foreach lib,$(PLACED_EQUIV_LIBS),--lib $(lib)) --remove-port scan_out \
+  -o $(realpath $(BUILD))/eqcheck/$(1)_placed/in/ref.v $$(cat $(SYNTH_DIR)/$(1)/sources.txt) \
+  > $(realpath $(BUILD))/eqcheck/$(1)_placed/ref.log 2>&1 || { tail -20 $(realpath $(BUILD))/eqcheck/$(1)_placed/ref.log; exit 1; }
+sed -e '/^    scan_out,$$/d' -e 's/^ output \[\([0-9]*\):0\] scan_out;/ wire [\1:0] scan_out;/' $(2) \
+  > $(realpath $(BUILD))/eqcheck/$(1)_placed/in/net.v
+sed -e "s|in/st|none|" -e '/^hints:/d' tools/eqcheck_$(1).yaml > $(realpath $(BUILD))/eqcheck/$(1)_placed/job.yaml
+for lib in $(foreach lib,$(notdir $(PLACED_EQUIV_LIBS)),$(if $(findstring _RVT_,$(lib)),$(lib))); do echo "  - '../../synth/lib/$$lib'" >> $(realpath $(BUILD))/eqcheck/$(1)_placed/job.yaml; done
+cd $(realpath $(BUILD))/eqcheck/$(1)_placed && $(EQCHECK) --config job.yaml > eqcheck.log 2>&1; status=$$?; \
+  tail -5 eqcheck.log; echo "placed netlist of $(1): exit $$status"; exit $$status
+endef
