@@ -14,7 +14,7 @@ ci-function:
 	signoff run signoff/dlbp_top.toml --only lock,design,bench --out $(CI_OUT)/ci_top
 
 # the main partition through global placement, held to the floorplan, then proved against the rtl
-ci-lane: place-lane check-floorplan-lane equiv-lane
+ci-lane: place-lane check-floorplan-lane equiv-lane-placed
 
 # constraints and taps of each level before routing
 ci-early: early-lane early-top

@@ -71,4 +71,9 @@ early-lane: $(EARLY_lane)
 early-top: $(EARLY_top) $(LANE_VIEWS)
 	signoff run -j 2 signoff/dlbp_top.toml --early $(EARLY_top) --out $(BUILD)/signoff/flow_early_top
 
-.PHONY: synth synth-lane synth-top equiv-lane equiv-top early-lane early-top
+# the placed lane, scan chains and repair buffers included, against its rtl
+PLACED_EQUIV_LIBS := $(patsubst %,$(SYNTH_LIB_DIR)/%.lib,$(call kit_lib_names,LVT SLVT RVT) $(MACRO_LIB_NAMES))
+equiv-lane-placed: $(FLOW_OUT)/dlbp_lane/place.odb | $(PLACED_EQUIV_LIBS)
+	$(call equivalence_placed,dlbp_lane,$(FLOW_OUT)/dlbp_lane/place.v)
+
+.PHONY: equiv-lane-placed synth synth-lane synth-top equiv-lane equiv-top early-lane early-top
