@@ -61,3 +61,23 @@ the SRAMs rest on their typical-only views and are estimates.
      - not routed
      - 147,678
      - `Placement with repair <02_placement_repair.rst>`_
+   * - L7
+     - lane, 4 entries
+     - placement with repair
+     - +67.4
+     - 0
+     - -9.8
+     - 139% at one spot
+     - not routed
+     - 22,578
+     - `Placement with setup met <03_placement_met.rst>`_
+   * - T9
+     - top
+     - placement with repair
+     - +6.6
+     - 0
+     - -4.6
+     - 122% at one spot
+     - not routed
+     - 147,678
+     - `Placement with setup met <03_placement_met.rst>`_
