@@ -1,5 +1,3 @@
-# Fritzlar-DLBP build
-
 .DEFAULT_GOAL := help
 
 BUILD ?= build
@@ -9,6 +7,6 @@ include tools/tools.mk
 include $(sort $(wildcard mk/*.mk))
 
 help:
-	@echo "targets: model vectors bench synth floorplan place signoff-ci signoff"
+	@echo "targets: ci model vectors vectors-check bench synth equiv-lane equiv-top equiv-lane-placed place check-floorplan flat-timing early-lane early-top pictures"
 
 .PHONY: help

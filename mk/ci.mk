@@ -1,5 +1,3 @@
-# checks run at every landing (.ci/run)
-
 CI_OUT := $(BUILD)/signoff
 
 ci: ci-model ci-function ci-lane ci-early

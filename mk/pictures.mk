@@ -1,5 +1,3 @@
-# layout pictures for the run records, cells coloured by unit
-
 PICTURE_OUT := $(BUILD)/pictures
 LAYOUT_PICTURE = $(PYTHON_EXE) flow/layout_picture.py
 

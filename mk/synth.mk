@@ -1,5 +1,3 @@
-# synthesis, equivalence and early sign-off of each level
-
 SYNTH_DIR := $(BUILD)/synth
 SYNTH_LIB_DIR := $(SYNTH_DIR)/lib
 SYNTH_THREADS ?= 8
