@@ -1,5 +1,3 @@
-# commands of the synthesis and equivalence tools; the targets that use them are in mk/
-
 GATESYN ?= gatesyn
 EQCHECK ?= eqcheck
 
