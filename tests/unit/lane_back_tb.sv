@@ -367,7 +367,7 @@ module lane_back_tb;
     end
   end
 
-  // helpers
+  // reference and checks
   int tag_count;
 
   function automatic codeblock_t make_cb(int e, int qm, int slot, int ctx, bit first_cb, bit cwlast);
