@@ -2,6 +2,7 @@
   "top": "dlbp_lane",
   "files": [
     "rtl/common/dlbp_pkg.sv",
+    "rtl/common/checks_enable.sv",
     "rtl/common/clock_gate.sv",
     "rtl/common/rf_128x64.sv",
     "rtl/common/sram_256x128.sv",

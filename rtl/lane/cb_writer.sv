@@ -146,23 +146,14 @@ module cb_writer
     end
   end
 
-  // Checks hold once a reset of at least four cycles has acted. Shorter low
-  // pulses come only from the random start state of the reset flops ahead of
-  // the lane, behind which the top is not reset yet. The start values serve the
-  // checks alone, which synthesis drops.
-  logic [2:0] reset_low  = '0;
-  logic       reset_seen = 1'b0;
+  // checks wait for a full reset
+  logic reset_seen;
 
-  always_ff @(posedge clk) begin
-    if (rst_n) begin
-      reset_low <= '0;
-    end else if (reset_low != 3'd4) begin
-      reset_low <= reset_low + 3'd1;
-    end
-    if (reset_low == 3'd4) begin
-      reset_seen <= 1'b1;
-    end
-  end
+  checks_enable u_checks_enable (
+    .clk    (clk),
+    .rst_n  (rst_n),
+    .enable (reset_seen)
+  );
 
   always_ff @(posedge clk) begin
     if (rst_n && reset_seen) begin

@@ -1,5 +1,6 @@
 rtl/common/dlbp_pkg.sv
 tests/unit/top_icg_model.sv
+rtl/common/checks_enable.sv
 rtl/common/clock_gate.sv
 rtl/macros/fakeregfile_128x64.sv
 rtl/common/rf_128x64.sv

@@ -1,5 +1,6 @@
 --timescale 1ns/1ps
 rtl/common/dlbp_pkg.sv
+rtl/common/checks_enable.sv
 rtl/common/clock_gate.sv
 rtl/common/sync_bit.sv
 rtl/common/sram_256x128.sv
