@@ -1,7 +1,8 @@
 import math
 import sys
+from collections import Counter
 
-from plan import (MACRO_X_STEP, MACRO_Y_STEP, ROW_HEIGHT, SITE_WIDTH, fmt, in_order,
+from plan import (MACRO_X_STEP, MACRO_Y_STEP, ROW_HEIGHT, SITE_WIDTH, bus_key, fmt, in_order,
                   read_facts, snap_down, snap_up, spread)
 
 UTILIZATION = 0.52
@@ -16,10 +17,27 @@ MIN_TAPPED_CHANNEL = 14.0
 BANKS_PER_COLUMN = 4
 BANK_FOOT = 2.16
 MIN_CORRIDOR = 20.0
+CHANNEL_ABOVE_BUFFERS = 5.0
 
-NORTH_ORDER = [r"ctx_push_", r"cbw_", r"ctx_recall_", r"ctx_wb_", r"sch_"]
+# north pins by the units that read them, west to east: the low half of a context
+# entry feeds the start stage west of the first buffer, the codeblock writes go to
+# the writer in the corridor, and the high half (deadline, step, r and scrambler
+# state), which is also the half written back, stays with the write-back east of
+# the second buffer
+NORTH_WEST = [(r"ctx_push_data", 0, 127)]
+NORTH_CORRIDOR = [(r"cbw_", None, None), (r"ctx_push_(ctx|slot|valid)", None, None)]
+NORTH_EAST = [(r"ctx_push_data", 128, 255), (r"ctx_recall_", None, None), (r"ctx_wb_", None, None), (r"sch_", None, None)]
 SOUTH_WEST_ORDER = [r"scan_in", r"scan_en", r"test_mode", r"rst_n"]
 SOUTH_OUTPUT_ORDER = [r"out_"]
+
+
+def north_group(facts, groups):
+    names = []
+    for pattern, low, high in groups:
+        matching = [p for p in facts.ports_matching(pattern)
+                    if low is None or low <= bus_key(p)[1] <= high]
+        names += sorted(matching, key=bus_key)
+    return names
 
 
 def outline(facts):
@@ -83,25 +101,30 @@ def place_macros(facts, core_width, core_height):
     channel = snap_down(max(0.3 * free, MIN_TAPPED_CHANNEL + 2 * HALO_X), SITE_WIDTH)
     if channel - 2 * HALO_X < MIN_TAPPED_CHANNEL:
         raise SystemExit(f"floorplan: channel of {channel:.2f} um beside the codeblock buffer is too narrow for taps")
-    cbuf_y = snap_down(top - cbuf0.height, MACRO_Y_STEP)
+    # The buffers block M1 to M4, so every horizontal wire between the corridor and
+    # the side channels in the north half must pass above or below them. A strip
+    # without cells is kept between their tops and the core's edge for those wires.
+    cbuf_y = snap_down(top - CHANNEL_ABOVE_BUFFERS - cbuf0.height, MACRO_Y_STEP)
     cbuf0_x = snap_up(inner_left + channel, MACRO_X_STEP)
     cbuf1_x = snap_down(inner_right - channel - cbuf1.width, MACRO_X_STEP)
     placed.append((cbuf0, cbuf0_x, cbuf_y, "MY"))
     placed.append((cbuf1, cbuf1_x, cbuf_y, "R0"))
-    return placed, (inner_left + HALO_X, inner_right - HALO_X)
+    channels = [(x - HALO_X, cbuf_y + cbuf0.height, x + cbuf0.width + HALO_X, top) for x in (cbuf0_x, cbuf1_x)]
+    return placed, (inner_left + HALO_X, inner_right - HALO_X), channels
 
 
 def place_pins(facts, die_width, die_height, span, macros):
     start, end = span
     pins = []
 
-    # north: context push, codeblock writes over the corridor, write-back and scheduler status.
-    # No pin stands over the codeblock buffers, whose tops meet the core's edge: wires
-    # from there could only run down over the macro on M5 and turn at its side.
-    north = in_order(facts.ports_matching("|".join(NORTH_ORDER)), NORTH_ORDER)
-    over_buffers = [(x - HALO_X, x + macro.width + HALO_X) for macro, x, y, orient in macros
-                    if macro.name.startswith("u_cbuf")]
-    pins += [(n, x, die_height) for n, x in spread(north, start, end, PIN_TRACK, over_buffers)]
+    # north, in three spans: west of the first buffer, the corridor and east of the
+    # second buffer. No pin stands over a buffer, where wires could only run down on M5.
+    buffers = sorted(x for macro, x, y, orient in macros if macro.name.startswith("u_cbuf"))
+    width = facts.macro(r"u_cbuf0\.u_macro").width
+    spans = [(start, buffers[0] - HALO_X), (buffers[0] + width + HALO_X, buffers[1] - HALO_X),
+             (buffers[1] + width + HALO_X, end)]
+    for groups, (low, high) in zip((NORTH_WEST, NORTH_CORRIDOR, NORTH_EAST), spans):
+        pins += [(n, x, die_height) for n, x in spread(north_group(facts, groups), low, high, PIN_TRACK)]
 
     # south: test and reset west of the clock, output words east of it, scan outputs last
     centre = die_width / 2
@@ -116,7 +139,11 @@ def place_pins(facts, die_width, die_height, span, macros):
     pins += [(n, x, 0.0) for n, x in spread(outputs, clock_x + 1.0, outputs_end, PIN_TRACK)]
     pins += [(n, x, 0.0) for n, x in spread(scan_out, outputs_end + 1.0, end, PIN_TRACK)]
 
-    missing = {p for p, _ in facts.ports} - {n for n, _, _ in pins}
+    placed_names = Counter(n for n, _, _ in pins)
+    twice = {n for n, count in placed_names.items() if count > 1}
+    if twice:
+        raise SystemExit(f"floorplan: ports in two pin groups {sorted(twice)[:8]}")
+    missing = {p for p, _ in facts.ports} - set(placed_names)
     if missing:
         raise SystemExit(f"floorplan: no edge for ports {sorted(missing)[:8]}")
     return pins
@@ -127,7 +154,7 @@ def main(facts_path, plan_path):
     core_width, core_height = outline(facts)
     die_width = core_width + 2 * MARGIN
     die_height = core_height + 2 * MARGIN
-    macros, span = place_macros(facts, core_width, core_height)
+    macros, span, channels = place_macros(facts, core_width, core_height)
     pins = place_pins(facts, die_width, die_height, span, macros)
 
     with open(plan_path, "w") as out:
@@ -140,6 +167,7 @@ def main(facts_path, plan_path):
             out.write(f"place_macro -macro_name {{{macro.name}}} -location {{{fmt(x)} {fmt(y)}}} "
                       f"-orientation {orient} -exact\n")
         out.write("\n")
+        out.write("set buffer_channels {" + " ".join(f"{{{' '.join(fmt(v) for v in box)}}}" for box in channels) + "}\n\n")
         for name, x, y in pins:
             out.write(f"place_pin -pin_name {{{name}}} -layer {PIN_LAYER} -location {{{fmt(x)} {fmt(y)}}} "
                       f"-force_to_die_boundary\n")

@@ -24,6 +24,37 @@ foreach inst [$block getInsts] {
 
 set_routing_layers -signal M2-M5 -clock M2-M5
 
+# no rows in the wiring strips over the codeblock buffers: each row that meets
+# one is cut into the pieces beside it, and a blockage keeps repair cells out
+set dbu [$block getDbUnitsPerMicron]
+foreach box $buffer_channels {
+  lassign [lmap value $box {expr {round($value * $dbu)}}] x0 y0 x1 y1
+  foreach row [$block getRows] {
+    set bounds [$row getBBox]
+    if {[$bounds yMax] <= $y0 || [$bounds yMin] >= $y1 || [$bounds xMax] <= $x0 || [$bounds xMin] >= $x1} {
+      continue
+    }
+    set name [$row getName]
+    set site [$row getSite]
+    set orient [$row getOrient]
+    set step [$row getSpacing]
+    set row_x [$bounds xMin]
+    set row_y [$bounds yMin]
+    set row_end [$bounds xMax]
+    odb::dbRow_destroy $row
+    set left_sites [expr {($x0 - $row_x) / $step}]
+    if {$left_sites > 0} {
+      odb::dbRow_create $block ${name}_w $site $row_x $row_y $orient HORIZONTAL $left_sites $step
+    }
+    set right_x [expr {$row_x + (($x1 - $row_x + $step - 1) / $step) * $step}]
+    set right_sites [expr {($row_end - $right_x) / $step}]
+    if {$right_sites > 0} {
+      odb::dbRow_create $block ${name}_e $site $right_x $row_y $orient HORIZONTAL $right_sites $step
+    }
+  }
+  odb::dbBlockage_create $block $x0 $y0 $x1 $y1
+}
+
 # taps 25 um apart keep every cell well inside the kit's 30 um; rows within
 # the halo of a macro are cut, and every row piece ends in a tap
 tapcell -distance $tap_distance -tapcell_master $tap_master -endcap_master $tap_master \

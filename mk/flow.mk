@@ -75,8 +75,19 @@ $(LANE_OUT)/dlbp_lane_ff.lib: $(LANE_OUT)/place.odb flow/lane_views.tcl flow/kit
 
 lane-views: $(LANE_VIEWS)
 
+# clock tree and global route of the placed lane, off the landing path
+LANE_ROUTE_LAYERS ?= M1-M5
+CTS_MAX_SKEW ?= 30
+
+$(LANE_OUT)/groute.stamp: FORCE $(LANE_OUT)/place.odb
+	$(call stamp,$(LANE_OUT)/place.odb $(LANE_SDC) flow/groute.tcl $(FLOW_COMMON),$(LANE_ROUTE_LAYERS) $(CTS_MAX_SKEW) $(SLVT_MAX_PCT))
+
+$(LANE_OUT)/groute.odb: $(LANE_OUT)/groute.stamp
+	$(call run_stage,$(LANE_OUT),groute,SDC=$(abspath $(LANE_SDC)) ROUTE_LAYERS=$(LANE_ROUTE_LAYERS) CTS_MAX_SKEW=$(CTS_MAX_SKEW) SLVT_MAX_PCT=$(SLVT_MAX_PCT),groute.odb)
+
 floorplan-lane: $(LANE_OUT)/floorplan.odb
 place-lane: $(LANE_OUT)/place.odb
+groute-lane: $(LANE_OUT)/groute.odb
 
 # top
 $(TOP_OUT)/floorplan.stamp: FORCE $(TOP_NETLIST) $(LANE_OUT)/dlbp_lane.lef $(LANE_OUT)/dlbp_lane_ss.lib
@@ -126,5 +137,5 @@ flat-timing: $(TOP_OUT)/place.odb
 floorplan: floorplan-lane floorplan-top
 place: place-lane place-top
 
-.PHONY: FORCE floorplan place floorplan-lane place-lane floorplan-top place-top lane-views flat-timing \
+.PHONY: FORCE floorplan place floorplan-lane place-lane groute-lane floorplan-top place-top lane-views flat-timing \
   check-floorplan check-floorplan-lane check-floorplan-top picture-lane picture-top
