@@ -533,29 +533,40 @@ side pin limit      y at most     y at most       the lanes' north edge, below t
 =================== ============= =============== ==========================================
 
 Macro places are given from each level's south-west corner. The top's are
-those of run T8, and the lane's those of the first estimate. The macros have all pins on their west edge on M4, so
+those of run T8, and the lane's those of run R6. The macros have all pins on their west edge on M4, so
 they are placed R0 (pins west) or MY (pins east) only, facing the logic that
 they serve.
 
 =============================== ===================================== ======== ===========
 instance                        x (um)                                y (um)   orientation
 =============================== ===================================== ======== ===========
-lane u_cbuf0                    38.38                                 50.08    MY
-lane u_cbuf1                    69.10                                 50.08    R0
-lane u_bank0, 2, 4, 6           3.66, 33.38, 63.10, 92.82             14.48    MY
-lane u_bank1, 3, 5, 7           23.02, 52.74, 82.46, 112.18           14.48    R0
+lane u_cbuf0                    37.15                                 66.96    MY
+lane u_cbuf1                    89.42                                 66.96    R0
+lane u_bank0 to u_bank3         1.30                                  108.00,  MY
+                                                                      73.44,
+                                                                      38.88,
+                                                                      4.32
+lane u_bank4 to u_bank7         133.49                                4.32,    R0
+                                                                      38.88,
+                                                                      73.44,
+                                                                      108.00
 top u_lane0 to u_lane3          12.96, 166.75, 320.54, 473.90         38.88    R0
 top u_stage0 to u_stage3        101.52, 255.31, 409.10, 562.46        2.16     R0
 top u_ctx0, u_ctx1              644.98                                2.16,    R0
                                                                       88.56
 =============================== ===================================== ======== ===========
 
-Inside a lane the buffer pair stands in the north part near the ``cbw_``
-pins, facing a 14.0 um channel that holds its pin registers and the select
-stage. The row banks stand below it in four facing pairs, each pair sharing an
-11.0 um channel for its pin registers, with the interleaver logic in the
-channels and the rows below. The scrambler and output stage sit in the
-12.48 um of rows at the south edge near the ``out_`` pins.
+Inside a lane the buffer pair stands in the north part, facing a corridor
+that holds its pin registers and the select stage. The buffers' tops stay
+6.18 um below the core edge, and that strip has no rows and a placement
+blockage, because the north buses must cross over the buffers there on the
+layers that the macros leave free. The north pins come in three spans, by
+the unit that reads them: the low half of the push data in the west, the
+load bus and the push controls over the corridor, and the written-back half
+with the recall, write-back and status ports in the east. The row banks
+stand in two columns along the west and east edges with their pins facing
+the interleaver logic between them, and the scrambler and output stage sit
+at the south edge near the ``out_`` pins.
 
 In the top each staging macro stands upright below its lane's ``out_`` pins,
 right of the lane's centre, and faces west toward that lane's part of the

@@ -81,3 +81,13 @@ the SRAMs rest on their typical-only views and are estimates.
      - not routed
      - 147,678
      - `Placement with setup met <03_placement_met.rst>`_
+   * - R6
+     - lane, 4 entries
+     - global route after the clock tree
+     - +22.5
+     - 0
+     - -115.8
+     - 0 tracks (119% at one spot)
+     - not routed
+     - 22,650
+     - `Lane global route <04_lane_global_route.rst>`_
