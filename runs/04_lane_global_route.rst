@@ -90,6 +90,19 @@ skew. Without hold repair the worst hold is -115.8 ps, on input ports into
 the cache's first registers (``ctx_recall_slot[1]`` into
 ``recall_slot_q[1]``), whose clocks come late against the mean arrival that
 the port budget counts from. Register to register the worst is -27.2 ps and
-into a memory -23.2 ps. Hold repair, detailed routing and DRC were not run,
-and the top has not been placed again against this lane's abstract (its
-north pin order changed, its outline did not).
+into a memory -23.2 ps. Hold repair, detailed routing and DRC were not run.
+
+Top placed again
+----------------
+
+The top was synthesized and placed again against this lane's abstract and
+views (run T10), because the lane's north pin order changed. Setup is met
+with +37.8 ps at the top's own worst endpoint
+(``u_context_table.fill_step_words[6]``), and flat timing of the placed
+hierarchy gives at least +47.9 ps of setup across the lane boundaries (out
+of lane 3). The top synthesized to 37,745 cells and placed to 52,119 (taps
+left out), with 7.1% SLVT and the router's estimate at 121% in one spot.
+
+.. image:: 04_top_placed.png
+   :width: 640
+

@@ -91,3 +91,13 @@ the SRAMs rest on their typical-only views and are estimates.
      - not routed
      - 22,650
      - `Lane global route <04_lane_global_route.rst>`_
+   * - T10
+     - top
+     - placement with repair, against the lane of R6
+     - +37.8
+     - 0
+     - -4.5
+     - 121% at one spot
+     - not routed
+     - 147,678
+     - `Lane global route <04_lane_global_route.rst>`_

@@ -10,34 +10,36 @@ and the top (`dlbp_top`) holds the context table, the scheduler, the output
 packer, the APB registers and the two stages of a 512-bit pass-through bus. It
 is built in ASAP7 at 1.000 ns at the slow corner, with 46 SRAM macros.
 
-![Top level after placement, run T9](runs/03_top_placed.png)
+![Top level after placement, run T10](runs/04_top_placed.png)
 
-The top after placement (run T9): the four lanes are the white blocks, the
+The top after placement (run T10): the four lanes are the white blocks, the
 SRAMs yellow, and the top's cells are coloured by unit.
 
 ## Targets and results
 
-The figures come from the RTL of commit 55dda5a: the placement runs L7 and
-T9 (run record "Placement with setup met at both levels" in `runs/`) and the testbench runs of the sign-off
-command on the same RTL. Timing after placement uses ideal clocks at the slow
+The figures come from the RTL of commit 55dda5a (unchanged in function
+since): the lane's global route R6 and the placements L7 and T10 (run
+records "Placement with setup met at both levels" and "Lane global route" in
+`runs/`), and the testbench runs of the sign-off command on the same RTL. Timing after placement uses ideal clocks at the slow
 corner with 5% OCV and the specification's uncertainty. Every figure that
 times through the SRAMs rests on their typical-only views and is an estimate.
 
 | target | specification | measured | run |
 |---|---|---|---|
-| clock, functional mode | 1.000 ns at SS, 30 ps setup and 10 ps hold uncertainty | setup met after placement: lane +67.4 ps, top +6.6 ps, across the lane boundaries at least +27.1 ps | L7, T9, flat timing |
-| hold | no negative slack | -9.8 ps (lane) and -4.6 ps (top) at input ports before the clock tree | L7, T9 |
+| clock, functional mode | 1.000 ns at SS, 30 ps setup and 10 ps hold uncertainty | setup met: lane +22.5 ps after its clock tree and global route, top +37.8 ps after placement, across the lane boundaries at least +47.9 ps | R6, T10, flat timing |
+| hold | no negative slack | lane -115.8 ps after its tree without hold repair (input ports), top -4.5 ps before its tree | R6, T10 |
 | sustained throughput | 256 bits a cycle (`bench_peak_bits_per_cycle`) | 256.0 | bench run `workload` |
 | payload bound with short beats | 98% of the bound in the `partial` run | 154.3 of 249.5 bits a cycle (open) | bench run `partial` |
 | lane size | about 26,000 cells, ceiling 52,000 | 31,591 synthesized, 34,447 placed (4 cache entries) | L7 |
-| top size | about 19,000 cells of its own, ceiling 38,000 | 37,604 synthesized, 52,758 placed | T9 |
+| top size | about 19,000 cells of its own, ceiling 38,000 | 37,745 synthesized, 52,119 placed | T10 |
 | partition utilization | 52% | 52.5% | L7 |
-| channels between lanes | at most 12 um | 10.6 to 11.1 um | T9 |
-| west and east pins | below 94% of the die height | met (floorplan check) | T9 |
-| SLVT share | at most 32% a level | lane 1.6%, top 7.2% | L7, T9 |
+| channels between lanes | at most 12 um | 10.6 to 11.1 um | T10 |
+| west and east pins | below 94% of the die height | met (floorplan check) | T10 |
+| SLVT share | at most 32% a level | lane 1.6%, top 7.1% | L7, T10 |
 | pass-through latency | exactly two cycles | two cycles in every bench run | bench |
 | static IR drop | 0.75% lane, 1.75% top | not run | |
-| routing, DRC, LVS, power | sign-off | not run; the lane's north edge is crowded (139% at one spot) | L7 |
+| routing | no overflow, no DRC marker | lane: no global-route overflow; detailed routing not run | R6 |
+| DRC, LVS, power | sign-off | not run | |
 | outline change (revision B) | north strip 6% of the height | not run | |
 
 ## Status
@@ -46,7 +48,7 @@ The trial netlist is complete at full size: the specification and review
 table, the reference model and its vectors, the two Murphi models, the RTL of
 both levels, the self-checking testbench, constraints by mode, synthesis,
 scan, floorplan, power grid and placement of both levels, with setup met
-after placement. Closed: the second review's five cases of the plan (each in
+after placement and the lane globally routed without overflow. Closed: the second review's five cases of the plan (each in
 the review table). Open, each with its figure in `signoff/pending` or the
 review table:
 
