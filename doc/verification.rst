@@ -200,16 +200,27 @@ tool, input or report is missing.
    * - script
      - check
    * - scan shift
-     - On the stitched netlist of each level, every scan chain shifts a
-       pattern from its ``scan_in`` to its ``scan_out`` with exactly as many
-       cycles as the chain has flops, in ``shift`` mode.
+     - ``make scan-sim-lane`` and ``make scan-sim-top``: on the placed netlist
+       of each level (the top with its lanes' placed netlists), every scan
+       chain shifts a walking one, alternating bits and its own number from
+       its ``scan_in`` to its ``scan_out`` in ``shift`` mode. The first
+       known output bit must come after exactly as many shifts as the
+       flow's chain file lists flops, and the data must match once the
+       inversions counted in the netlist are allowed for. Capture mode and
+       timing between the clock domains are not simulated.
    * - reset X check
-     - A four-state simulation of each level's netlist from unknown flops: no
-       control output is unknown 10 cycles after both resets have been
-       applied (``s_axis_tready``, ``m_axis_tvalid``, ``m_axis_tlast``,
-       ``apb_pready`` and ``apb_pslverr`` at the top, and ``cbw_ready``,
-       ``ctx_wb_valid``, ``out_valid``, ``out_desc_valid`` and
-       ``sch_len_error`` at the lane).
+     - ``make xcheck``: a four-state simulation of the RTL of ``dlbp_top``
+       from unknown flops, with ``rst_n`` at 80 ns and ``presetn`` at 40 ns
+       and idle inputs, then four beats of an unarmed context. No control
+       output is unknown from the sixth ``clk`` edge after each edge of
+       ``rst_n`` (the fourth ``pclk`` edge for ``apb_pready`` and
+       ``apb_pslverr``): ``s_axis_tready``, ``m_axis_tvalid``,
+       ``m_axis_tlast``, ``m_axis_tuser``, ``m_axis_tid``, ``apb_pready``
+       and ``apb_pslverr`` at the top, and ``cbw_ready``, ``ctx_wb_valid``,
+       ``sch_pending``, ``sch_len_error``, ``out_valid`` and
+       ``out_desc_valid`` at each lane. Because an ``if`` on an unknown value
+       takes its else branch in RTL, a lost reset behind a condition can go
+       unseen. The same check on the netlists is not written yet.
    * - flat timing
      - The top's netlist with the lanes' netlists and parasitics, timed flat
        at the slow and fast corners in both modes, against the lanes'

@@ -1,6 +1,6 @@
 CI_OUT := $(BUILD)/signoff
 
-ci: ci-model ci-function ci-lane ci-early
+ci: ci-model ci-function ci-lane ci-checks ci-early
 	@echo "ci: every step passed"
 
 # reference model and its committed vectors
@@ -14,7 +14,10 @@ ci-function:
 # the main partition through global placement, held to the floorplan, then proved against the rtl
 ci-lane: place-lane check-floorplan-lane equiv-lane-placed
 
+# reset X check and the lane's scan chains
+ci-checks: xcheck scan-sim-lane
+
 # constraints and taps of each level before routing
 ci-early: early-lane early-top
 
-.PHONY: ci ci-model ci-function ci-lane ci-early
+.PHONY: ci ci-model ci-function ci-lane ci-checks ci-early

@@ -81,6 +81,8 @@ sign-off command `signoff`, which judges every level and must be on the path.
 | `make place-lane`, `make place-top` | floorplan, scan and placement of each level |
 | `make check-floorplan`, `make flat-timing` | floorplan targets of the placed layouts, and timing across the lane boundaries |
 | `make early-lane`, `make early-top` | sign-off's checks of constraints and taps before routing |
+| `make xcheck` | four-state simulation: no control output unknown after reset |
+| `make scan-sim-lane`, `make scan-sim-top` | a pattern shifted through every scan chain of the placed netlists |
 | `make pictures` | layout pictures of the placed levels |
 
 `build/` holds everything that is built. The documents are in `doc/`: the
