@@ -64,7 +64,16 @@ minutes.
 Both models check single ownership (at most one lane holds an entry, and it
 is the directory's owner), scrambler-state continuity (every codeblock starts
 from the state that its predecessor saved), per-context output order, and
-freedom from deadlock. The ``eviction`` run replays the two lane-chosen
+freedom from deadlock. Both pass: the message model explores 18,225 states
+and the pipeline model 12,749, each in under a second. Their first versions
+failed, and ``make model`` checks that they still do: a lane that chose its
+own victim deadlocked (review finding R2), and a bypass that compared slots
+instead of contexts gave a codeblock another context's scrambler state. The
+message model also found that a context whose last codeblock has been
+assigned, and that is still owned until its lane's own write-back lands,
+must never be recalled or chosen as a victim, because the lane's write-back
+would then meet the directory where it expects the one that it caused. The
+plan now states that rule. The ``eviction`` run replays the two lane-chosen
 eviction findings with its vectors. The other findings are described as
 testbench sequences in ``model/murphi/README.rst`` (section Testbench
 sequences).
