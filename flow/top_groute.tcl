@@ -1,0 +1,304 @@
+source $::env(FLOW_DIR)/kit.tcl
+source $::env(FLOW_DIR)/scan.tcl
+source $::env(FLOW_DIR)/pass_through.tcl
+source $::env(FLOW_DIR)/vt_share.tcl
+
+# lane views, one for each corner of the session
+foreach corner $::env(CORNERS) {
+  set view [string tolower $corner]
+  read_liberty -corner $view $::env(LANE_VIEWS)/dlbp_lane_$view.lib
+}
+
+read_db $::env(PLACE_DB)
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+read_sdc $::env(SDC)
+source $platform/setRC.tcl
+
+set lanes {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] eq "dlbp_lane"} {
+    lappend lanes $inst
+  }
+}
+if {[llength $lanes] != 4} {
+  utl::error FLW 30 "[llength $lanes] lane instances, not 4"
+}
+
+# clock trees
+# The SRAMs leave the clock nets for the build and join the nearest leaf of the
+# register tree after it, so that the builder cannot clock them ahead of the
+# registers on a macro tree. The lanes stay on the nets: their views carry the
+# latency inside them, which the builder balances. Views of a lane without its
+# tree give no latency and the load of all its registers, and the tree then
+# cannot be balanced.
+set_wire_rc -clock -layer M5
+set memory_clock_pins {}
+foreach inst [$block getInsts] {
+  if {![string match fake* [[$inst getMaster] getName]]} {
+    continue
+  }
+  foreach iterm [$inst getITerms] {
+    if {[regexp {clk$} [[$iterm getMTerm] getName]] && [$iterm getNet] ne "NULL"} {
+      lappend memory_clock_pins $iterm [[$iterm getNet] getName]
+      $iterm disconnect
+    }
+  }
+}
+
+set cts_options {}
+source_tool_hook top_cts
+clock_tree_synthesis -root_buf BUFx12f_ASAP7_75t_R -buf_list {BUFx4_ASAP7_75t_R BUFx8_ASAP7_75t_R BUFx12f_ASAP7_75t_R} \
+  {*}$cts_options
+
+# the net at the head of a chain of tree buffers
+proc tree_root {net} {
+  while 1 {
+    set driver ""
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver [$iterm getInst]
+      }
+    }
+    if {$driver eq "" || ![string match BUF* [[$driver getMaster] getName]]} {
+      return [$net getName]
+    }
+    set net [[$driver findITerm A] getNet]
+  }
+}
+
+# buffer-driven clock nets with register clock pins under the given root
+proc leaf_nets {root} {
+  set leaves {}
+  foreach net [[ord::get_db_block] getNets] {
+    if {[$net getSigType] ne "CLOCK"} {
+      continue
+    }
+    set driver ""
+    set registers 0
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver [$iterm getInst]
+      } elseif {[is_flop [[$iterm getInst] getMaster]] && [[$iterm getMTerm] getName] eq "CLK"} {
+        incr registers
+      }
+    }
+    if {$driver ne "" && $registers > 0 && [string match BUF* [[$driver getMaster] getName]]
+        && [tree_root $net] eq $root} {
+      lappend leaves [list $net {*}[$driver getLocation]]
+    }
+  }
+  return $leaves
+}
+
+set leaves_of [dict create]
+foreach {iterm root} $memory_clock_pins {
+  if {![dict exists $leaves_of $root]} {
+    dict set leaves_of $root [leaf_nets $root]
+  }
+  set leaves [dict get $leaves_of $root]
+  if {[llength $leaves] == 0} {
+    utl::error FLW 31 "no leaf net of the $root tree for [[$iterm getInst] getName]"
+  }
+  lassign [$iterm getAvgXY] found x y
+  set best ""
+  set best_distance 0
+  foreach leaf $leaves {
+    lassign $leaf net leaf_x leaf_y
+    set distance [expr {abs($leaf_x - $x) + abs($leaf_y - $y)}]
+    if {$best eq "" || $distance < $best_distance} {
+      set best $net
+      set best_distance $distance
+    }
+  }
+  $iterm connect $best
+  puts [format "%s/%s on %s, %.1f um from its driver" [[$iterm getInst] getName] [[$iterm getMTerm] getName] [$best getName] \
+    [expr {double($best_distance) / $dbu}]]
+}
+
+# the latency that a lane's view gives for its own tree at its sharpest clock edge, in ps
+proc view_latency {path} {
+  set handle [open $path]
+  set text [read $handle]
+  close $handle
+  set start [string first {pin("clk")} $text]
+  if {$start < 0} {
+    utl::error FLW 32 "$path has no clk pin"
+  }
+  set body [string range $text $start [string first "\n    \}" $text $start]]
+  set arc [string first "max_clock_tree_path" $body]
+  if {$arc < 0 || ![regexp {values\("([-0-9.]+)} [string range $body $arc end] -> latency]} {
+    utl::error FLW 33 "$path gives no max_clock_tree_path on clk"
+  }
+  return $latency
+}
+
+# Where the lanes' registers are clocked against the top's at the slow corner:
+# the latest arrival at the lane's pin plus the view's internal latency, beside
+# the mean arrival that the port budgets count from.
+proc latency_report {path stage} {
+  global lanes
+  set out [open $path a]
+  set internal [view_latency $::env(LANE_VIEWS)/dlbp_lane_ss.lib]
+  set mean [mean_clock_arrival clk ss]
+  puts $out [format "%s ss top_mean_arrival_ps %.1f" $stage $mean]
+  foreach lane $lanes {
+    set name [$lane getName]
+    set pin_arrival [get_property [get_pins $name/clk] arrival_max_rise]
+    puts $out [format "%s ss %s pin_ps %.1f view_internal_ps %.1f registers_ps %.1f against_top_ps %+.1f" \
+      $stage $name $pin_arrival $internal [expr {$pin_arrival + $internal}] [expr {$pin_arrival + $internal - $mean}]]
+  }
+  close $out
+}
+
+# Port budgets count from the mean clock arrival, which the constraints pick
+# when they are read, so they are read again whenever the parasitics change.
+estimate_parasitics -placement
+set ::clock_tree_built 1
+read_sdc $::env(SDC)
+report_clock_skew -digits 1 > $::env(STAGE_DIR)/top_cts_skew.rpt
+report_clock_skew -include_internal_latency -digits 1 >> $::env(STAGE_DIR)/top_cts_skew.rpt
+report_clock_latency -digits 1 >> $::env(STAGE_DIR)/top_cts_skew.rpt
+report_clock_latency -include_internal_latency -digits 1 >> $::env(STAGE_DIR)/top_cts_skew.rpt
+file delete $::env(STAGE_DIR)/top_lane_latency.txt
+latency_report $::env(STAGE_DIR)/top_lane_latency.txt cts
+set cts_setup [slack_ps max ss]
+set cts_hold [slack_ps min]
+
+# setup at the slow corner; hold is read and left for a later stage
+repair_timing -setup -skip_last_gasp
+limit_slvt_share $::env(SLVT_MAX_PCT)
+global_connect
+detailed_placement
+check_placement
+estimate_parasitics -placement
+read_sdc $::env(SDC)
+set repaired_setup [slack_ps max ss]
+set repaired_hold [slack_ps min]
+
+# nets back from the given pins through buffers and inverters to the driving cell
+proc nets_behind {iterms} {
+  set nets [dict create]
+  foreach iterm $iterms {
+    set net [$iterm getNet]
+    while {$net ne "NULL" && ![dict exists $nets [$net getName]]} {
+      dict set nets [$net getName] 1
+      set driver ""
+      foreach pin [$net getITerms] {
+        if {[$pin isOutputSignal]} {
+          set driver [$pin getInst]
+        }
+      }
+      if {$driver eq "" || ![regexp {^(BUF|INV|HB)} [[$driver getMaster] getName]]} {
+        break
+      }
+      set net [[$driver findITerm A] getNet]
+    }
+  }
+  return [dict keys $nets]
+}
+
+# D pins of the registers named by a pattern
+proc register_inputs {pattern} {
+  global block
+  set pins {}
+  foreach inst [$block getInsts] {
+    if {[string match $pattern [$inst getName]] && [is_flop [$inst getMaster]]} {
+      lappend pins [$inst findITerm D]
+    }
+  }
+  return $pins
+}
+
+# the pass-through from stage 1 to stage 2, through its repeaters and the repair buffers
+set pass_through_wires [nets_behind [register_inputs u_pt_stage2.*]]
+
+# global route on M1 to M7, M8 and M9 being the mesh's
+set_routing_layers -signal $::env(ROUTE_LAYERS) -clock $::env(ROUTE_LAYERS)
+source_tool_hook top_layers
+set_thread_count $::env(GROUTE_THREADS)
+utl::teeStringBegin
+global_route -allow_congestion -verbose -congestion_report_file $::env(STAGE_DIR)/top_groute_congestion.rpt
+set route_messages [utl::teeStringEnd]
+set_thread_count $::env(THREADS)
+
+estimate_parasitics -global_routing
+read_sdc $::env(SDC)
+set route_setup [slack_ps max ss]
+set route_hold [slack_ps min]
+
+# what the routes cost is repaired on them, and only the touched nets are routed again
+if {$route_setup < 0} {
+  global_route -start_incremental
+  repair_timing -setup -skip_last_gasp
+  limit_slvt_share $::env(SLVT_MAX_PCT)
+  global_connect
+  detailed_placement
+  check_placement
+  utl::teeStringBegin
+  global_route -end_incremental -allow_congestion -verbose \
+    -congestion_report_file $::env(STAGE_DIR)/top_groute_congestion.rpt
+  append route_messages [utl::teeStringEnd]
+  estimate_parasitics -global_routing
+  read_sdc $::env(SDC)
+  set route_setup [slack_ps max ss]
+  set route_hold [slack_ps min]
+}
+
+set report $::env(STAGE_DIR)/top_groute_timing.rpt
+report_checks -path_delay max -corner ss -group_path_count 10 -digits 1 > $report
+foreach corner {ff ss} {
+  report_checks -path_delay min -corner $corner -group_path_count 10 -digits 1 >> $report
+}
+report_checks -path_delay max -corner ss -group_path_count 40 -endpoint_path_count 1 -format end \
+  > $::env(STAGE_DIR)/top_groute_endpoints.rpt
+report_checks -path_delay min -corner ff -group_path_count 40 -endpoint_path_count 1 -format end \
+  >> $::env(STAGE_DIR)/top_groute_endpoints.rpt
+set skew_report $::env(STAGE_DIR)/top_groute_skew.rpt
+report_clock_skew -digits 1 > $skew_report
+report_clock_skew -include_internal_latency -digits 1 >> $skew_report
+foreach corner {ss ff} {
+  report_clock_latency -corner $corner -digits 1 >> $skew_report
+}
+latency_report $::env(STAGE_DIR)/top_lane_latency.txt groute
+
+save_stage top_groute
+
+set summary [open $::env(STAGE_DIR)/top_groute_summary.txt w]
+puts $summary [format "cts_setup_worst_slack_ps %.1f" $cts_setup]
+puts $summary [format "cts_hold_worst_slack_ps %.1f" $cts_hold]
+puts $summary [format "repaired_setup_worst_slack_ps %.1f" $repaired_setup]
+puts $summary [format "repaired_hold_worst_slack_ps %.1f" $repaired_hold]
+puts $summary [format "groute_setup_worst_slack_ps %.1f" $route_setup]
+puts $summary [format "groute_setup_tns_ps %.1f" [expr {[sta::total_negative_slack_cmd max] * 1e12}]]
+puts $summary [format "groute_hold_worst_slack_ps %.1f" $route_hold]
+puts $summary [format "groute_slow_hold_worst_slack_ps %.1f" [slack_ps min ss]]
+puts $summary [format "groute_fast_hold_worst_slack_ps %.1f" [slack_ps min ff]]
+puts $summary [format "groute_fast_setup_worst_slack_ps %.1f" [slack_ps max ff]]
+puts $summary [format "slvt_pct %.1f" [slvt_share]]
+puts $summary "cell_count [llength [$block getInsts]]"
+set route_log [open $::env(STAGE_DIR)/top_groute_route.txt w]
+puts $route_log $route_messages
+close $route_log
+
+# overflow of each layer, from the router's last congestion table
+set overflow [dict create]
+foreach line [split $route_messages "\n"] {
+  if {[regexp {^(M\d+|Total)\s+(\d+)\s+(\d+)\s+(\S+)%\s+(\d+)\s*/\s*(\d+)\s*/\s*(\d+)} $line \
+        -> layer resource demand usage horizontal vertical total]} {
+    dict set overflow $layer [list $resource $demand $usage $total]
+  }
+}
+if {![dict exists $overflow Total]} {
+  close $summary
+  utl::error FLW 35 "global route printed no final congestion table"
+}
+dict for {layer figures} $overflow {
+  lassign $figures resource demand usage total
+  puts $summary "groute_layer $layer resource $resource demand $demand usage_pct $usage overflow $total"
+}
+puts $summary "groute_overflow_tracks [lindex [dict get $overflow Total] 3]"
+close $summary
+source_tool_hook top_groute
+source $::env(FLOW_DIR)/top_band.tcl
+puts [exec cat $::env(STAGE_DIR)/top_groute_summary.txt]

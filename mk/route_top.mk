@@ -1,0 +1,59 @@
+# clock trees and global route of the placed top, against the lanes' views
+
+# The hooks of this stage are kept out of the other stages' digests, so that
+# adding them does not run the lane and the top's placement again.
+TOP_ROUTE_HOOKS := $(wildcard tools/pnr_top_*.tcl)
+FLOW_COMMON := $(filter-out $(TOP_ROUTE_HOOKS),$(FLOW_COMMON))
+
+TOP_ROUTE_LAYERS ?= M1-M7
+TOP_CTS_MAX_SKEW ?= 30
+TOP_ROUTE_CORNERS ?= SS FF
+LANE_VIEW_DIR ?= $(LANE_OUT)
+TOP_ROUTE_OUT ?= $(TOP_OUT)
+GROUTE_THREADS ?= 8
+TOP_ROUTE_SETTINGS = $(TOP_ROUTE_LAYERS) $(TOP_CTS_MAX_SKEW) $(TOP_ROUTE_CORNERS) $(SLVT_MAX_PCT)
+TOP_VIEW_CORNERS = $(subst SS,ss,$(subst TT,tt,$(subst FF,ff,$(TOP_ROUTE_CORNERS))))
+TOP_ROUTE_VIEWS = $(LANE_OUT)/dlbp_lane.lef $(patsubst %,$(LANE_VIEW_DIR)/dlbp_lane_%.lib,$(TOP_VIEW_CORNERS))
+
+$(TOP_ROUTE_OUT)/top_groute.stamp: FORCE $(TOP_OUT)/place.odb
+	$(call stamp,$(TOP_OUT)/place.odb $(TOP_SDC) $(TOP_ROUTE_VIEWS) flow/top_groute.tcl flow/top_band.tcl $(FLOW_COMMON) $(TOP_ROUTE_HOOKS),$(TOP_ROUTE_SETTINGS))
+
+$(TOP_ROUTE_OUT)/top_groute.odb: $(TOP_ROUTE_OUT)/top_groute.stamp
+	$(call run_stage,$(TOP_ROUTE_OUT),top_groute,PLACE_DB=$(abspath $(TOP_OUT)/place.odb) SDC=$(abspath $(TOP_SDC)) ROUTE_LAYERS=$(TOP_ROUTE_LAYERS) \
+	  CORNERS='$(TOP_ROUTE_CORNERS)' CTS_MAX_SKEW=$(TOP_CTS_MAX_SKEW) SLVT_MAX_PCT=$(SLVT_MAX_PCT) \
+	  BLOCK_LEFS=$(abspath $(LANE_OUT)/dlbp_lane.lef) LANE_VIEWS=$(abspath $(LANE_VIEW_DIR)) GROUTE_THREADS=$(GROUTE_THREADS),top_groute.odb)
+
+groute-top: $(TOP_ROUTE_OUT)/top_groute.odb
+
+.PHONY: groute-top
+
+# setup and hold across the lane boundaries, read flat with the trees of both levels
+LANE_TREE_OUT ?= $(LANE_OUT)
+TOP_FLAT_OUT ?= $(FLOW_OUT)/top_flat_groute
+TOP_FLAT_INPUTS = TOP_NETLIST=$(abspath $(TOP_ROUTE_OUT)/top_groute.v) TOP_DEF=$(abspath $(TOP_ROUTE_OUT)/top_groute.def) \
+  LANE_NETLIST=$(abspath $(LANE_TREE_OUT)/groute.v) LANE_DEF=$(abspath $(LANE_TREE_OUT)/groute.def) SDC=$(abspath $(TOP_SDC))
+
+flat-timing-groute: $(TOP_ROUTE_OUT)/top_groute.odb
+	mkdir -p $(TOP_FLAT_OUT)
+	rm -f $(TOP_FLAT_OUT)/flat_*.spef $(TOP_FLAT_OUT)/flat_timing.rpt $(TOP_FLAT_OUT)/flat_timing_summary.txt
+	$(call run_stage,$(TOP_FLAT_OUT),top_flat_timing,$(TOP_FLAT_INPUTS) FLAT_LEVEL=lane,,flat_timing_lane)
+	$(call run_stage,$(TOP_FLAT_OUT),top_flat_timing,$(TOP_FLAT_INPUTS) FLAT_LEVEL=top BLOCK_LEFS=$(abspath $(LANE_OUT)/dlbp_lane.lef),,flat_timing_top)
+	$(call run_stage,$(TOP_FLAT_OUT),top_flat_timing,$(TOP_FLAT_INPUTS),,flat_timing)
+	cat $(TOP_FLAT_OUT)/flat_timing_summary.txt
+
+.PHONY: flat-timing-groute
+
+# Views of the lane written with its clock tree propagated, so that they carry
+# its internal latency and the load of its root buffer. Views of the placed
+# lane give no latency and the clock pins of every register as the pin's load.
+LANE_TREE_VIEWS := $(FLOW_OUT)/top_lane_views
+lane_tree_view = cd $(LANE_TREE_VIEWS) && $(call flow_env,$(LANE_TREE_VIEWS)) SDC=$(abspath $(LANE_SDC)) CORNER=$(1) \
+  LANE_DB=$(abspath $(LANE_TREE_OUT)/groute.odb) $(PNR) $(CURDIR)/flow/top_lane_views.tcl > top_lane_views_$(1).log 2>&1 \
+  || { tail -20 top_lane_views_$(1).log; exit 1; }
+
+lane-tree-views: $(LANE_TREE_OUT)/groute.odb flow/top_lane_views.tcl flow/kit.tcl
+	mkdir -p $(LANE_TREE_VIEWS)
+	$(call lane_tree_view,SS)
+	$(call lane_tree_view,FF)
+
+.PHONY: lane-tree-views
