@@ -101,3 +101,13 @@ the SRAMs rest on their typical-only views and are estimates.
      - not routed
      - 147,678
      - `Lane global route <04_lane_global_route.rst>`_
+   * - G3
+     - top
+     - global route after the clock trees, no hold repair
+     - -62.8
+     - -9,638
+     - -261.5
+     - 0 tracks (138% at one spot)
+     - not routed
+     - 147,678
+     - `Top clock trees and global route <05_top_global_route.rst>`_
