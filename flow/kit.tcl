@@ -13,15 +13,26 @@ foreach lef [split [string trim [expr {[info exists ::env(BLOCK_LEFS)] ? $::env(
   read_lef $lef
 }
 
-# one corner a session, SS unless a view of another is written
+# one corner a session, SS unless a view of another is written; the routing
+# stages name several (CORNERS), and the SRAMs' typical view serves each
 set corner [expr {[info exists ::env(CORNER)] ? $::env(CORNER) : "SS"}]
-foreach vt {RVT LVT SLVT} {
-  foreach group {AO INVBUF OA SIMPLE SEQ} {
-    read_liberty [lindex [lsort [glob $platform/lib/NLDM/asap7sc7p5t_${group}_${vt}_${corner}_nldm_2*.lib*]] 0]
-  }
+set corners [expr {[info exists ::env(CORNERS)] ? $::env(CORNERS) : ""}]
+set corner_option {}
+if {[llength $corners] > 0} {
+  define_corners {*}[string tolower $corners]
 }
-foreach macro {fakeram_256x128 fakeregfile_128x64} {
-  read_liberty $platform/lib/NLDM/$macro.lib
+foreach corner [expr {[llength $corners] > 0 ? $corners : [list $corner]}] {
+  if {[llength $corners] > 0} {
+    set corner_option [list -corner [string tolower $corner]]
+  }
+  foreach vt {RVT LVT SLVT} {
+    foreach group {AO INVBUF OA SIMPLE SEQ} {
+      read_liberty {*}$corner_option [lindex [lsort [glob $platform/lib/NLDM/asap7sc7p5t_${group}_${vt}_${corner}_nldm_2*.lib*]] 0]
+    }
+  }
+  foreach macro {fakeram_256x128 fakeregfile_128x64} {
+    read_liberty {*}$corner_option $platform/lib/NLDM/$macro.lib
+  }
 }
 foreach lib [split [string trim [expr {[info exists ::env(BLOCK_LIBS)] ? $::env(BLOCK_LIBS) : ""}]]] {
   read_liberty $lib
@@ -43,4 +54,22 @@ proc save_stage {name} {
   write_db $out/$name.odb
   write_def $out/$name.def
   write_verilog $out/$name.v
+}
+
+# worst slack in ps (the libraries' unit), of one corner or of all
+proc slack_ps {side {corner ""}} {
+  if {$corner eq ""} {
+    return [worst_slack -$side]
+  }
+  return [worst_slack -$side -corner $corner]
+}
+
+# overflow in tracks from the total row of the router's final congestion table;
+# empty when no table was printed
+proc route_overflow {messages} {
+  set overflow ""
+  foreach line [split $messages "\n"] {
+    regexp {^Total\s+\d+\s+\d+\s+\S+%\s+\d+\s*/\s*\d+\s*/\s*(\d+)} $line -> overflow
+  }
+  return $overflow
 }

@@ -26,9 +26,11 @@ TOP_OUT := $(FLOW_OUT)/dlbp_top
 LANE_CORNERS := ss tt ff
 LANE_VIEWS := $(LANE_OUT)/dlbp_lane.lef $(patsubst %,$(LANE_OUT)/dlbp_lane_%.lib,$(LANE_CORNERS))
 
+# the detailed route's hook counts for that stage alone
+LANE_ROUTE_HOOKS := $(wildcard tools/pnr_route.tcl)
 FLOW_COMMON := flow/kit.tcl flow/plan.py flow/facts.tcl flow/scan.tcl flow/scan_chains.py \
   flow/pass_through.tcl flow/vt_share.tcl flow/place_report.tcl flow/place_checks.tcl \
-  $(wildcard tools/pnr_*.tcl)
+  $(filter-out $(LANE_ROUTE_HOOKS),$(wildcard tools/pnr_*.tcl))
 PLACE_SETTINGS = $(MAX_WIRE_LENGTH) $(SLVT_MAX_PCT)
 
 flow_env = FLOW_DIR=$(CURDIR)/flow TOOLS_DIR=$(CURDIR)/tools PLATFORM_DIR=$(PLATFORM_DIR) \
@@ -75,19 +77,42 @@ $(LANE_OUT)/dlbp_lane_ff.lib: $(LANE_OUT)/place.odb flow/lane_views.tcl flow/kit
 
 lane-views: $(LANE_VIEWS)
 
-# clock tree and global route of the placed lane, off the landing path
+# clock tree, global and detailed route of the placed lane, off the landing path;
+# setup is repaired at the slow corner and hold at both
 LANE_ROUTE_LAYERS ?= M1-M5
+ROUTE_ADJUST_LAYERS ?= M2-M5
+ROUTE_ADJUSTMENT ?= 0.10
+ROUTE_CORNERS ?= SS FF
 CTS_MAX_SKEW ?= 30
+HOLD_MARGIN ?= 10
+ROUTE_THREADS ?= 8
+ROUTE_SETTINGS = $(LANE_ROUTE_LAYERS) $(ROUTE_ADJUST_LAYERS) $(ROUTE_ADJUSTMENT) $(ROUTE_CORNERS) $(HOLD_MARGIN) $(SLVT_MAX_PCT)
+route_env = SDC=$(abspath $(LANE_SDC)) ROUTE_LAYERS=$(LANE_ROUTE_LAYERS) ROUTE_ADJUST_LAYERS=$(ROUTE_ADJUST_LAYERS) \
+  ROUTE_ADJUSTMENT=$(ROUTE_ADJUSTMENT) CORNERS='$(ROUTE_CORNERS)' HOLD_MARGIN=$(HOLD_MARGIN) SLVT_MAX_PCT=$(SLVT_MAX_PCT)
 
 $(LANE_OUT)/groute.stamp: FORCE $(LANE_OUT)/place.odb
-	$(call stamp,$(LANE_OUT)/place.odb $(LANE_SDC) flow/groute.tcl $(FLOW_COMMON),$(LANE_ROUTE_LAYERS) $(CTS_MAX_SKEW) $(SLVT_MAX_PCT))
+	$(call stamp,$(LANE_OUT)/place.odb $(LANE_SDC) flow/groute.tcl $(FLOW_COMMON),$(ROUTE_SETTINGS) $(CTS_MAX_SKEW))
 
 $(LANE_OUT)/groute.odb: $(LANE_OUT)/groute.stamp
-	$(call run_stage,$(LANE_OUT),groute,SDC=$(abspath $(LANE_SDC)) ROUTE_LAYERS=$(LANE_ROUTE_LAYERS) CTS_MAX_SKEW=$(CTS_MAX_SKEW) SLVT_MAX_PCT=$(SLVT_MAX_PCT),groute.odb)
+	$(call run_stage,$(LANE_OUT),groute,$(route_env) CTS_MAX_SKEW=$(CTS_MAX_SKEW),groute.odb)
+
+# Detailed routing starts only from a global route without overflow and with
+# slack near met (ROUTE_START_SLACK, ps, at both corners).
+ROUTE_START_SLACK ?= -20
+ROUTE_END_ITER ?= 64
+ROUTE_CALLS ?= 3
+ROUTE_CALL_SECONDS ?= 600
+
+$(LANE_OUT)/route.stamp: FORCE $(LANE_OUT)/groute.odb
+	$(call stamp,$(LANE_OUT)/groute.odb $(LANE_SDC) flow/route.tcl $(FLOW_COMMON) $(LANE_ROUTE_HOOKS),$(ROUTE_SETTINGS) $(ROUTE_START_SLACK) $(ROUTE_END_ITER) $(ROUTE_CALLS) $(ROUTE_CALL_SECONDS))
+
+$(LANE_OUT)/route.odb: $(LANE_OUT)/route.stamp
+	$(call run_stage,$(LANE_OUT),route,$(route_env) ROUTE_START_SLACK=$(ROUTE_START_SLACK) ROUTE_END_ITER=$(ROUTE_END_ITER) ROUTE_CALLS=$(ROUTE_CALLS) ROUTE_CALL_SECONDS=$(ROUTE_CALL_SECONDS) THREADS=$(ROUTE_THREADS),route.odb)
 
 floorplan-lane: $(LANE_OUT)/floorplan.odb
 place-lane: $(LANE_OUT)/place.odb
 groute-lane: $(LANE_OUT)/groute.odb
+route-lane: $(LANE_OUT)/route.odb
 
 # top
 $(TOP_OUT)/floorplan.stamp: FORCE $(TOP_NETLIST) $(LANE_OUT)/dlbp_lane.lef $(LANE_OUT)/dlbp_lane_ss.lib
@@ -112,6 +137,8 @@ check-floorplan-lane: $(LANE_OUT)/place.odb
 check-floorplan-top: $(TOP_OUT)/place.odb
 	python3 flow/check_floorplan.py top $(TOP_OUT)/place.def --block-lef $(LANE_OUT)/dlbp_lane.lef
 check-floorplan: check-floorplan-lane check-floorplan-top
+check-route-lane: $(LANE_OUT)/route.odb
+	python3 flow/check_route.py $(LANE_OUT)/route_summary.txt
 
 # pictures
 picture = cd $(1) && QT_QPA_PLATFORM=offscreen PLATFORM_DIR=$(PLATFORM_DIR) PICTURE_DEF=place.def \
@@ -137,5 +164,5 @@ flat-timing: $(TOP_OUT)/place.odb
 floorplan: floorplan-lane floorplan-top
 place: place-lane place-top
 
-.PHONY: FORCE floorplan place floorplan-lane place-lane groute-lane floorplan-top place-top lane-views flat-timing \
-  check-floorplan check-floorplan-lane check-floorplan-top picture-lane picture-top
+.PHONY: FORCE floorplan place floorplan-lane place-lane groute-lane route-lane floorplan-top place-top lane-views flat-timing \
+  check-floorplan check-floorplan-lane check-floorplan-top check-route-lane picture-lane picture-top
