@@ -111,3 +111,13 @@ the SRAMs rest on their typical-only views and are estimates.
      - not routed
      - 147,678
      - `Top clock trees and global route <05_top_global_route.rst>`_
+   * - F2
+     - lane, 4 entries
+     - detailed route, extracted
+     - +17.0
+     - 0
+     - +1.3
+     - 0 tracks
+     - 1 router violation
+     - 22,650
+     - `Lane hold repair and detailed route <06_lane_detailed_route.rst>`_
