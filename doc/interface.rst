@@ -344,9 +344,13 @@ below. An order not listed here is free.
        APB command. An APB write against a write-back of another context is
        free in order.
    * - codeblock buffer of a lane: select reader against input writer
-     - The reader goes first. The writer still gets at least three cycles in
-       any four, and every cycle while no codeblock of the lane is being
-       selected.
+     - The reader goes first and takes one cycle for each 256-bit buffer
+       word that a segment of its walk touches (a word at a skip or a wrap
+       is read once for each segment). The writer takes every other cycle,
+       and every cycle while no codeblock of the lane is being selected. In
+       a back-to-back run with Ncb near N the reader took 184 of 716 cycles
+       (26%); with Ncb of a few hundred bits it can take almost every cycle,
+       and loading then waits.
    * - counter event and clearing write in one core cycle
      - The clear goes first and the event is counted after it.
    * - COMMAND read and lane write-back of the same context
@@ -474,10 +478,14 @@ idle. Cycles are then lost only in these cases:
   S_k of every held k exceeds 128, or three are held, where k is held when
   the sum of max(L, Qm) over codeblocks k + 1 to j is below the lag
 
-A slot of the codeblock buffer is free from the cycle after the last selected
-word of the codeblock in it. A codeblock of B beats is written in at least B
-cycles, and in at most ceil(4B/3) cycles after its first beat is taken while
-the lane's other slot is being selected, if the encoder stream does not stop.
+A slot of the codeblock buffer is free from the cycle after the reader's last
+read of the codeblock in it, which comes no later than its last selected
+word. A codeblock of B beats is written in at least B cycles, and in more
+while the lane's other slot is being selected, by one cycle for each buffer
+word that the reader takes meanwhile (see Shared resources). A codeblock of
+at most 64 bits that is followed by a codeblock of the same slot, or by the
+first codeblock of a codeword, leaves one idle output cycle after it, because
+the scrambler's state for the next one is ready a cycle late.
 
 The largest E for each Qm follows. A single codeblock always fits, since the
 ring holds 65,536 bits. Two codeblocks of equal E follow each other without

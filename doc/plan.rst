@@ -83,9 +83,11 @@ Codeblock buffer
 The codeblock buffer is the pair of single-port 256x128 macros used side by
 side as 256 words of 256 bits. Address bit 7 selects the slot, so each slot
 holds 32,768 bits and the two slots work as ping and pong. The select stage
-has priority on the port and needs one word in four cycles on average. It
-keeps a small word queue so that a skip or a wrap never starves it, and the
-load stage takes the remaining cycles.
+has priority on the port and needs about one word in four cycles when Ncb
+is large, more at each skip and wrap. It keeps a queue of 16 words of 64
+bits so that a skip or a wrap does not starve it, and the load stage takes
+the remaining cycles. A slot is freed at the reader's last read of it, a few
+cycles before the codeblock's last selected word.
 
 Read pointer
 ~~~~~~~~~~~~
