@@ -109,10 +109,27 @@ $(LANE_OUT)/route.stamp: FORCE $(LANE_OUT)/groute.odb
 $(LANE_OUT)/route.odb: $(LANE_OUT)/route.stamp
 	$(call run_stage,$(LANE_OUT),route,$(route_env) ROUTE_START_SLACK=$(ROUTE_START_SLACK) ROUTE_END_ITER=$(ROUTE_END_ITER) ROUTE_CALLS=$(ROUTE_CALLS) ROUTE_CALL_SECONDS=$(ROUTE_CALL_SECONDS) THREADS=$(ROUTE_THREADS),route.odb)
 
+# Repair of the router's markers on the routed lane. Cells within FIX_REACH um
+# of a marker are pushed FIX_SHIFT um away from it, into room made by taking
+# out the fillers within FIX_CLEAR um. Their nets, the marker's own and those
+# with wire within FIX_WINDOW um of it are routed again.
+FIX_REACH ?= 0.5
+FIX_CLEAR ?= 3.0
+FIX_WINDOW ?= 0
+FIX_SHIFT ?= 0.5
+FIX_SETTINGS = $(FIX_REACH) $(FIX_CLEAR) $(FIX_WINDOW) $(FIX_SHIFT)
+
+$(LANE_OUT)/route_fix.stamp: FORCE $(LANE_OUT)/route.odb
+	$(call stamp,$(LANE_OUT)/route.odb $(LANE_OUT)/route_drc.rpt $(LANE_SDC) flow/route_fix.tcl $(FLOW_COMMON) $(LANE_ROUTE_HOOKS),$(ROUTE_SETTINGS) $(ROUTE_END_ITER) $(ROUTE_CALLS) $(ROUTE_CALL_SECONDS) $(FIX_SETTINGS))
+
+$(LANE_OUT)/route_fix.odb: $(LANE_OUT)/route_fix.stamp
+	$(call run_stage,$(LANE_OUT),route_fix,$(route_env) ROUTE_END_ITER=$(ROUTE_END_ITER) ROUTE_CALLS=$(ROUTE_CALLS) ROUTE_CALL_SECONDS=$(ROUTE_CALL_SECONDS) FIX_REACH=$(FIX_REACH) FIX_CLEAR=$(FIX_CLEAR) FIX_WINDOW=$(FIX_WINDOW) FIX_SHIFT=$(FIX_SHIFT) THREADS=$(ROUTE_THREADS),route_fix.odb)
+
 floorplan-lane: $(LANE_OUT)/floorplan.odb
 place-lane: $(LANE_OUT)/place.odb
 groute-lane: $(LANE_OUT)/groute.odb
 route-lane: $(LANE_OUT)/route.odb
+route-fix-lane: $(LANE_OUT)/route_fix.odb
 
 # top
 $(TOP_OUT)/floorplan.stamp: FORCE $(TOP_NETLIST) $(LANE_OUT)/dlbp_lane.lef $(LANE_OUT)/dlbp_lane_ss.lib
@@ -139,6 +156,8 @@ check-floorplan-top: $(TOP_OUT)/place.odb
 check-floorplan: check-floorplan-lane check-floorplan-top
 check-route-lane: $(LANE_OUT)/route.odb
 	python3 flow/check_route.py $(LANE_OUT)/route_summary.txt
+check-route-fix-lane: $(LANE_OUT)/route_fix.odb
+	python3 flow/check_route.py $(LANE_OUT)/route_fix_summary.txt
 
 # pictures
 picture = cd $(1) && QT_QPA_PLATFORM=offscreen PLATFORM_DIR=$(PLATFORM_DIR) PICTURE_DEF=place.def \
@@ -164,5 +183,5 @@ flat-timing: $(TOP_OUT)/place.odb
 floorplan: floorplan-lane floorplan-top
 place: place-lane place-top
 
-.PHONY: FORCE floorplan place floorplan-lane place-lane groute-lane route-lane floorplan-top place-top lane-views flat-timing \
-  check-floorplan check-floorplan-lane check-floorplan-top check-route-lane picture-lane picture-top
+.PHONY: FORCE floorplan place floorplan-lane place-lane groute-lane route-lane route-fix-lane floorplan-top place-top lane-views flat-timing \
+  check-floorplan check-floorplan-lane check-floorplan-top check-route-lane check-route-fix-lane picture-lane picture-top
