@@ -44,7 +44,15 @@ on the same inputs). One marker is left::
       bbox = (109.8240, 47.2080) - (109.8480, 47.2320) on Layer V4
 
 It stayed through three router calls and a reroute of its net, which moved it
-48 nm. Moving the repair buffers on that net is the next step.
+48 nm. The marker lies between two vias of the net itself, where it steps
+from one M4 track to the next through a very short M5 jog over the
+multiplexer, with both neighbouring tracks taken. A scripted repair on the
+routed layout (``route-fix-lane``, run C) pushed the 5 multiplexer cells
+within 0.5 um of the marker 0.5 um away with every other cell locked,
+refilled, and rerouted the 29 touched nets. It left no violation, and
+extracted slack did not move by 0.1 ps. The router also moved vias and
+patches on 2,823 other nets (191 um of wire on the most changed one), which
+marking them fixed did not prevent.
 
 Results
 -------
@@ -80,10 +88,17 @@ Results
      - 0
      - 1
      - 355,116
+   * - C
+     - repair of F2's marker, extracted
+     - +17.0 (FF +172.5)
+     - +1.3 / +13.2
+     - 0
+     - 0
+     - 355,159
 
 The worst setup path at SS is ``rst_n`` into ``u_back.u_out.word_return``
 (+17.0 ps) and the worst hold at FF runs inside the reader (+1.3 ps). With the
 guides kept, hold at FF loses about 9 ps from global route to extraction, so
-the 10 ps margin leaves little. ``check-route-lane`` fails on the one
-violation. Sign-off, DRC by the kit's deck, LVS, the lane's views from the
+the 10 ps margin leaves little. ``check-route-fix-lane`` passes on run C.
+Sign-off, DRC by the kit's deck, LVS, the lane's views from the
 routed database and the top against them were not run.

@@ -121,3 +121,13 @@ the SRAMs rest on their typical-only views and are estimates.
      - 1 router violation
      - 22,650
      - `Lane hold repair and detailed route <06_lane_detailed_route.rst>`_
+   * - C
+     - lane, 4 entries
+     - detailed route with the marker repaired
+     - +17.0
+     - 0
+     - +1.3
+     - 0 tracks
+     - 0 router violations
+     - 22,650
+     - `Lane hold repair and detailed route <06_lane_detailed_route.rst>`_

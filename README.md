@@ -18,7 +18,7 @@ SRAMs yellow, and the top's cells are coloured by unit.
 ## Targets and results
 
 The figures come from the RTL of commit 55dda5a (unchanged in function
-since): the lane's detailed route F2, the top's placement T10 and global
+since): the lane's detailed route F2 with its repair C, the top's placement T10 and global
 route G3 (run records in `runs/`), and the testbench runs of the sign-off
 command on the same RTL. Timing after placement uses ideal clocks at the slow
 corner with 5% OCV and the specification's uncertainty. Every figure that
@@ -38,7 +38,7 @@ times through the SRAMs rests on their typical-only views and is an estimate.
 | SLVT share | at most 32% a level | lane 1.6%, top 7.1% | L7, T10 |
 | pass-through latency | exactly two cycles | two cycles in every bench run | bench |
 | static IR drop | 0.75% lane, 1.75% top | not run | |
-| routing | no overflow, no DRC marker | lane: no overflow, 1 router violation left (a V4 cut spacing); top: no global-route overflow on any layer, detailed routing not run | F2, G3 |
+| routing | no overflow, no DRC marker | lane: no overflow and no router violation after the scripted repair; top: no global-route overflow on any layer, detailed routing not run | C, G3 |
 | reserved M6 band over the lanes | broadcast and context push without overflow | 55% to 72% of the band's tracks used, no overflow | G3 |
 | DRC, LVS, power | sign-off | not run | |
 | outline change (revision B) | north strip 6% of the height | not run | |
@@ -49,7 +49,7 @@ The trial netlist is complete at full size: the specification and review
 table, the reference model and its vectors, the two Murphi models, the RTL of
 both levels, the self-checking testbench, constraints by mode, synthesis,
 scan, floorplan, power grid and placement of both levels, with setup met
-after placement, the lane routed with one router violation left and the top
+after placement, the lane routed with no router violation and the top
 globally routed without overflow. Closed: the second review's five cases of the plan (each in
 the review table). Open, each with its figure in `signoff/pending` or the
 review table:
@@ -64,8 +64,7 @@ review table:
 - The lane's front unit bench starves its select stage in Verilator for
   seeds 7 and 10, where Ncb is only 67 to 211 bits and E is large.
 - The top's own clock tree spreads its registers by 430 ps, which fails setup
-  by 62.8 ps and hold by 261.5 ps at its ports; the lane's routed layout keeps
-  one router violation.
+  by 62.8 ps and hold by 261.5 ps at its ports.
 - GDS, DRC, LVS, power and IR, coverage and sign-off of every level and both
   revisions have not been run, so the design is not signed off.
 
@@ -85,7 +84,7 @@ sign-off command `signoff`, which judges every level and must be on the path.
 | `make equiv-lane-placed` | equivalence of the placed lane, scan chains and repair buffers included, with the RTL |
 | `make place-lane`, `make place-top` | floorplan, scan and placement of each level |
 | `make check-floorplan`, `make flat-timing` | floorplan targets of the placed layouts, and timing across the lane boundaries |
-| `make groute-lane`, `make route-lane`, `make check-route-lane` | the lane's clock tree, hold repair, global and detailed route, and the check of the routed lane |
+| `make groute-lane`, `make route-lane`, `make route-fix-lane`, `make check-route-fix-lane` | the lane's clock tree, hold repair, global and detailed route, the scripted repair of router markers, and the check of the routed lane |
 | `make groute-top`, `make lane-tree-views` | the top's clock trees and global route, and lane views that count the lane's tree |
 | `make early-lane`, `make early-top` | sign-off's checks of constraints and taps before routing |
 | `make xcheck` | four-state simulation: no control output unknown after reset |
