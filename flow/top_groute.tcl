@@ -46,6 +46,70 @@ foreach inst [$block getInsts] {
   }
 }
 
+# A clock gate whose registers spread over the strips is clocked up to 380 ps
+# before them, as deep as the tree under it, and its enable loses that time.
+# Each such gate is copied for every square of GATE_REACH um that holds its
+# registers, and every copy is placed at the middle of its own registers.
+set gate_reach [expr {$::env(GATE_REACH) * $dbu}]
+set split_gates 0
+set gate_copies 0
+foreach gate [$block getInsts] {
+  if {![string match ICG* [[$gate getMaster] getName]] || [[$gate findITerm GCLK] getNet] eq "NULL"} {
+    continue
+  }
+  set sinks {}
+  foreach iterm [[[$gate findITerm GCLK] getNet] getITerms] {
+    if {[$iterm isInputSignal] && [is_flop [[$iterm getInst] getMaster]]} {
+      lappend sinks [list $iterm {*}[[$iterm getInst] getLocation]]
+    }
+  }
+  if {[llength $sinks] < 2} {
+    continue
+  }
+  set left [tcl::mathfunc::min {*}[lmap sink $sinks {lindex $sink 1}]]
+  set bottom [tcl::mathfunc::min {*}[lmap sink $sinks {lindex $sink 2}]]
+  set groups [dict create]
+  foreach sink $sinks {
+    lassign $sink iterm x y
+    dict lappend groups [list [expr {($x - $left) / $gate_reach}] [expr {($y - $bottom) / $gate_reach}]] $sink
+  }
+  if {[dict size $groups] < 2} {
+    continue
+  }
+  incr split_gates
+
+  set part 0
+  foreach group [dict values $groups] {
+    set copy $gate
+    if {$part > 0} {
+      set name "[$gate getName]_part$part"
+      set copy [odb::dbInst_create $block [$gate getMaster] $name]
+      foreach iterm [$gate getITerms] {
+        if {[$iterm isInputSignal] && [$iterm getNet] ne "NULL"} {
+          [$copy findITerm [[$iterm getMTerm] getName]] connect [$iterm getNet]
+        }
+      }
+      set net [odb::dbNet_create $block ${name}_gclk]
+      $net setSigType CLOCK
+      [$copy findITerm GCLK] connect $net
+      foreach sink $group {
+        [lindex $sink 0] disconnect
+        [lindex $sink 0] connect $net
+      }
+      incr gate_copies
+    }
+    set x [expr {round([tcl::mathop::+ {*}[lmap sink $group {lindex $sink 1}]] / double([llength $group]))}]
+    set y [expr {round([tcl::mathop::+ {*}[lmap sink $group {lindex $sink 2}]] / double([llength $group]))}]
+    $copy setLocation $x $y
+    $copy setPlacementStatus PLACED
+    incr part
+  }
+}
+global_connect
+detailed_placement
+check_placement
+puts "clock gates: $split_gates split into $gate_copies more copies"
+
 set cts_options {}
 source_tool_hook top_cts
 clock_tree_synthesis -root_buf BUFx12f_ASAP7_75t_R -buf_list {BUFx4_ASAP7_75t_R BUFx8_ASAP7_75t_R BUFx12f_ASAP7_75t_R} \
@@ -224,10 +288,40 @@ set_thread_count $::env(THREADS)
 
 estimate_parasitics -global_routing
 read_sdc $::env(SDC)
+
+# The builder balances the tree with clock wires estimated on M5, but the
+# routes to the north strip and behind the gates there come out 100 to 200 ps
+# slower. The tree is balanced again on the routes, and setup repaired after it.
+global_route -start_incremental
+source_tool_hook top_tree
+global_connect
+detailed_placement
+check_placement
+estimate_parasitics -global_routing
+read_sdc $::env(SDC)
+set tree_setup [slack_ps max ss]
+set tree_hold [slack_ps min]
+report_clock_skew -digits 1 > $::env(STAGE_DIR)/top_tree_skew.rpt
+report_clock_latency -digits 1 >> $::env(STAGE_DIR)/top_tree_skew.rpt
+latency_report $::env(STAGE_DIR)/top_lane_latency.txt tree
+
+# what the routes cost is repaired on them, and only the touched nets are routed again
+if {$tree_setup < 0} {
+  repair_timing -setup -skip_last_gasp
+  limit_slvt_share $::env(SLVT_MAX_PCT)
+  global_connect
+  detailed_placement
+  check_placement
+}
+utl::teeStringBegin
+global_route -end_incremental -allow_congestion -verbose \
+  -congestion_report_file $::env(STAGE_DIR)/top_groute_congestion.rpt
+append route_messages [utl::teeStringEnd]
+estimate_parasitics -global_routing
+read_sdc $::env(SDC)
 set route_setup [slack_ps max ss]
 set route_hold [slack_ps min]
 
-# what the routes cost is repaired on them, and only the touched nets are routed again
 if {$route_setup < 0} {
   global_route -start_incremental
   repair_timing -setup -skip_last_gasp
@@ -269,6 +363,8 @@ puts $summary [format "cts_setup_worst_slack_ps %.1f" $cts_setup]
 puts $summary [format "cts_hold_worst_slack_ps %.1f" $cts_hold]
 puts $summary [format "repaired_setup_worst_slack_ps %.1f" $repaired_setup]
 puts $summary [format "repaired_hold_worst_slack_ps %.1f" $repaired_hold]
+puts $summary [format "tree_setup_worst_slack_ps %.1f" $tree_setup]
+puts $summary [format "tree_hold_worst_slack_ps %.1f" $tree_hold]
 puts $summary [format "groute_setup_worst_slack_ps %.1f" $route_setup]
 puts $summary [format "groute_setup_tns_ps %.1f" [expr {[sta::total_negative_slack_cmd max] * 1e12}]]
 puts $summary [format "groute_hold_worst_slack_ps %.1f" $route_hold]
