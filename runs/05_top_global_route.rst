@@ -40,6 +40,25 @@ before their last register::
 Both come from registers at the ports that are clocked far from the mean
 arrival that the port budgets count from.
 
+Two causes were found. Many of the top's 125 clock gates drive registers
+spread across a whole strip (each input-buffer entry's gate drives 257
+registers over 326 um), so the tree under a gate is 4 to 5 buffers and about
+300 ps deep and the builder clocks the gate that far ahead of its
+registers. And the builder estimates clock wires on M5, while the router put
+much of the tree on lower layers, so the north strip came out 100 to 200 ps
+later than built. The stage now copies every gate whose registers spread
+beyond one 55 um square, one copy placed among the registers of each further
+square (59 gates gained 169 copies), holds the clock nets above the leaves
+on M5 to M7, and rebalances the tree on the routed parasitics after the
+first global route (run G6). The top's own registers then arrive within 770
+to 872 ps. Setup still fails by 43.4 ps, on ``s_axis_tvalid`` into the copied
+gates of the input buffer, which the enable reaches through about 340 ps of
+repeaters while each copy is up to 160 ps ahead of its registers. The worst
+hold is ``pt_in[332]`` into ``u_pt_stage1`` at SS (-139.3 ps) and a lane's
+write-back into ``g_link[2].wb_data_q`` at FF (-98.8 ps). The copied gates
+were not proved against the RTL, and the clock slew after rebalancing was not
+checked.
+
 Reserved M6 band
 ----------------
 
@@ -78,6 +97,13 @@ Results
      - 0 on every layer
      - 386.4
      - 348 to 1,052
+   * - G6
+     - lane with its tree, gates split at 55 um
+     - -43.4 / -1,391
+     - -139.3 / -98.8
+     - 0 on every layer
+     - 234.6
+     - 287 to 866
 
 Flat timing of G3 with the lane's global-route netlist in each lane, at SS
 with parasitics estimated from placement, gives -38.2 ps of setup

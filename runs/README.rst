@@ -131,3 +131,13 @@ the SRAMs rest on their typical-only views and are estimates.
      - 0 router violations
      - 22,650
      - `Lane hold repair and detailed route <06_lane_detailed_route.rst>`_
+   * - G6
+     - top
+     - global route, gates split, tree rebalanced, no hold repair
+     - -43.4
+     - -1,391
+     - -139.3
+     - 0 tracks
+     - not routed
+     - 147,678
+     - `Top clock trees and global route <05_top_global_route.rst>`_

@@ -19,15 +19,15 @@ SRAMs yellow, and the top's cells are coloured by unit.
 
 The figures come from the RTL of commit 55dda5a (unchanged in function
 since): the lane's detailed route F2 with its repair C, the top's placement T10 and global
-route G3 (run records in `runs/`), and the testbench runs of the sign-off
+route G6 (run records in `runs/`), and the testbench runs of the sign-off
 command on the same RTL. Timing after placement uses ideal clocks at the slow
 corner with 5% OCV and the specification's uncertainty. Every figure that
 times through the SRAMs rests on their typical-only views and is an estimate.
 
 | target | specification | measured | run |
 |---|---|---|---|
-| clock, functional mode | 1.000 ns at SS, 30 ps setup and 10 ps hold uncertainty | lane +17.0 ps routed and extracted; top +37.8 ps after placement, -62.8 ps after its clock tree (the top's own registers spread by 430 ps) | F2, T10, G3 |
-| hold | no negative slack | lane +1.3 ps at FF routed and extracted; top -261.5 ps after its tree, before hold repair | F2, G3 |
+| clock, functional mode | 1.000 ns at SS, 30 ps setup and 10 ps hold uncertainty | lane +17.0 ps routed and extracted; top +37.8 ps after placement, -43.4 ps after its clock tree and global route | C, T10, G6 |
+| hold | no negative slack | lane +1.3 ps at FF routed and extracted; top -139.3 ps after its tree, before hold repair | C, G6 |
 | sustained throughput | 256 bits a cycle (`bench_peak_bits_per_cycle`) | 256.0 | bench run `workload` |
 | payload bound with short beats | 98% of the bound in the `partial` run | 154.3 of 249.5 bits a cycle (open) | bench run `partial` |
 | lane size | about 26,000 cells, ceiling 52,000 | 31,591 synthesized, 34,447 placed (4 cache entries) | L7 |
@@ -38,7 +38,7 @@ times through the SRAMs rests on their typical-only views and is an estimate.
 | SLVT share | at most 32% a level | lane 1.6%, top 7.1% | L7, T10 |
 | pass-through latency | exactly two cycles | two cycles in every bench run | bench |
 | static IR drop | 0.75% lane, 1.75% top | not run | |
-| routing | no overflow, no DRC marker | lane: no overflow and no router violation after the scripted repair; top: no global-route overflow on any layer, detailed routing not run | C, G3 |
+| routing | no overflow, no DRC marker | lane: no overflow and no router violation after the scripted repair; top: no global-route overflow on any layer, detailed routing not run | C, G6 |
 | reserved M6 band over the lanes | broadcast and context push without overflow | 55% to 72% of the band's tracks used, no overflow | G3 |
 | DRC, LVS, power | sign-off | not run | |
 | outline change (revision B) | north strip 6% of the height | not run | |
@@ -63,8 +63,9 @@ review table:
   a gap (review findings Q2 and Q6).
 - The lane's front unit bench starves its select stage in Verilator for
   seeds 7 and 10, where Ncb is only 67 to 211 bits and E is large.
-- The top's own clock tree spreads its registers by 430 ps, which fails setup
-  by 62.8 ps and hold by 261.5 ps at its ports.
+- After its clock tree and global route the top fails setup by 43.4 ps on
+  the encoder stream's valid into the input buffer's clock gates, and hold by
+  139.3 ps before hold repair.
 - GDS, DRC, LVS, power and IR, coverage and sign-off of every level and both
   revisions have not been run, so the design is not signed off.
 
