@@ -34,16 +34,48 @@ module in_slice #(
   logic [PW:0]    count;
   logic [7:0]     req_entry [REQ_DEPTH];
   logic [RPW:0]   req_count;
+  logic [255:0]   pin_data;
+  logic           pin_last;
+  logic [7:0]     pin_id;
+  logic           pin_valid;
+  logic           pin_first;
   logic           expect_first;
+  logic           accept;
+  logic           accept_first;
   logic           push;
   logic           req_push;
   logic [PW:0]    count_next;
   logic [RPW:0]   req_count_next;
 
-  assign push     = s_axis_tvalid & s_axis_tready;
-  assign req_push = push & expect_first;
+  assign accept       = s_axis_tvalid & s_axis_tready;
+  assign accept_first = accept & expect_first;
 
-  // beat entries, written straight from the pins
+  // pin registers, loaded in every cycle so that the valid input reaches no
+  // enable; the beat is queued one cycle after it was taken
+  always_ff @(posedge clk) begin
+    pin_data <= s_axis_tdata;
+    pin_last <= s_axis_tlast;
+    pin_id   <= s_axis_tid;
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      pin_valid    <= 1'b0;
+      pin_first    <= 1'b0;
+      expect_first <= 1'b1;
+    end else begin
+      pin_valid <= accept;
+      pin_first <= accept_first;
+      if (accept) begin
+        expect_first <= s_axis_tlast;
+      end
+    end
+  end
+
+  assign push     = pin_valid;
+  assign req_push = pin_first;
+
+  // beat entries
   for (genvar i = 0; i < DEPTH; i++) begin : g_entry
     logic         entry_clk;
     logic         entry_load;
@@ -60,8 +92,8 @@ module in_slice #(
     );
 
     always_ff @(posedge entry_clk) begin
-      data_q <= s_axis_tdata;
-      last_q <= s_axis_tlast;
+      data_q <= pin_data;
+      last_q <= pin_last;
     end
 
     assign entry_data[i] = data_q;
@@ -73,7 +105,7 @@ module in_slice #(
   always_ff @(posedge clk) begin
     for (int i = 0; i < REQ_DEPTH; i++) begin
       if (req_push && (RPW+1)'(i) == req_count - (RPW+1)'(req_pop)) begin
-        req_entry[i] <= s_axis_tid;
+        req_entry[i] <= pin_id;
       end else if (req_pop && i < REQ_DEPTH - 1) begin
         req_entry[i] <= req_entry[i+1];
       end
@@ -86,17 +118,15 @@ module in_slice #(
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      wr_ptr       <= '0;
-      rd_ptr       <= '0;
-      count        <= '0;
-      req_count    <= '0;
-      expect_first <= 1'b1;
+      wr_ptr    <= '0;
+      rd_ptr    <= '0;
+      count     <= '0;
+      req_count <= '0;
     end else begin
       count     <= count_next;
       req_count <= req_count_next;
       if (push) begin
-        wr_ptr       <= wr_ptr + 1'b1;
-        expect_first <= s_axis_tlast;
+        wr_ptr <= wr_ptr + 1'b1;
       end
       if (beat_pop) begin
         rd_ptr <= rd_ptr + 1'b1;
@@ -104,15 +134,16 @@ module in_slice #(
     end
   end
 
-  // ready for the next cycle counts this cycle's pushes but not its pops, so
-  // neither the lanes' ready nor the scheduler reaches this flop; at full rate
-  // the queue settles two entries deep
+  // ready for the next cycle counts the beats in the pin registers and taken
+  // in this cycle but not this cycle's pops, so neither the lanes' ready nor
+  // the scheduler reaches this flop; at full rate the queue and the pin
+  // registers settle two entries deep
   always_ff @(posedge clk) begin
     if (!port_rst_n || !rst_n || !lanes_up) begin
       s_axis_tready <= 1'b0;
     end else begin
-      s_axis_tready <= (count + (PW+1)'(push) < (PW+1)'(DEPTH))
-                    && (req_count + (RPW+1)'(req_push) < (RPW+1)'(REQ_DEPTH));
+      s_axis_tready <= (count + (PW+1)'(push) + (PW+1)'(accept) < (PW+1)'(DEPTH))
+                    && (req_count + (RPW+1)'(req_push) + (RPW+1)'(accept_first) < (RPW+1)'(REQ_DEPTH));
     end
   end
 
