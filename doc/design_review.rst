@@ -5,7 +5,8 @@ The plan was reviewed twice against the requirements, each time by working
 concrete cases through it. Each finding below is a fault shown by such a
 case. Findings R1 to R10 come from the first review and S1 to S5 from the
 second, which also changed four fixes of the first. Q1 to Q8 come from a
-review of the plan as changed by those fixes, and Q2 and Q6 remain open.
+review of the plan as changed by those fixes. Q2 was fixed later, and Q6
+remains open.
 The runs named in the last column are those of the verification plan
 (Verification, section Testbench) and the placement runs of the project.
 
@@ -191,11 +192,15 @@ The runs named in the last column are those of the verification plan
        in-order stream stops for the round trip while lanes 1 and 2 run dry.
        A move can also be undone when the old owner's share falls.
      - medium
-     - Open, with no RTL change in this round. The plan (Fritzlar-DLBP,
-       section Scheduler) now states that a recall costs the round trip of
-       write-back, table write, release and push, during which the stream
-       waits, and that a move can be undone.
-     - open
+     - Recalls are made in the background, in cycles in which the directory
+       has no codeblock and no command to look up. A codeblock looked up
+       while its context is owned always goes to the owner, so the stream
+       never waits for a round trip that a lookup started. In the failing
+       case A is recalled while it is idle, and A1 is pushed to lane 3 like
+       any miss. If A1 arrives during the write-back, it waits for the rest
+       of it. A move can still be undone by the same share rule
+       (Fritzlar-DLBP, section Scheduler).
+     - ``switches`` and ``partial`` (background recalls)
    * - Q3
      - A 1-beat codeblock of a new context X, assigned to the slot of a
        victim V, can reach the lane before its push. If the select stage

@@ -279,24 +279,42 @@ cache slot (or, when none has, an entry that can be evicted), the lower lane
 on a tie. The distributor waits while that lane has a message outstanding or
 while any push is in progress or within the 4 cycles after its fill notice,
 so that the shares include it. An owned context of lane a with no codeblock
-in flight is recalled when its next codeblock is looked up, if another lane
-m has an empty slot and no message outstanding and share(m) plus the
-context's cost is below share(a).
+in flight is recalled in the background, in a cycle in which the directory
+has no codeblock and no command to look up, if another lane m has an empty
+slot and no message outstanding and share(m) plus the context's cost is
+below share(a).
 
-A recall turns what would be a cache hit into a move, and the in-order
-stream waits for the whole round trip. The write-back reaches the table 8
-cycles after the recall, the directory releases the context, and the
-codeblock is looked up again and pushed to its new owner, about 25 cycles in
-all by the table of Context links. A move can also be undone. When the old owner's
-share later falls, for example when its other contexts drain, the same rule
-can move the context back. The shares only steer the choice. Every message
-still passes the directory's checks, so ownership does not depend on them.
+A codeblock that is looked up while its context is owned therefore always
+goes to the owner, and a recall never turns a hit into a move. A codeblock
+that arrives while its context is being written back waits at the
+distributor for the rest of the round trip (the write-back reaches the table
+8 cycles after the recall), and is then placed like the codeblock of an
+unowned context, with a push. A move can also be undone. When the old
+owner's share later falls, for example when its other contexts drain, the
+same rule can move the context back. The shares only steer the choice. Every
+message still passes the directory's checks, so ownership does not depend on
+them.
+
+The directory takes one codeblock, command or background recall at a time
+through four registered steps (lookup, gather, decide, apply). A hit or a
+drop is offered to the distributor in the apply cycle. When the distributor
+is not sending a codeblock, the decision goes straight into its route
+register, so the first beat can leave 4 cycles after the codeblock's request
+reached the head of the input slice's queue. A decision that cannot be taken
+at once waits in the scheduler's decision register and then in the
+distributor's. The input slice holds four beats, so the request of the next
+codeblock is seen only a few beats before the current one ends, and a cached
+codeblock that follows another still leaves a gap of 2 to 3 cycles on the
+lane bus.
 
 The distributor serves the encoder stream in order and a lane holds at most
 two codeblocks (the two halves of its codeblock buffer). A lane that is
-full therefore holds the stream, and the other lanes can run dry. The peak
-rate needs codeblocks in an order that keeps every lane supplied, such as
-contexts of equal cost sent in turn.
+full therefore holds the stream, and the other lanes can run dry. A lane
+that runs dry also loses its interleaver start lag again when it restarts
+(Interleaver ring). The peak rate needs codeblocks in an order that keeps
+every lane supplied, such as contexts of equal cost sent in turn. Contexts
+sent in a random order stay well below the payload bound, because a run of
+codeblocks for one lane stops the stream.
 
 Throughput
 ----------

@@ -35,13 +35,16 @@ module distributor (
   logic       route_drop;
   logic       route_end;
   logic       route_load;
+  logic       route_direct;
   logic [1:0] pair_free;
   logic [1:0] pair_go;
   logic [1:0] pair_load;
 
   // the scheduler's decision waits in its own register, so taking it never
-  // depends on the lanes' ready, which arrives from across the die
+  // depends on the lanes' ready, which arrives from across the die; with no
+  // codeblock being sent it goes straight to the route
   assign decision_take = decision_valid && !next_valid;
+  assign route_direct  = decision_take && !route_active;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -50,7 +53,7 @@ module distributor (
       next_lane  <= '0;
       next_slot  <= '0;
       next_ctx   <= '0;
-    end else if (decision_take) begin
+    end else if (decision_take && !route_direct) begin
       next_valid <= 1'b1;
       next_drop  <= decision_drop;
       next_lane  <= decision_lane;
@@ -81,6 +84,12 @@ module distributor (
       route_lane   <= '0;
       route_slot   <= '0;
       route_ctx    <= '0;
+    end else if (route_direct) begin
+      route_active <= 1'b1;
+      route_drop   <= decision_drop;
+      route_lane   <= decision_lane;
+      route_slot   <= decision_slot;
+      route_ctx    <= decision_ctx;
     end else if (route_load) begin
       route_active <= 1'b1;
       route_drop   <= next_drop;

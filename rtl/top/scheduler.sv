@@ -179,6 +179,15 @@ module scheduler
   logic             hit_wb;
   logic             hit_filling;
   logic             hit_move;
+  logic             op_sweep;
+  logic             sweep_go;
+  logic [TAGS-1:0]  sweep_ok;
+  logic [TAGS-1:0]  sweep_ok_q;
+  logic [TAGS-1:0]  sweep_first;
+  logic [7:0]       sweep_ctx;
+  logic             sweep_any_q;
+  logic [TAGS-1:0]  sweep_onehot_q;
+  logic [7:0]       sweep_ctx_q;
   logic [1:0]       hit_lane;
   logic [3:0]       hit_slot;
   logic [TAGS-1:0]  action_onehot;
@@ -345,6 +354,40 @@ module scheduler
     end
   end
 
+  // background recall: one idle context that may move, taken when the
+  // pipeline has nothing else to do, so that a hit never waits for a move
+  always_comb begin
+    for (int t = 0; t < TAGS; t++) begin
+      sweep_ok[t] = tag_valid[t] && !tag_wb[t] && !tag_filling[t] && (tag_inflight[t] == '0)
+                 && move_ok_q[t] && !busy[t / ENTRIES];
+    end
+  end
+
+  // the lowest candidate is picked from a registered copy and must still be
+  // a candidate when it starts, which keeps a tag just recalled from being
+  // taken twice; the decide step checks it again
+  always_comb begin
+    sweep_first = sweep_ok_q & (~sweep_ok_q + 1'b1);
+    sweep_ctx   = '0;
+    for (int t = 0; t < TAGS; t++) begin
+      sweep_ctx = sweep_ctx | (sweep_first[t] ? tag_ctx[t] : 8'd0);
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      sweep_any_q <= 1'b0;
+    end else begin
+      sweep_any_q <= |sweep_ok_q;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    sweep_ok_q     <= sweep_ok;
+    sweep_onehot_q <= sweep_first;
+    sweep_ctx_q    <= sweep_ctx;
+  end
+
   // victim candidates
   always_comb begin
     for (int t = 0; t < TAGS; t++) begin
@@ -392,14 +435,16 @@ module scheduler
 
   // source of the next operation: a codeblock goes first, unless its last
   // attempt had to wait; a command also runs while a decision waits for the
-  // distributor, which happens after every assignment
-  assign req_go     = req_valid && !decision_held;
+  // distributor, and a background recall only when neither is ready. The
+  // queue's head is not looked up in the cycle of its pop.
+  assign req_go     = req_valid && !decision_held && !req_pop;
   assign apb_go     = cmd_valid && !cmd_ack;
   assign pick_apb   = apb_go && (!req_go || prefer_apb);
-  assign lookup_ctx = pick_apb ? cmd_ctx : req_ctx;
+  assign sweep_go   = sweep_any_q && |(sweep_onehot_q & sweep_ok) && !req_go && !apb_go;
+  assign lookup_ctx = pick_apb ? cmd_ctx : req_go ? req_ctx : sweep_ctx_q;
 
-  // lookup; both sources are compared against the tags at once and the
-  // choice comes last
+  // lookup; a codeblock and a command are compared against the tags at once
+  // and the choice comes last, and a background recall names its tag
   always_comb begin
     for (int t = 0; t < TAGS; t++) begin
       match_req[t] = tag_valid[t] && (tag_ctx[t] == req_ctx);
@@ -422,10 +467,11 @@ module scheduler
 
   always_ff @(posedge lookup_clk) begin
     armed_row_q   <= armed[16*req_ctx[7:4] +: 16];
-    match_q       <= pick_apb ? match_cmd : match_req;
-    evict_match_q <= pick_apb ? evict_cmd : evict_req;
+    match_q       <= pick_apb ? match_cmd : req_go ? match_req : sweep_onehot_q;
+    evict_match_q <= pick_apb ? evict_cmd : req_go ? evict_req : '0;
     op_ctx        <= lookup_ctx;
     op_apb        <= pick_apb;
+    op_sweep      <= !pick_apb && !req_go;
     op_cmd        <= cmd_op;
   end
 
@@ -495,6 +541,12 @@ module scheduler
         CMD_READ:   action = ACT_READ;
         default:    action = ACT_REFUSE;
       endcase
+    end else if (op_sweep) begin
+      action_lane = hit_lane;
+      action_slot = hit_slot;
+      if (hit && hit_idle && hit_move && !hit_wb && !hit_filling && !busy[hit_lane]) begin
+        action = ACT_RECALL;
+      end
     end else if (!armed_q && !(hit && hit_filling)) begin
       // a codeblock after the codeword's last one is dropped at once, also
       // while its context is still being written back
@@ -502,13 +554,9 @@ module scheduler
     end else if (evicting || vanished || (hit && (hit_wb || hit_filling))) begin
       action = ACT_WAIT;
     end else if (hit) begin
+      action      = ACT_HIT;
       action_lane = hit_lane;
       action_slot = hit_slot;
-      if (hit_idle && hit_move && best_lane_q != hit_lane && !busy[hit_lane]) begin
-        action = ACT_RECALL;
-      end else begin
-        action = ACT_HIT;
-      end
     end else if (!best_any_q || busy[best_lane_q] || filling_any) begin
       // a push in progress changes a share within the next few cycles, so
       // a new context waits for the shares to settle
@@ -559,7 +607,7 @@ module scheduler
     end else begin
       case (state)
         ST_IDLE: begin
-          if (req_go || apb_go) begin
+          if (req_go || apb_go || sweep_go) begin
             state <= ST_GATHER;
           end
         end
@@ -575,8 +623,8 @@ module scheduler
           end
         end
       endcase
-      if (apply_go) begin
-        prefer_apb <= !op_apb && (action_q == ACT_WAIT || action_q == ACT_RECALL);
+      if (apply_go && !op_sweep) begin
+        prefer_apb <= !op_apb && (action_q == ACT_WAIT);
       end
     end
   end
@@ -606,34 +654,48 @@ module scheduler
     end
   end
 
-  // decision for the distributor
+  // decision for the distributor; a hit or a drop is offered straight from
+  // the apply stage and is held only when the distributor does not take it
+  // there, and a miss is held until its fill
+  logic       decision_now;
+  logic       held_drop;
+  logic [1:0] held_lane;
+  logic [3:0] held_slot;
+  logic [7:0] held_ctx;
+
+  assign decision_now = (state == ST_APPLY) && !op_apb && (action_q == ACT_HIT || action_q == ACT_DROP);
+
+  always_ff @(posedge clk) begin
+    if (take_request) begin
+      held_drop <= (action_q == ACT_DROP);
+      held_lane <= action_lane_q;
+      held_slot <= action_slot_q;
+      held_ctx  <= op_ctx;
+    end
+  end
+
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       decision_held     <= 1'b0;
       decision_released <= 1'b0;
-      decision_drop     <= 1'b0;
-      decision_lane     <= '0;
-      decision_slot     <= '0;
-      decision_ctx      <= '0;
     end else if (take_request) begin
-      decision_held     <= 1'b1;
+      decision_held     <= !(decision_now && decision_take);
       decision_released <= (action_q != ACT_MISS);
-      decision_drop     <= (action_q == ACT_DROP);
-      decision_lane     <= action_lane_q;
-      decision_slot     <= action_slot_q;
-      decision_ctx      <= op_ctx;
     end else begin
       if (decision_take) begin
         decision_held <= 1'b0;
       end
-      // a codeblock that needs a fill goes out only after its push
-      if (fill_valid && fill_lane == decision_lane && fill_slot == decision_slot) begin
+      if (fill_valid && fill_lane == held_lane && fill_slot == held_slot) begin
         decision_released <= 1'b1;
       end
     end
   end
 
-  assign decision_valid = decision_held && decision_released;
+  assign decision_valid = decision_held ? decision_released : decision_now;
+  assign decision_drop  = decision_held ? held_drop : (action_q == ACT_DROP);
+  assign decision_lane  = decision_held ? held_lane : action_lane_q;
+  assign decision_slot  = decision_held ? held_slot : action_slot_q;
+  assign decision_ctx   = decision_held ? held_ctx : op_ctx;
 
   // table request
   always_ff @(posedge clk) begin
