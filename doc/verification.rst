@@ -260,3 +260,57 @@ corners with extracted parasitics, port budgets, slew, capacitance and fanout,
 placement, routing, antennas, the power grid, power and static IR drop, DRC
 and LVS, and the throughput goal. Until a run at every level passes, each
 open item stands in the pending lists with its figure.
+
+Known misses
+------------
+
+The ``partial`` run fails. It gives 155.6 payload bits a cycle against a
+bound of 249.5, where 98% of the bound (244.5) is required. A probe of the
+run outside the tree showed where the cycles go. In 36% of the window the
+head codeblock of the in-order stream waits for a lane whose two codeblock
+slots are full, while other lanes have nothing to do, and a lane that runs
+dry loses its interleaver start lag again when it restarts. Output credit,
+the packer and the beat arbiter cost nothing, and the context cache misses
+cost 0.2%. An even spread of the eight contexts over the lanes gave only
+156.7. The plan's rules (an in-order distributor, two slots a lane and one
+owner for each context) therefore hold this order below the bound, and the
+run stays as a listed miss until one of them changes.
+
+A small cycle model of the stream, which matched the RTL within about one
+bit a cycle at four points, gives these rates for the rule changes that were
+considered. None is adopted.
+
+.. list-table::
+   :header-rows: 1
+
+   * - rule change
+     - rate (bits a cycle)
+     - share of the bound
+     - main cost
+   * - free moves of idle contexts only
+     - about 187
+     - 75%
+     - none beyond the scheduler
+   * - 3, 4 or 6 codeblock slots a lane
+     - 184, 201, 215
+     - 74%, 80%, 86%
+     - two more 256x128 macros a lane for every two slots, and a new lane
+       outline
+   * - codeblocks served out of order from a window of 8
+     - 224 to 226
+     - about 90%
+     - buffering of about eight codeblocks at the top, which the north strip
+       of revision B cannot hold
+   * - a context on several lanes, two slots
+     - 235
+     - 94%
+     - per-codeblock r and scrambler jump-ahead at the top, packer order
+       across lanes, and a new ownership protocol
+   * - a context on several lanes, four slots
+     - 243
+     - 97.4%
+     - both of the two above
+
+No run reaches the case in which a codeblock arrives while its context is
+being recalled in the background, so that wait is covered by the protocol
+model alone.
