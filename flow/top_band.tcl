@@ -126,6 +126,10 @@ proc overflow_markers {path x0 y0 x1 y1} {
     if {[regexp {layer\s*:?\s*(M\d+)} $line -> found]} {
       set layer $found
     }
+    # a marker of a congestion summed over the layers names none
+    if {[regexp {on Layer -\s*$} $line]} {
+      set layer all
+    }
     if {$layer ne "" && [regexp {\(\s*([-0-9.]+),\s*([-0-9.]+)\s*\)\s*-\s*\(\s*([-0-9.]+),\s*([-0-9.]+)\s*\)} $line -> a b c d]} {
       incr markers
       if {$c * $dbu > $x0 && $a * $dbu < $x1 && $d * $dbu > $y0 && $b * $dbu < $y1} {
@@ -210,6 +214,7 @@ foreach lane [lsort -command {apply {{a b} {expr {[lindex [$a getLocation] 0] - 
     append line " overflow_gcells [expr {[dict exists $markers $layer] ? [dict get $markers $layer] : 0}]"
     puts $out $line
   }
+  puts $out "$name band overflow_gcells_any_layer [expr {[dict exists $markers all] ? [dict get $markers all] : 0}]"
 }
 
 # where the pass-through runs across each lane: the heights of its guides

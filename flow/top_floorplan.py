@@ -14,6 +14,7 @@ OUTLINE_CHANGE = 0.06
 NORTH_STRIP_AFTER_CHANGE = 7.02
 SIDE_PIN_CEILING = 0.94
 RESERVED_BAND = 40.0
+PASS_THROUGH_REACH = 2.16
 H_PIN_LAYER = "M4"
 H_PIN_TRACK = (0.012, 0.048)
 V_PIN_LAYER = "M5"
@@ -79,6 +80,15 @@ def snap_near(value):
     return round(value / MACRO_X_STEP) * MACRO_X_STEP
 
 
+def pass_through_span(height, lanes):
+    """Heights of the pass-through pins on both side edges, above the APB pins
+    and under the ceiling that the outline change leaves."""
+    lane_bottom = lanes[0][1]
+    lane_top = lanes[0][3]
+    ceiling = min(lane_top, SIDE_PIN_CEILING * height - 1.0)
+    return lane_bottom + 0.25 * (lane_top - lane_bottom), ceiling
+
+
 def place_pins(facts, width, height, lanes):
     pins = []
     west_end = lanes[0][0]
@@ -102,12 +112,11 @@ def place_pins(facts, width, height, lanes):
 
     # pass-through in on the west, out on the east at the same heights, and the
     # APB below it; every side pin stays under the ceiling that the outline change leaves
-    ceiling = min(lane_top, SIDE_PIN_CEILING * height - 1.0)
+    apb_top, ceiling = pass_through_span(height, lanes)
     pass_in = in_order(facts.ports_matching(r"pt_in"), [r"pt_in"])
     east = in_order(facts.ports_matching("|".join(EAST_ORDER)), EAST_ORDER)
     apb = [n for n in east if not n.startswith("pt_out")]
     pass_out = [n for n in east if n.startswith("pt_out")]
-    apb_top = lane_bottom + 0.25 * (lane_top - lane_bottom)
     pins += [(n, H_PIN_LAYER, 0.0, y) for n, y in spread(pass_in, apb_top, ceiling, H_PIN_TRACK)]
     pins += [(n, H_PIN_LAYER, width, y) for n, y in spread(pass_out, apb_top, ceiling, H_PIN_TRACK)]
     pins += [(n, H_PIN_LAYER, width, y) for n, y in spread(apb, lane_bottom - 20.0, apb_top - 1.0, H_PIN_TRACK)]
@@ -122,14 +131,20 @@ def fences(width, height, south, lanes, placed):
     """Boxes that hold the pass-through stages beside their pins. The placer
     keeps every other cell out of a fence. A fence over the east column's
     control logic drew the lanes' context and scheduler wires into one corner
-    that global routing could not clear, so that logic follows its pins."""
+    that global routing could not clear, so that logic follows its pins.
+    The stage fences span only the heights of the pass-through pins. Over the
+    full height the placer drew the flops into the corners, and their wires then
+    ran through the north and south strips instead of over the lanes."""
+    bottom, top = pass_through_span(height, lanes)
+    bottom = snap_up(bottom - PASS_THROUGH_REACH, ROW_HEIGHT)
+    top = min(height - MARGIN, snap_up(top + PASS_THROUGH_REACH, ROW_HEIGHT))
     context_x = min(x for macro, x, y, orient in placed if macro.name.startswith("u_ctx"))
     context_width = max(macro.width for macro, x, y, orient in placed if macro.name.startswith("u_ctx"))
     lane_left = lanes[0][0]
     stage2_left = context_x + context_width + HALO
     return [
-        ("pass_in", ["u_pt_stage1"], (MARGIN, MARGIN, lane_left - HALO, height - MARGIN)),
-        ("pass_out", ["u_pt_stage2"], (stage2_left, MARGIN, width - MARGIN, height - MARGIN)),
+        ("pass_in", ["u_pt_stage1"], (MARGIN, bottom, lane_left - HALO, top)),
+        ("pass_out", ["u_pt_stage2"], (stage2_left, bottom, width - MARGIN, top)),
     ]
 
 

@@ -2,6 +2,7 @@ source $::env(FLOW_DIR)/kit.tcl
 source $::env(FLOW_DIR)/scan.tcl
 source $::env(FLOW_DIR)/pass_through.tcl
 source $::env(FLOW_DIR)/vt_share.tcl
+source $::env(FLOW_DIR)/top_nets.tcl
 
 # lane views, one for each corner of the session
 foreach corner $::env(CORNERS) {
@@ -240,45 +241,15 @@ read_sdc $::env(SDC)
 set repaired_setup [slack_ps max ss]
 set repaired_hold [slack_ps min]
 
-# nets back from the given pins through buffers and inverters to the driving cell
-proc nets_behind {iterms} {
-  set nets [dict create]
-  foreach iterm $iterms {
-    set net [$iterm getNet]
-    while {$net ne "NULL" && ![dict exists $nets [$net getName]]} {
-      dict set nets [$net getName] 1
-      set driver ""
-      foreach pin [$net getITerms] {
-        if {[$pin isOutputSignal]} {
-          set driver [$pin getInst]
-        }
-      }
-      if {$driver eq "" || ![regexp {^(BUF|INV|HB)} [[$driver getMaster] getName]]} {
-        break
-      }
-      set net [[$driver findITerm A] getNet]
-    }
-  }
-  return [dict keys $nets]
-}
-
-# D pins of the registers named by a pattern
-proc register_inputs {pattern} {
-  global block
-  set pins {}
-  foreach inst [$block getInsts] {
-    if {[string match $pattern [$inst getName]] && [is_flop [$inst getMaster]]} {
-      lappend pins [$inst findITerm D]
-    }
-  }
-  return $pins
-}
-
 # the pass-through from stage 1 to stage 2, through its repeaters and the repair buffers
 set pass_through_wires [nets_behind [register_inputs u_pt_stage2.*]]
 
 # global route on M1 to M7, M8 and M9 being the mesh's
 set_routing_layers -signal $::env(ROUTE_LAYERS) -clock $::env(ROUTE_LAYERS)
+# part of each layer is held back, so that the strips are not filled beyond
+# what the detailed router can wire around the pins and via stacks
+set_global_routing_layer_adjustment $::env(ROUTE_ADJUST_LAYERS) $::env(ROUTE_ADJUSTMENT)
+cut_capacity_under_straps $::env(STRAP_ADJUSTMENT)
 source_tool_hook top_layers
 set_thread_count $::env(GROUTE_THREADS)
 utl::teeStringBegin
@@ -332,6 +303,18 @@ if {$route_setup < 0} {
   utl::teeStringBegin
   global_route -end_incremental -allow_congestion -verbose \
     -congestion_report_file $::env(STAGE_DIR)/top_groute_congestion.rpt
+  append route_messages [utl::teeStringEnd]
+  estimate_parasitics -global_routing
+  read_sdc $::env(SDC)
+  set route_setup [slack_ps max ss]
+  set route_hold [slack_ps min]
+}
+
+# An incremental route can leave a few gcells over where a route of every net
+# from scratch, as after placement, clears them.
+if {[route_overflow $route_messages] > 0} {
+  utl::teeStringBegin
+  global_route -allow_congestion -verbose -congestion_report_file $::env(STAGE_DIR)/top_groute_congestion.rpt
   append route_messages [utl::teeStringEnd]
   estimate_parasitics -global_routing
   read_sdc $::env(SDC)
