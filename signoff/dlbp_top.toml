@@ -27,12 +27,14 @@ model = ["rtl/macros/fakeram_256x128.sv"]
 name = "fakeregfile_128x64"
 model = ["rtl/macros/fakeregfile_128x64.sv"]
 
-# the four lane partitions, hardened and placed as macros
+# the four lane partitions, hardened and placed as macros, with the views of
+# the routed lane and its own whole sign-off run
 [[macro]]
 name = "dlbp_lane"
-lef = "$lane/dlbp_lane.lef"
+lef = "$lane/final_views/dlbp_lane.lef"
 gds = "$lane/final.gds"
-lib = { slow = "$lane/dlbp_lane_ss.lib", typical = "$lane/dlbp_lane_tt.lib", fast = "$lane/dlbp_lane_ff.lib" }
+lib = { slow = "$lane/final_views/dlbp_lane_ss.lib", typical = "$lane/final_views/dlbp_lane_tt.lib", fast = "$lane/final_views/dlbp_lane_ff.lib" }
+report = "build/signoff/lane_whole/report.json"
 
 # every top port is driven by a BUFx2 and loads 4 fF
 [[timing.port]]

@@ -1,0 +1,59 @@
+# final layout of the routed lane, its GDS and its hand-off views
+
+# This file is read before flow.mk, so targets and prerequisites name the
+# lane's folder and constraints here; recipes use flow.mk's names.
+LANE_FINAL_OUT := $(BUILD)/flow/dlbp_lane
+LANE_FINAL_SDC := constraints/dlbp_lane.sdc
+LANE_FINAL_VIEWS := $(LANE_FINAL_OUT)/final_views
+LANE_FINAL_VIEW_FILES := $(LANE_FINAL_VIEWS)/dlbp_lane.lef $(foreach corner,ss tt ff,$(LANE_FINAL_VIEWS)/dlbp_lane_$(corner).lib)
+FINAL_CORNERS ?= SS TT FF
+
+$(LANE_FINAL_OUT)/final.stamp: FORCE $(LANE_FINAL_OUT)/route_fix.odb
+	$(call stamp,$(LANE_FINAL_OUT)/route_fix.odb $(LANE_FINAL_SDC) flow/lane_final.tcl flow/kit.tcl,$(FINAL_CORNERS))
+
+$(LANE_FINAL_OUT)/final.odb: $(LANE_FINAL_OUT)/final.stamp
+	$(call run_stage,$(LANE_FINAL_OUT),lane_final,SDC=$(abspath $(LANE_FINAL_SDC)) CORNERS='$(FINAL_CORNERS)',final.odb final.def,lane_final)
+$(LANE_FINAL_OUT)/final.def $(LANE_FINAL_OUT)/final.v $(LANE_FINAL_OUT)/final_lvs.v $(LANE_FINAL_OUT)/final.spef: $(LANE_FINAL_OUT)/final.odb
+
+final-lane: $(LANE_FINAL_OUT)/final.odb
+
+# GDS from the DEF, with the kit's cell layouts. The kit ships no layout for
+# its SRAMs, so they stay empty cells of their own names, as in the stock flow.
+KLAYOUT_TECH ?= $(PLATFORM_DIR)/KLayout/asap7.lyt
+KIT_LEFS = $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef \
+  $(foreach vt,R L SL,$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef) \
+  $(PLATFORM_DIR)/lef/fakeram_256x128.lef $(PLATFORM_DIR)/lef/fakeregfile_128x64.lef
+KIT_GDS = $(foreach vt,R L SL,$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(vt)_220121a.gds)
+GDS_ALLOW_EMPTY ?= fakeram_256x128|fakeregfile_128x64
+GDS_MERGE = $(PYTHON_EXE) flow/gds_merge.py --tech $(KLAYOUT_TECH) $(foreach lef,$(KIT_LEFS),--lef $(lef)) \
+  $(foreach gds,$(KIT_GDS),--gds $(gds)) --allow-empty '$(GDS_ALLOW_EMPTY)'
+
+$(LANE_FINAL_OUT)/final_gds.stamp: FORCE $(LANE_FINAL_OUT)/final.def
+	$(call stamp,$(LANE_FINAL_OUT)/final.def flow/gds_merge.py,$(KLAYOUT_TECH) $(KIT_GDS) $(GDS_ALLOW_EMPTY))
+
+$(LANE_FINAL_OUT)/final.gds: $(LANE_FINAL_OUT)/final_gds.stamp
+	$(GDS_MERGE) --def $(LANE_FINAL_OUT)/final.def --top dlbp_lane --out $@.new > $(LANE_FINAL_OUT)/final_gds.log 2>&1 \
+	  || { tail -20 $(LANE_FINAL_OUT)/final_gds.log; rm -f $@.new; exit 1; }
+	mv $@.new $@
+	tail -3 $(LANE_FINAL_OUT)/final_gds.log
+
+gds-lane: $(LANE_FINAL_OUT)/final.gds
+
+# Views of the routed lane, one session a corner, beside the placed lane's
+# views that the top is placed with. The abstract is written in the slow session.
+final_view = $(call run_stage,$(LANE_FINAL_VIEWS),lane_final_views,SDC=$(abspath $(LANE_FINAL_SDC)) CORNER=$(1) \
+  FINAL_DB=$(abspath $(LANE_FINAL_OUT)/final.odb) FINAL_SPEF=$(abspath $(LANE_FINAL_OUT)/final.spef),$(2),lane_final_views_$(1))
+
+$(LANE_FINAL_VIEWS)/dlbp_lane.lef $(LANE_FINAL_VIEWS)/dlbp_lane_ss.lib: $(LANE_FINAL_OUT)/final.odb flow/lane_final_views.tcl flow/kit.tcl $(LANE_FINAL_SDC)
+	mkdir -p $(LANE_FINAL_VIEWS)
+	$(call final_view,SS,dlbp_lane.lef dlbp_lane_ss.lib)
+$(LANE_FINAL_VIEWS)/dlbp_lane_tt.lib: $(LANE_FINAL_OUT)/final.odb flow/lane_final_views.tcl flow/kit.tcl $(LANE_FINAL_SDC)
+	mkdir -p $(LANE_FINAL_VIEWS)
+	$(call final_view,TT,dlbp_lane_tt.lib)
+$(LANE_FINAL_VIEWS)/dlbp_lane_ff.lib: $(LANE_FINAL_OUT)/final.odb flow/lane_final_views.tcl flow/kit.tcl $(LANE_FINAL_SDC)
+	mkdir -p $(LANE_FINAL_VIEWS)
+	$(call final_view,FF,dlbp_lane_ff.lib)
+
+lane-final-views: $(LANE_FINAL_VIEW_FILES)
+
+.PHONY: final-lane gds-lane lane-final-views
