@@ -82,10 +82,12 @@ def snap_near(value):
 
 def pass_through_span(height, lanes):
     """Heights of the pass-through pins on both side edges, above the APB pins
-    and under the ceiling that the outline change leaves."""
+    and below the band that the lanes' north edge reserves for the broadcast
+    and the context push, so that the bus crosses the lanes under the band.
+    The band also lies under the ceiling that the outline change leaves."""
     lane_bottom = lanes[0][1]
     lane_top = lanes[0][3]
-    ceiling = min(lane_top, SIDE_PIN_CEILING * height - 1.0)
+    ceiling = min(lane_top - RESERVED_BAND, SIDE_PIN_CEILING * height - 1.0)
     return lane_bottom + 0.25 * (lane_top - lane_bottom), ceiling
 
 

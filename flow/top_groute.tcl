@@ -26,6 +26,47 @@ if {[llength $lanes] != 4} {
   utl::error FLW 30 "[llength $lanes] lane instances, not 4"
 }
 
+# pass-through flops beside their pins
+# The placer gathers the stage flops at the ends of their fences, and the
+# wires between the stages then crowd the band over the lanes' north edge.
+# Each stage flop moves to the row at its bit's pin height, with the cells of
+# its own fence that it drives, before the tree is built.
+set row_height [expr {round(0.27 * $dbu)}]
+set pass_through_moved 0
+foreach inst [$block getInsts] {
+  if {![regexp {^u_pt_stage([12])\.} [$inst getName] -> stage] || ![is_flop [$inst getMaster]]} {
+    continue
+  }
+  if {![regexp {\[(\d+)\\?\]} [$inst getName] -> bit]} {
+    utl::error FLW 36 "no bit index in [$inst getName]"
+  }
+  set port [expr {$stage == 1 ? "pt_in\[$bit\]" : "pt_out\[$bit\]"}]
+  set bterm [$block findBTerm $port]
+  if {$bterm eq "NULL"} {
+    utl::error FLW 37 "no port $port for [$inst getName]"
+  }
+  set box [$bterm getBBox]
+  set y [expr {(([$box yMin] + [$box yMax]) / 2 / $row_height) * $row_height}]
+  set group [$inst getGroup]
+  set movers [list $inst]
+  foreach iterm [$inst getITerms] {
+    if {![$iterm isOutputSignal] || [$iterm getNet] eq "NULL"} {
+      continue
+    }
+    foreach load [[$iterm getNet] getITerms] {
+      set cell [$load getInst]
+      if {$cell ne $inst && $group ne "NULL" && [$cell getGroup] eq $group && ![is_flop [$cell getMaster]]} {
+        lappend movers $cell
+      }
+    }
+  }
+  foreach cell $movers {
+    $cell setLocation [lindex [$cell getLocation] 0] $y
+    incr pass_through_moved
+  }
+}
+puts "pass-through: $pass_through_moved cells moved to their pins' heights"
+
 # clock trees
 # The SRAMs leave the clock nets for the build and join the nearest leaf of the
 # register tree after it, so that the builder cannot clock them ahead of the

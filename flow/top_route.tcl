@@ -45,6 +45,13 @@ utl::teeStringBegin
 global_route -end_incremental -allow_congestion -verbose \
   -congestion_report_file $::env(STAGE_DIR)/top_route_congestion.rpt
 set groute_messages [utl::teeStringEnd]
+
+# a few gcells left over by the incremental route clear in a route of every net
+if {[route_overflow $groute_messages] > 0} {
+  utl::teeStringBegin
+  global_route -allow_congestion -verbose -congestion_report_file $::env(STAGE_DIR)/top_route_congestion.rpt
+  append groute_messages [utl::teeStringEnd]
+}
 set_thread_count $::env(THREADS)
 estimate_parasitics -global_routing
 read_sdc $::env(SDC)
@@ -77,7 +84,7 @@ close $summary
 
 # detailed routing starts only from a global route without overflow and with
 # slack near met
-if {$overflow eq "" || $overflow > 0} {
+if {$overflow eq "" || $overflow > $::env(ROUTE_START_OVERFLOW)} {
   utl::error FLW 60 "global route overflow before detailed routing: '$overflow' tracks"
 }
 if {$repaired_setup < $::env(ROUTE_START_SLACK) || $repaired_hold < $::env(ROUTE_START_SLACK)} {

@@ -88,6 +88,3 @@ hier-check-fault:
 
 .PHONY: hier-sessions hier-timing hier-top-estimate hier-check-fault
 
-signoff: hier-timing
-
-.PHONY: signoff

@@ -8,18 +8,19 @@ FLOW_COMMON := $(filter-out $(TOP_ROUTE_HOOKS),$(FLOW_COMMON))
 TOP_ROUTE_LAYERS ?= M1-M7
 TOP_ROUTE_ADJUST_LAYERS ?= M2-M7
 TOP_ROUTE_ADJUSTMENT ?= 0
-TOP_STRAP_ADJUSTMENT ?= 0
+TOP_STRAP_ADJUSTMENT ?= 0.7
 TOP_CTS_MAX_SKEW ?= 30
 TOP_CTS_GATE_REACH ?= 55
 TOP_ROUTE_CORNERS ?= SS FF
-LANE_VIEW_DIR ?= $(LANE_OUT)
+# the routed lane's views, which carry its tree and its extracted wires
+LANE_VIEW_DIR ?= $(LANE_FINAL_VIEWS)
 TOP_ROUTE_OUT ?= $(TOP_OUT)
 GROUTE_THREADS ?= 8
 TOP_ROUTE_SETTINGS = $(TOP_ROUTE_LAYERS) $(TOP_ROUTE_ADJUST_LAYERS) $(TOP_ROUTE_ADJUSTMENT) $(TOP_STRAP_ADJUSTMENT) $(TOP_CTS_MAX_SKEW) $(TOP_CTS_GATE_REACH) $(TOP_ROUTE_CORNERS) $(SLVT_MAX_PCT)
 TOP_VIEW_CORNERS = $(subst SS,ss,$(subst TT,tt,$(subst FF,ff,$(TOP_ROUTE_CORNERS))))
 TOP_ROUTE_VIEWS = $(LANE_OUT)/dlbp_lane.lef $(patsubst %,$(LANE_VIEW_DIR)/dlbp_lane_%.lib,$(TOP_VIEW_CORNERS))
 
-$(TOP_ROUTE_OUT)/top_groute.stamp: FORCE $(TOP_OUT)/place.odb
+$(TOP_ROUTE_OUT)/top_groute.stamp: FORCE $(TOP_OUT)/place.odb $(TOP_ROUTE_VIEWS)
 	$(call stamp,$(TOP_OUT)/place.odb $(TOP_SDC) $(TOP_ROUTE_VIEWS) flow/top_groute.tcl flow/top_nets.tcl flow/top_band.tcl $(FLOW_COMMON) $(TOP_ROUTE_HOOKS),$(TOP_ROUTE_SETTINGS))
 
 $(TOP_ROUTE_OUT)/top_groute.odb: $(TOP_ROUTE_OUT)/top_groute.stamp
@@ -67,8 +68,9 @@ lane-tree-views: $(LANE_TREE_OUT)/groute.odb flow/top_lane_views.tcl flow/kit.tc
 # it starts only from a global route without overflow and with slack near met
 TOP_HOLD_MARGIN ?= 15
 TOP_ROUTE_START_SLACK ?= -20
+TOP_ROUTE_START_OVERFLOW ?= 0
 TOP_ROUTE_THREADS ?= 8
-TOP_DETAIL_SETTINGS = $(TOP_ROUTE_SETTINGS) $(TOP_HOLD_MARGIN) $(TOP_ROUTE_START_SLACK) $(ROUTE_END_ITER) $(ROUTE_CALLS) $(ROUTE_CALL_SECONDS)
+TOP_DETAIL_SETTINGS = $(TOP_ROUTE_SETTINGS) $(TOP_HOLD_MARGIN) $(TOP_ROUTE_START_SLACK) $(TOP_ROUTE_START_OVERFLOW) $(ROUTE_END_ITER) $(ROUTE_CALLS) $(ROUTE_CALL_SECONDS)
 
 $(TOP_ROUTE_OUT)/top_route.stamp: FORCE $(TOP_ROUTE_OUT)/top_groute.odb
 	$(call stamp,$(TOP_ROUTE_OUT)/top_groute.odb $(TOP_SDC) $(TOP_ROUTE_VIEWS) flow/top_route.tcl flow/top_nets.tcl $(FLOW_COMMON) $(TOP_ROUTE_HOOKS) $(LANE_ROUTE_HOOKS),$(TOP_DETAIL_SETTINGS))
@@ -77,10 +79,37 @@ $(TOP_ROUTE_OUT)/top_route.odb: $(TOP_ROUTE_OUT)/top_route.stamp
 	$(call run_stage,$(TOP_ROUTE_OUT),top_route,GROUTE_DB=$(abspath $(TOP_ROUTE_OUT)/top_groute.odb) SDC=$(abspath $(TOP_SDC)) \
 	  ROUTE_LAYERS=$(TOP_ROUTE_LAYERS) ROUTE_ADJUST_LAYERS=$(TOP_ROUTE_ADJUST_LAYERS) ROUTE_ADJUSTMENT=$(TOP_ROUTE_ADJUSTMENT) STRAP_ADJUSTMENT=$(TOP_STRAP_ADJUSTMENT) \
 	  CORNERS='$(TOP_ROUTE_CORNERS)' HOLD_MARGIN=$(TOP_HOLD_MARGIN) SLVT_MAX_PCT=$(SLVT_MAX_PCT) \
-	  ROUTE_START_SLACK=$(TOP_ROUTE_START_SLACK) ROUTE_END_ITER=$(ROUTE_END_ITER) ROUTE_CALLS=$(ROUTE_CALLS) \
+	  ROUTE_START_SLACK=$(TOP_ROUTE_START_SLACK) ROUTE_START_OVERFLOW=$(TOP_ROUTE_START_OVERFLOW) ROUTE_END_ITER=$(ROUTE_END_ITER) ROUTE_CALLS=$(ROUTE_CALLS) \
 	  ROUTE_CALL_SECONDS=$(ROUTE_CALL_SECONDS) BLOCK_LEFS=$(abspath $(LANE_OUT)/dlbp_lane.lef) LANE_VIEWS=$(abspath $(LANE_VIEW_DIR)) \
 	  GROUTE_THREADS=$(GROUTE_THREADS) THREADS=$(TOP_ROUTE_THREADS),top_route.odb)
 
 route-top: $(TOP_ROUTE_OUT)/top_route.odb
 
 .PHONY: route-top
+
+# final layout of the routed top, and its GDS with the lane's GDS placed in
+# each of the four instances
+TOP_FINAL_CORNERS ?= SS FF
+
+$(TOP_ROUTE_OUT)/final.stamp: FORCE $(TOP_ROUTE_OUT)/top_route.odb
+	$(call stamp,$(TOP_ROUTE_OUT)/top_route.odb $(TOP_SDC) $(TOP_ROUTE_VIEWS) flow/top_final.tcl flow/kit.tcl,$(TOP_FINAL_CORNERS))
+
+$(TOP_ROUTE_OUT)/final.odb: $(TOP_ROUTE_OUT)/final.stamp
+	$(call run_stage,$(TOP_ROUTE_OUT),top_final,ROUTE_DB=$(abspath $(TOP_ROUTE_OUT)/top_route.odb) SDC=$(abspath $(TOP_SDC)) \
+	  CORNERS='$(TOP_FINAL_CORNERS)' BLOCK_LEFS=$(abspath $(LANE_OUT)/dlbp_lane.lef) LANE_VIEWS=$(abspath $(LANE_VIEW_DIR)),final.odb final.def)
+$(TOP_ROUTE_OUT)/final.def $(TOP_ROUTE_OUT)/final.v $(TOP_ROUTE_OUT)/final_lvs.v $(TOP_ROUTE_OUT)/final.spef: $(TOP_ROUTE_OUT)/final.odb
+
+final-top: $(TOP_ROUTE_OUT)/final.odb
+
+$(TOP_ROUTE_OUT)/final_gds.stamp: FORCE $(TOP_ROUTE_OUT)/final.def $(LANE_OUT)/final.gds
+	$(call stamp,$(TOP_ROUTE_OUT)/final.def $(LANE_OUT)/final.gds $(LANE_OUT)/dlbp_lane.lef flow/gds_merge.py,$(KLAYOUT_TECH) $(KIT_GDS) $(GDS_ALLOW_EMPTY))
+
+$(TOP_ROUTE_OUT)/final.gds: $(TOP_ROUTE_OUT)/final_gds.stamp
+	$(GDS_MERGE) --lef $(LANE_OUT)/dlbp_lane.lef --block-gds $(LANE_OUT)/final.gds --def $(TOP_ROUTE_OUT)/final.def \
+	  --top dlbp_top --out $@.new > $(TOP_ROUTE_OUT)/final_gds.log 2>&1 || { tail -20 $(TOP_ROUTE_OUT)/final_gds.log; rm -f $@.new; exit 1; }
+	mv $@.new $@
+	tail -3 $(TOP_ROUTE_OUT)/final_gds.log
+
+gds-top: $(TOP_ROUTE_OUT)/final.gds
+
+.PHONY: final-top gds-top
