@@ -65,9 +65,11 @@ lane-tree-views: $(LANE_TREE_OUT)/groute.odb flow/top_lane_views.tcl flow/kit.tc
 .PHONY: lane-tree-views
 
 # hold repair on the global routes, then detailed route of the top on M1 to M7;
-# it starts only from a global route without overflow and with slack near met
+# it starts only from a global route without overflow and with slack near met.
+# Hold repair here stops at its buffer limit about 36 ps short, and the ECO
+# rounds on the routed top finish it, so the start allows 40 ps.
 TOP_HOLD_MARGIN ?= 15
-TOP_ROUTE_START_SLACK ?= -20
+TOP_ROUTE_START_SLACK ?= -40
 TOP_ROUTE_START_OVERFLOW ?= 0
 TOP_ROUTE_THREADS ?= 8
 TOP_DETAIL_SETTINGS = $(TOP_ROUTE_SETTINGS) $(TOP_HOLD_MARGIN) $(TOP_ROUTE_START_SLACK) $(TOP_ROUTE_START_OVERFLOW) $(ROUTE_END_ITER) $(ROUTE_CALLS) $(ROUTE_CALL_SECONDS)
@@ -87,15 +89,46 @@ route-top: $(TOP_ROUTE_OUT)/top_route.odb
 
 .PHONY: route-top
 
-# final layout of the routed top, and its GDS with the lane's GDS placed in
-# each of the four instances
+# ECO on the routed top: setup and hold repaired on the extracted wires, with
+# room for more hold buffers than the route stage allows, and only the nets
+# of new, resized or moved cells routed again
+TOP_ECO_HOLD_MARGIN ?= 15
+TOP_ECO_HOLD_BUFFER_PCT ?= 40
+# The incremental route runs over the wires that stay, and may leave a few
+# gcells over that the detailed router clears; its violation count judges.
+TOP_ECO_START_OVERFLOW ?= 10
+TOP_ECO_SETTINGS = $(TOP_DETAIL_SETTINGS) $(TOP_ECO_HOLD_MARGIN) $(TOP_ECO_HOLD_BUFFER_PCT) $(TOP_ECO_START_OVERFLOW)
+
+# round $(1) reads stage $(2) and writes $(1)
+define top_eco_round
+$$(TOP_ROUTE_OUT)/$(1).stamp: FORCE $$(TOP_ROUTE_OUT)/$(2).odb
+	$$(call stamp,$$(TOP_ROUTE_OUT)/$(2).odb $$(TOP_ROUTE_OUT)/$(2).spef $$(TOP_SDC) $$(TOP_ROUTE_VIEWS) flow/top_eco.tcl flow/top_nets.tcl $$(FLOW_COMMON) $$(TOP_ROUTE_HOOKS) $$(LANE_ROUTE_HOOKS),$$(TOP_ECO_SETTINGS))
+
+$$(TOP_ROUTE_OUT)/$(1).odb: $$(TOP_ROUTE_OUT)/$(1).stamp
+	$$(call run_stage,$$(TOP_ROUTE_OUT),top_eco,ECO_NAME=$(1) ROUTE_DB=$$(abspath $$(TOP_ROUTE_OUT)/$(2).odb) ROUTE_SPEF=$$(abspath $$(TOP_ROUTE_OUT)/$(2).spef) \
+	  SDC=$$(abspath $$(TOP_SDC)) ROUTE_LAYERS=$$(TOP_ROUTE_LAYERS) ROUTE_ADJUST_LAYERS=$$(TOP_ROUTE_ADJUST_LAYERS) \
+	  ROUTE_ADJUSTMENT=$$(TOP_ROUTE_ADJUSTMENT) STRAP_ADJUSTMENT=$$(TOP_STRAP_ADJUSTMENT) CORNERS='$$(TOP_ROUTE_CORNERS)' \
+	  HOLD_MARGIN=$$(TOP_ECO_HOLD_MARGIN) HOLD_BUFFER_PCT=$$(TOP_ECO_HOLD_BUFFER_PCT) ROUTE_START_OVERFLOW=$$(TOP_ECO_START_OVERFLOW) \
+	  SLVT_MAX_PCT=$$(SLVT_MAX_PCT) ROUTE_END_ITER=$$(ROUTE_END_ITER) ROUTE_CALLS=$$(ROUTE_CALLS) ROUTE_CALL_SECONDS=$$(ROUTE_CALL_SECONDS) \
+	  BLOCK_LEFS=$$(abspath $$(LANE_OUT)/dlbp_lane.lef) LANE_VIEWS=$$(abspath $$(LANE_VIEW_DIR)) \
+	  GROUTE_THREADS=$$(GROUTE_THREADS) THREADS=$$(TOP_ROUTE_THREADS),$(1).odb,$(1))
+endef
+
+# two rounds: the first takes most of the hold, the second what the first's routes cost
+$(eval $(call top_eco_round,top_eco,top_route))
+$(eval $(call top_eco_round,top_eco2,top_eco))
+
+eco-top: $(TOP_ROUTE_OUT)/top_eco2.odb
+
+# final layout of the top after its ECO, and its GDS with the lane's GDS placed
+# in each of the four instances
 TOP_FINAL_CORNERS ?= SS FF
 
-$(TOP_ROUTE_OUT)/final.stamp: FORCE $(TOP_ROUTE_OUT)/top_route.odb
-	$(call stamp,$(TOP_ROUTE_OUT)/top_route.odb $(TOP_SDC) $(TOP_ROUTE_VIEWS) flow/top_final.tcl flow/kit.tcl,$(TOP_FINAL_CORNERS))
+$(TOP_ROUTE_OUT)/final.stamp: FORCE $(TOP_ROUTE_OUT)/top_eco2.odb
+	$(call stamp,$(TOP_ROUTE_OUT)/top_eco2.odb $(TOP_SDC) $(TOP_ROUTE_VIEWS) flow/top_final.tcl flow/kit.tcl,$(TOP_FINAL_CORNERS))
 
 $(TOP_ROUTE_OUT)/final.odb: $(TOP_ROUTE_OUT)/final.stamp
-	$(call run_stage,$(TOP_ROUTE_OUT),top_final,ROUTE_DB=$(abspath $(TOP_ROUTE_OUT)/top_route.odb) SDC=$(abspath $(TOP_SDC)) \
+	$(call run_stage,$(TOP_ROUTE_OUT),top_final,ROUTE_DB=$(abspath $(TOP_ROUTE_OUT)/top_eco2.odb) SDC=$(abspath $(TOP_SDC)) \
 	  CORNERS='$(TOP_FINAL_CORNERS)' BLOCK_LEFS=$(abspath $(LANE_OUT)/dlbp_lane.lef) LANE_VIEWS=$(abspath $(LANE_VIEW_DIR)),final.odb final.def)
 $(TOP_ROUTE_OUT)/final.def $(TOP_ROUTE_OUT)/final.v $(TOP_ROUTE_OUT)/final_lvs.v $(TOP_ROUTE_OUT)/final.spef: $(TOP_ROUTE_OUT)/final.odb
 
@@ -112,4 +145,4 @@ $(TOP_ROUTE_OUT)/final.gds: $(TOP_ROUTE_OUT)/final_gds.stamp
 
 gds-top: $(TOP_ROUTE_OUT)/final.gds
 
-.PHONY: final-top gds-top
+.PHONY: eco-top final-top gds-top

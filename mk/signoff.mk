@@ -52,3 +52,11 @@ signoff:
 	echo "make signoff: every level and check passed"
 
 .PHONY: signoff signoff-lane signoff-top scan-sim-final slvt-final
+
+# feed points of the top's supplies under the package bumps, from the top's
+# final DEF; the file is committed, and this rewrites it after a floorplan change
+bumps: $(TOP_OUT)/final.odb
+	python3 flow/bumps.py $(TOP_OUT)/final.def signoff/dlbp_top_bumps.toml \
+	  --die $$(awk '/^die_um/ {print $$2, $$3}' $(TOP_OUT)/final_summary.txt)
+
+.PHONY: bumps

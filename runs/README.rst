@@ -141,3 +141,43 @@ the SRAMs rest on their typical-only views and are estimates.
      - not routed
      - 147,678
      - `Top clock trees and global route <05_top_global_route.rst>`_
+   * - S1
+     - lane, 4 entries
+     - sign-off of the final layout (route of C unchanged)
+     - +17.0
+     - 0
+     - -0.3 (FF)
+     - 0 tracks
+     - 0 router violations, 0 deck markers outside the stock rules
+     - 22,650
+     - `Lane final layout and sign-off <07_lane_signoff.rst>`_
+   * - R1
+     - top
+     - detailed route, first stage
+     - not extracted
+     - not extracted
+     - -11.7 (before routing)
+     - 0 tracks
+     - 278,268 router violations
+     - 148,077
+     - `Top detailed route and ECO <09_top_route.rst>`_
+   * - R9
+     - top
+     - detailed route, pass-through below the band, M6 cut under the straps
+     - -87.8
+     - -539.5
+     - -36.9
+     - 0 tracks
+     - 0 router violations
+     - 148,077
+     - `Top detailed route and ECO <09_top_route.rst>`_
+   * - R9 ECO 2
+     - top
+     - two ECO rounds on the routed top, final layout and GDS
+     - +1.4
+     - 0
+     - +15.0 (FF)
+     - 0 tracks
+     - 0 router violations
+     - 148,077
+     - `Top detailed route and ECO <09_top_route.rst>`_

@@ -1,4 +1,6 @@
-include = "signoff/dlbp_top.limits.toml"
+include = ["signoff/dlbp_top.limits.toml", "signoff/dlbp_top_bumps.toml"]
+# the top is large, so every tool of the sign-off gets three times its usual time
+patience = 3
 design = "designs/dlbp_top.json"
 
 [vars]
