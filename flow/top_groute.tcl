@@ -26,6 +26,19 @@ if {[llength $lanes] != 4} {
   utl::error FLW 30 "[llength $lanes] lane instances, not 4"
 }
 
+# The placement names the pass-through repeaters and their nets after the
+# stage 2 flops with the brackets mapped but the escapes left in, and a
+# parasitics reader stops at such a name. The escapes are dropped here.
+set renamed 0
+foreach object [concat [$block getInsts] [$block getNets]] {
+  set name [$object getName]
+  if {[string match pass_through_* $name] && [string first "\\" $name] >= 0} {
+    $object rename [string map {"\\" ""} $name]
+    incr renamed
+  }
+}
+puts "pass-through: $renamed names without escapes"
+
 # pass-through flops beside their pins
 # The placer gathers the stage flops at the ends of their fences, and the
 # wires between the stages then crowd the band over the lanes' north edge.

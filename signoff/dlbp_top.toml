@@ -76,6 +76,17 @@ from = ["presetn"]
 modes = ["func"]
 reason = "asynchronously asserted APB reset, released through a two-flop synchronizer in the pclk domain"
 
+# seven of the beat arbiter's pairwise order flags
+[[retimed]]
+registers = ["u_beat_arbiter.*"]
+reason = "seven of the beat arbiter's pairwise order flags (first, lower_below, lower_equal, upper_equal) have next states in the synthesized netlist that differ register by register from the RTL's; the equivalence proof of the synthesized netlist against the RTL, with registers free, passes, and the final netlist equals the synthesized one (equiv)"
+
+# inputs that the design does not read
+[[allow]]
+what = "unread_input"
+names = ["apb_paddr[0]", "apb_paddr[1]"]
+reason = "the APB registers are 32-bit words on word addresses, so the byte offset in the address's two low bits selects nothing"
+
 [[inserted]]
 hold = { scan_en = 0, test_mode = 0 }
 ports = ["scan_in*", "scan_out*"]
@@ -95,8 +106,8 @@ reason = "four-phase acknowledge from the core, synchronized in the APB side by 
 
 [[crossing]]
 scheme = "synchroniser"
-from = ["u_core_reset.core_rst_n"]
-reason = "the core's reset state, seen by the APB side through u_apb_slave.u_sync_core so that transfers during a core reset end with PSLVERR"
+from = ["u_core_reset.east_rst_n"]
+reason = "the core's reset state from the east column's reset flop, seen by the APB side through u_apb_slave.u_sync_core so that transfers during a core reset end with PSLVERR"
 
 [[crossing]]
 scheme = "qualified"
