@@ -1,6 +1,6 @@
 source $::env(FLOW_DIR)/kit.tcl
 
-read_db $::env(STAGE_DIR)/route_fix.odb
+read_db $::env(LAYOUT_DB)
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 set ::clock_tree_built 1

@@ -1,4 +1,4 @@
-# final layout of the routed lane, its GDS and its hand-off views
+# ECO and final layout of the routed lane, its GDS and its hand-off views
 
 # This file is read before flow.mk, so targets and prerequisites name the
 # lane's folder and constraints here; recipes use flow.mk's names.
@@ -8,11 +8,33 @@ LANE_FINAL_VIEWS := $(LANE_FINAL_OUT)/final_views
 LANE_FINAL_VIEW_FILES := $(LANE_FINAL_VIEWS)/dlbp_lane.lef $(foreach corner,ss tt ff,$(LANE_FINAL_VIEWS)/dlbp_lane_$(corner).lib)
 FINAL_CORNERS ?= SS TT FF
 
-$(LANE_FINAL_OUT)/final.stamp: FORCE $(LANE_FINAL_OUT)/route_fix.odb
-	$(call stamp,$(LANE_FINAL_OUT)/route_fix.odb $(LANE_FINAL_SDC) flow/lane_final.tcl flow/kit.tcl,$(FINAL_CORNERS))
+# ECO on the routed lane: leaves of the clock tree over CLOCK_SPLIT_SLEW ps at
+# TT are split, ports get buffers of their own and hold is repaired with
+# ECO_HOLD_MARGIN ps at every corner. The stage fails while a clock pin is over
+# CLOCK_SLEW_LIMIT ps at TT.
+CLOCK_SPLIT_SLEW ?= 50
+CLOCK_SLEW_LIMIT ?= 60
+PORT_BUFFER ?= BUFx2_ASAP7_75t_R
+ECO_HOLD_MARGIN ?= 10
+ECO_CORNERS ?= SS TT FF
+ECO_THREADS ?= 6
+ECO_SETTINGS = $(CLOCK_SPLIT_SLEW) $(CLOCK_SLEW_LIMIT) $(PORT_BUFFER) $(ECO_HOLD_MARGIN) $(ECO_CORNERS)
+
+$(LANE_FINAL_OUT)/eco.stamp: FORCE $(LANE_FINAL_OUT)/route_fix.odb
+	$(call stamp,$(LANE_FINAL_OUT)/route_fix.odb $(LANE_FINAL_SDC) flow/lane_eco.tcl flow/eco_steps.tcl flow/kit.tcl $(LANE_ROUTE_HOOKS),$(ROUTE_SETTINGS) $(ROUTE_END_ITER) $(ROUTE_CALLS) $(ROUTE_CALL_SECONDS) $(ECO_SETTINGS))
+
+$(LANE_FINAL_OUT)/eco.odb: $(LANE_FINAL_OUT)/eco.stamp
+	$(call run_stage,$(LANE_FINAL_OUT),lane_eco,$(route_env) CORNERS='$(ECO_CORNERS)' ROUTE_END_ITER=$(ROUTE_END_ITER) ROUTE_CALLS=$(ROUTE_CALLS) ROUTE_CALL_SECONDS=$(ROUTE_CALL_SECONDS) \
+	  CLOCK_SPLIT_SLEW=$(CLOCK_SPLIT_SLEW) CLOCK_SLEW_LIMIT=$(CLOCK_SLEW_LIMIT) PORT_BUFFER=$(PORT_BUFFER) ECO_HOLD_MARGIN=$(ECO_HOLD_MARGIN) THREADS=$(ECO_THREADS),eco.odb eco.def)
+$(LANE_FINAL_OUT)/eco.def $(LANE_FINAL_OUT)/eco.v $(LANE_FINAL_OUT)/eco.spef: $(LANE_FINAL_OUT)/eco.odb
+
+eco-lane: $(LANE_FINAL_OUT)/eco.odb
+
+$(LANE_FINAL_OUT)/final.stamp: FORCE $(LANE_FINAL_OUT)/eco.odb
+	$(call stamp,$(LANE_FINAL_OUT)/eco.odb $(LANE_FINAL_SDC) flow/lane_final.tcl flow/kit.tcl,$(FINAL_CORNERS))
 
 $(LANE_FINAL_OUT)/final.odb: $(LANE_FINAL_OUT)/final.stamp
-	$(call run_stage,$(LANE_FINAL_OUT),lane_final,SDC=$(abspath $(LANE_FINAL_SDC)) CORNERS='$(FINAL_CORNERS)',final.odb final.def,lane_final)
+	$(call run_stage,$(LANE_FINAL_OUT),lane_final,SDC=$(abspath $(LANE_FINAL_SDC)) CORNERS='$(FINAL_CORNERS)' LAYOUT_DB=$(abspath $(LANE_FINAL_OUT)/eco.odb),final.odb final.def,lane_final)
 $(LANE_FINAL_OUT)/final.def $(LANE_FINAL_OUT)/final.v $(LANE_FINAL_OUT)/final_lvs.v $(LANE_FINAL_OUT)/final.spef: $(LANE_FINAL_OUT)/final.odb
 
 final-lane: $(LANE_FINAL_OUT)/final.odb
@@ -56,4 +78,4 @@ $(LANE_FINAL_VIEWS)/dlbp_lane_ff.lib: $(LANE_FINAL_OUT)/final.odb flow/lane_fina
 
 lane-final-views: $(LANE_FINAL_VIEW_FILES)
 
-.PHONY: final-lane gds-lane lane-final-views
+.PHONY: eco-lane final-lane gds-lane lane-final-views
