@@ -70,7 +70,10 @@ lane-tree-views: $(LANE_TREE_OUT)/groute.odb flow/top_lane_views.tcl flow/kit.tc
 # rounds on the routed top finish it, so the start allows 40 ps.
 TOP_HOLD_MARGIN ?= 15
 TOP_ROUTE_START_SLACK ?= -40
-TOP_ROUTE_START_OVERFLOW ?= 0
+# Hold repair's 13,000 buffers leave up to 47 tracks over in scattered gcells
+# even after a route of every net, which the detailed router cleared without
+# a violation in run R11; more than that stops the stage.
+TOP_ROUTE_START_OVERFLOW ?= 60
 TOP_ROUTE_THREADS ?= 8
 TOP_DETAIL_SETTINGS = $(TOP_ROUTE_SETTINGS) $(TOP_HOLD_MARGIN) $(TOP_ROUTE_START_SLACK) $(TOP_ROUTE_START_OVERFLOW) $(ROUTE_END_ITER) $(ROUTE_CALLS) $(ROUTE_CALL_SECONDS)
 

@@ -151,6 +151,16 @@ the SRAMs rest on their typical-only views and are estimates.
      - 0 router violations, 0 deck markers outside the stock rules
      - 22,650
      - `Lane final layout and sign-off <07_lane_signoff.rst>`_
+   * - E2
+     - lane, 4 entries
+     - ECO on the routed lane (split clock leaves, port buffers, hold repair), signed off as S3
+     - +18.5
+     - 0
+     - +9.7 (FF)
+     - 0 tracks
+     - 0 router violations, 0 deck markers outside the stock rules
+     - 22,650
+     - `Lane ECO on the routed layout <08_lane_eco.rst>`_
    * - R1
      - top
      - detailed route, first stage
@@ -178,6 +188,16 @@ the SRAMs rest on their typical-only views and are estimates.
      - 0
      - +15.0 (FF)
      - 0 tracks
+     - 0 router violations
+     - 148,077
+     - `Top detailed route and ECO <09_top_route.rst>`_
+   * - R11
+     - top
+     - the make flow with the routed lane's views: route, two ECO rounds, final layout and GDS
+     - +0.7
+     - 0
+     - +13.5 (FF)
+     - 47 tracks before detailed routing, cleared
      - 0 router violations
      - 148,077
      - `Top detailed route and ECO <09_top_route.rst>`_
