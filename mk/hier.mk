@@ -11,8 +11,8 @@ HIER_MAX_SKEW ?= clk:ss=60
 # of extraction rules, so one SPEF a level serves every corner.
 HIER_LANE_NETLIST ?= $(LANE_OUT)/final.v
 HIER_LANE_SPEF ?= $(LANE_OUT)/final.spef
-HIER_TOP_NETLIST ?= $(TOP_ROUTE_OUT)/top_route.v
-HIER_TOP_SPEF ?= $(TOP_ROUTE_OUT)/top_route.spef
+HIER_TOP_NETLIST ?= $(TOP_ROUTE_OUT)/final.v
+HIER_TOP_SPEF ?= $(TOP_ROUTE_OUT)/final.spef
 
 # Output folders of the sign-off command, one a level. When given, they take
 # the place of the files above, with the parasitics of each corner.
