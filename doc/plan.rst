@@ -552,6 +552,39 @@ side pin limit      y at most     y at most       the lanes' north edge, below t
                                                   (205.07)
 =================== ============= =============== ==========================================
 
+Outline at RTL freeze
+~~~~~~~~~~~~~~~~~~~~~
+
+The outline below is the one that the flow derives from the frozen RTL's
+synthesized cell areas, by the rules of the table above, and the one that
+every routed run since has used. It is proposed as the die goal of the
+specification's limits (``die_area_um2``) for revision A, with revision B's
+as that revision's goal.
+
+=========================== ============== ============== ==========================================
+item                        revision A     revision B     derivation
+=========================== ============== ============== ==========================================
+lane cells with scan        6,187.0 um2    same           synthesized 5,376.9 and scan 810.1
+lane core                   140.99 x       same           (cells + taps 102.2 + macros 5,056.1)
+                            156.06 um                     / 0.52, up to rows and sites; 52.4%
+                                                          after placement
+lane outline                143.154 x      same           core and two margins of 1.08 um
+                            158.220 um
+                            (22,649.8 um2)
+channels                    10.64 to       same           lane places on the 0.432 um grid
+                            11.07 um
+die width                   677.916 um     677.916 um     west column 12.96, four lanes, three
+                                                          channels, east column 59.99
+die height                  218.430 um     205.200 um     south strip 38.88, lane 158.22, north
+                                                          strip 21.33; revision B cut 13.23 um
+                                                          (49 rows, 6% of 218.43 rounded up)
+north strip                 21.33 um       8.10 um        input slice and bus drivers
+die area                    148,077.2 um2  139,108.4 um2  width x height
+aspect ratio                3.10           3.30           width / height
+side pin limit              y at most      same           the lanes' north edge, below 94% of the
+                            197.10                        revision A height (205.32)
+=========================== ============== ============== ==========================================
+
 Macro places are given from each level's south-west corner. The top's are
 those of run T8, and the lane's those of run R6. The macros have all pins on their west edge on M4, so
 they are placed R0 (pins west) or MY (pins east) only, facing the logic that
@@ -641,7 +674,8 @@ the same rails and straps in its strips and columns, and a dense M8 and M9
 mesh over the whole die with via stacks through M7 and M6 to the lanes' M5
 straps, placed outside the reserved bands. Power enters from package bumps on
 a 40 um pitch for each rail, VDD and VSS staggered, given to sign-off as feed
-points on the M9 straps under each bump (about 56 a rail).
+points on the M9 straps under each bump (85 for VDD and 80 for VSS on the
+revision A outline).
 
 The static IR-drop budget is 2.5% a rail. The drops of the levels add, and
 most of the drop lies in the top's path from the bumps, so the budget is
