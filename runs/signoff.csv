@@ -1,0 +1,30 @@
+name,figure,value
+dlbp_lane,bench_cycles,28443
+dlbp_lane,bench_peak_bits_per_cycle,256
+dlbp_lane,cell_area_um2,7574.6
+dlbp_lane,core_area_um2,22003.5
+dlbp_lane,die_area_um2,22649.8
+dlbp_lane,excepted_endpoints,0
+dlbp_lane,exceptions,2
+dlbp_lane,hold_slack_ns,0.009651
+dlbp_lane,period_ns,1
+dlbp_lane,power_mw,88.9582
+dlbp_lane,setup_slack_ns,0.01846
+dlbp_lane,synth_cells,31581
+dlbp_lane,timed_endpoints,47014
+dlbp_lane,wire_length_um,356485
+dlbp_top,bench_cycles,28443
+dlbp_top,bench_peak_bits_per_cycle,256
+dlbp_top,cell_area_um2,11853.9
+dlbp_top,core_area_um2,146146
+dlbp_top,die_area_um2,148077
+dlbp_top,excepted_endpoints,324
+dlbp_top,exceptions,8
+dlbp_top,hold_slack_ns,0.008885
+dlbp_top,max_delays_ns,1
+dlbp_top,period_ns,1
+dlbp_top,power_mw,437.696
+dlbp_top,setup_slack_ns,0.015204
+dlbp_top,synth_cells,38286
+dlbp_top,timed_endpoints,67352
+dlbp_top,wire_length_um,1.52971e+06
