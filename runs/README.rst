@@ -201,3 +201,53 @@ the SRAMs rest on their typical-only views and are estimates.
      - 0 router violations
      - 148,077
      - `Top detailed route and ECO <09_top_route.rst>`_
+   * - R12
+     - top
+     - a clean rebuild of both levels with make: route, two ECO rounds, final layout and GDS
+     - +8.9
+     - 0
+     - +9.6 (FF)
+     - 61 tracks before detailed routing, cleared
+     - 0 router violations
+     - 148,077
+     - `Top sign-off on the rebuilt layout <11_top_signoff.rst>`_
+   * - S4
+     - lane
+     - whole sign-off of the final lane
+     - +18.5
+     - 0
+     - +9.7
+     - 0 tracks
+     - passed
+     - 22,650
+     - `Top sign-off on the rebuilt layout <11_top_signoff.rst>`_
+   * - S5
+     - top
+     - whole sign-off of R12; fails on slew, port buffers, DRC, clock-pin slew, IR drop and levels
+     - +15.2
+     - 0
+     - +8.9
+     - 0 tracks
+     - M6.W.2 499, V6.S.1-2-3 33,152, V0.M1.AUX.3 1
+     - 148,077
+     - `Top sign-off on the rebuilt layout <11_top_signoff.rst>`_
+   * - scan reorder
+     - top
+     - hold repair at route, stopped at its buffer limit; not kept
+     - n/a
+     - n/a
+     - -117.7 (FF)
+     - 69 tracks, over the stage's bound of 60
+     - not routed
+     - 148,077
+     - `Top sign-off on the rebuilt layout <11_top_signoff.rst>`_
+   * - R13, S6
+     - both
+     - R12 rebuilt with make, the same figures; the lane signed off whole again, SIGNOFF OPEN
+     - +8.9 top, +18.5 lane
+     - 0
+     - +9.6 (FF) top, +9.7 lane
+     - 61 tracks before detailed routing, cleared
+     - lane passed
+     - 148,077
+     - `Top sign-off on the rebuilt layout <11_top_signoff.rst>`_

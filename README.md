@@ -10,64 +10,88 @@ and the top (`dlbp_top`) holds the context table, the scheduler, the output
 packer, the APB registers and the two stages of a 512-bit pass-through bus. It
 is built in ASAP7 at 1.000 ns at the slow corner, with 46 SRAM macros.
 
-![Top level after placement, run T10](runs/04_top_placed.png)
+![The final top, run R13](runs/11_top_final.png)
 
-The top after placement (run T10): the four lanes are the white blocks, the
-SRAMs yellow, and the top's cells are coloured by unit.
+The top after detailed routing and its two ECO rounds (run R13): the four
+lanes as blocks, the M8 and M9 supply mesh, the band over the lanes' north
+edge kept for the distributor broadcast and the context push, and the
+pass-through crossing the lanes on M6 below it.
 
 ## Targets and results
 
-The figures come from the RTL of commit 55dda5a (unchanged in function
-since): the lane's detailed route F2 with its repair C, the top's placement T10 and global
-route G6 (run records in `runs/`), and the testbench runs of the sign-off
-command on the same RTL. Timing after placement uses ideal clocks at the slow
-corner with 5% OCV and the specification's uncertainty. Every figure that
-times through the SRAMs rests on their typical-only views and is an estimate.
+The RTL is frozen: its function has not changed since commit d7ffbb7, and
+a change to it now needs a reason from a report, a review or a failing test.
+The die outline that the frozen RTL's cell areas give, for both revisions,
+is in the plan (Floorplan, section Outline at RTL freeze).
+
+The figures come from that RTL and from the runs named in the last column,
+whose records are in `runs/`. Timing is at the slow corner with 5% OCV and
+the specification's uncertainty, on sign-off's extracted parasitics. Every
+figure that times through the SRAMs rests on their typical-only views, and
+power and IR drop rest on the SRAMs' stated power, so these are estimates.
+The design is not signed off.
 
 | target | specification | measured | run |
 |---|---|---|---|
-| clock, functional mode | 1.000 ns at SS, 30 ps setup and 10 ps hold uncertainty | lane +17.0 ps routed and extracted; top +37.8 ps after placement, -43.4 ps after its clock tree and global route | C, T10, G6 |
-| hold | no negative slack | lane +1.3 ps at FF routed and extracted; top -139.3 ps after its tree, before hold repair | C, G6 |
-| sustained throughput | 256 bits a cycle (`bench_peak_bits_per_cycle`) | 256.0 | bench run `workload` |
-| payload bound with short beats | 98% of the bound in the `partial` run | 154.3 of 249.5 bits a cycle (open) | bench run `partial` |
-| lane size | about 26,000 cells, ceiling 52,000 | 31,591 synthesized, 34,447 placed (4 cache entries) | L7 |
-| top size | about 19,000 cells of its own, ceiling 38,000 | 37,745 synthesized, 52,119 placed | T10 |
-| partition utilization | 52% | 52.5% | L7 |
+| clock, functional mode | 1.000 ns at SS, 30 ps setup and 10 ps hold uncertainty | lane +18.5 ps, top +15.2 ps | S4, S5 |
+| hold | no negative slack at any corner | lane +9.7 ps, top +8.9 ps | S4, S5 |
+| flat timing of the hierarchy | setup and hold met | met at every corner and mode; skew over all registers 96.5 ps against the project's 60 ps (open) | R12 |
+| sustained throughput | 256 bits a cycle (`bench_peak_bits_per_cycle`) | 256 | bench run `workload`, S4 |
+| payload bound with short beats | 98% of the bound in the `partial` run | 155.6 of 249.5 bits a cycle (open) | bench run `partial` |
+| lane size | about 26,000 cells, sign-off ceiling 78,000 | 31,581 synthesized (4 cache entries) | S4 |
+| top size | about 19,000 cells of its own, sign-off ceiling 57,000 | 38,353 synthesized; 79,585 placed with 27,030 hold buffers | R12 |
+| partition utilization | 52% | 52.4% after placement | L7 |
+| die outline | about 3:1, from 52% partition utilization | 677.916 x 218.430 um (148,077.2 um2, 3.10:1) | R12 |
 | channels between lanes | at most 12 um | 10.6 to 11.1 um | T10 |
-| west and east pins | below 94% of the die height | met (floorplan check) | T10 |
-| SLVT share | at most 32% a level | lane 1.6%, top 7.1% | L7, T10 |
+| west and east pins | below 94% of the die height | met (floorplan check) | R12 |
+| SLVT share | at most 32% a level | lane 1.0%, top 5.6% of the final netlists' cells | E2, R12 |
 | pass-through latency | exactly two cycles | two cycles in every bench run | bench |
-| static IR drop | 0.75% lane, 1.75% top | not run | |
-| routing | no overflow, no DRC marker | lane: no overflow and no router violation after the scripted repair; top: no global-route overflow on any layer, detailed routing not run | C, G6 |
+| power | no limit | lane 88.96 mW, top with its lanes 437.7 mW (estimates) | S4, S5 |
+| static IR drop | 0.75% lane, 1.75% top | lane 0.43%; top 17.1% VDD, 16.3% VSS (open) | S6, S5 |
+| DRC | the kit's deck, no class beyond a stock block's | lane passed; top M6.W.2 499, V6.S.1-2-3 33,152, V0.M1.AUX.3 1 (open) | S6, S5 |
+| slew, load, port buffers | Liberty's limits, a buffer at each port | lane passed; top 220 scan-enable pins over at SS, three ports unbuffered (open) | S6, S5 |
+| clock-pin slew | 60 ps at TT | lane 49.0 ps; top 87.7 ps, 58 pins over (open) | S6, S5 |
+| routing | no router violation | 0 at both levels | S6, S5 |
+| LVS | sign-off | passed at both levels | S6, S5 |
 | reserved M6 band over the lanes | broadcast and context push without overflow | 55% to 72% of the band's tracks used, no overflow | G3 |
-| DRC, LVS, power | sign-off | not run | |
-| outline change (revision B) | north strip 6% of the height | not run | |
+| outline change (revision B) | north strip 6% of the height | outline derived (677.916 x 205.200 um), not run | |
 
 ## Status
 
-The trial netlist is complete at full size: the specification and review
-table, the reference model and its vectors, the two Murphi models, the RTL of
-both levels, the self-checking testbench, constraints by mode, synthesis,
-scan, floorplan, power grid and placement of both levels, with setup met
-after placement, the lane routed with no router violation and the top
-globally routed without overflow. Closed: the second review's five cases of the plan (each in
-the review table). Open, each with its figure in `signoff/pending` or the
-review table:
+Both levels reach GDS from a clean checkout with `make`, with the four lane
+instances in the top's GDS as copies of the lane's own, and both have been
+through a whole sign-off in both modes: the lane ends SIGNOFF OPEN (S6), the
+top SIGNOFF FAIL (S5). Coverage and mutants run in CI at both levels.
+Closed: the trial netlist's placement targets at both levels, the flow to
+GDS with scan, clock trees and routing, the lane's layout checks, flat
+timing of the hierarchy, RTL freeze and the outline. Open, each with its
+figure in `signoff/pending`, the review table or the run records:
 
-- The `partial` run reaches 154.3 of 249.5 bits a cycle. The distributor
-  serves the encoder stream in order and a lane holds two codeblocks, so
-  codeblocks of one context sent back to back leave the other lanes dry.
-  Because one run fails, sign-off's mutant check cannot start yet.
-- A recall turns a cache hit into a move and holds the stream for the round
-  trip, and for Qm 6 two codeblocks above E = 30,720 follow each other with
-  a gap (review findings Q2 and Q6).
+- The `partial` run reaches 155.6 of 249.5 bits a cycle. The in-order
+  stream waits on a lane whose two codeblock slots are full while other
+  lanes run dry, and no rule change that was estimated reaches 98% of the
+  bound with two slots a lane (Verification, section Known misses).
+  Because one run fails, sign-off's mutant, coverage and gate-level checks
+  cannot finish, at either level.
+- The top's grid: IR drop 17.1% against 1.75%, and two DRC rules broken by
+  its via stacks. Narrower stacks meet both rules in the database, but a
+  mesh dense enough for the drop took too much of M6 in the first trial
+  (runs/11_top_signoff.rst).
+- The top's scan enable at its copied clock gates, three ports without a
+  buffer and 58 clock pins over the slew limit at TT.
+- The top's clock tree places its registers 600 to 930 ps after the clock
+  pin and meets hold only with about 27,000 hold buffers, and the skew
+  over the hierarchy is 96.5 ps. Reordering the chains by clock leaf did
+  not help.
+- For Qm 6 two codeblocks above E = 30,720 follow each other with a gap
+  (review finding Q6).
 - The lane's front unit bench starves its select stage in Verilator for
   seeds 7 and 10, where Ncb is only 67 to 211 bits and E is large.
-- After its clock tree and global route the top fails setup by 43.4 ps on
-  the encoder stream's valid into the input buffer's clock gates, and hold by
-  139.3 ps before hold repair.
-- GDS, DRC, LVS, power and IR, coverage and sign-off of every level and both
-  revisions have not been run, so the design is not signed off.
+- Revision B has its outline but has not been placed or routed.
+
+The figures above come from commit d7ffbb7's RTL with the flow of commit
+3461ac5 (runs R12, S4, S5) and of the commit that carries this README (R13,
+S6, which repeat them).
 
 ## Building
 
@@ -91,6 +115,10 @@ sign-off command `signoff`, which judges every level and must be on the path.
 | `make xcheck` | four-state simulation: no control output unknown after reset |
 | `make scan-sim-lane`, `make scan-sim-top` | a pattern shifted through every scan chain of the placed netlists |
 | `make pictures` | layout pictures of the placed levels |
+| `make eco-lane`, `make final-lane`, `make gds-lane`, `make lane-final-views` | the scripted ECO on the routed lane, its final layout, GDS, abstract and timing views |
+| `make route-top`, `make eco-top`, `make final-top`, `make gds-top` | the top's hold repair and detailed route, its two ECO rounds, final layout and GDS with the lanes' GDS |
+| `make hier-timing` | flat timing, clock insertion delay and skew of the whole hierarchy at every corner and mode |
+| `make signoff` | the whole sign-off of each level, then the project's own checks; fails at the end if any failed |
 
 `build/` holds everything that is built. The documents are in `doc/`: the
 plan, the ports and registers, the design review, the verification plan and
