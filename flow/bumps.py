@@ -1,5 +1,5 @@
 #!/usr/bin/env python3
-"""Feed points of the top's supplies: one for each package bump, on the M9 strap under it."""
+"""Feed points of the top's supplies: the M9 straps under the pad of each package bump."""
 
 import argparse
 import re
@@ -43,6 +43,8 @@ def main():
     parser.add_argument("out")
     parser.add_argument("--layer", default="M9")
     parser.add_argument("--pitch", type=float, default=40.0, help="bump pitch of each rail, um")
+    parser.add_argument("--pad", type=float, default=16.0, help="side of a bump's pad, um")
+    parser.add_argument("--step", type=float, default=2.0, help="spacing of the feed points along a strap, um")
     parser.add_argument("--nets", nargs=2, default=["VDD", "VSS"], metavar=("POWER", "GROUND"))
     parser.add_argument("--die", nargs=2, type=float, required=True, metavar=("WIDTH", "HEIGHT"))
     arguments = parser.parse_args()
@@ -50,10 +52,12 @@ def main():
     straps, _ = read_straps(arguments.def_file, arguments.layer)
     width, height = arguments.die
     pitch = arguments.pitch
+    half_pad = arguments.pad / 2
     lines = [
-        "# Feed points of the supplies: package bumps on a 40 um pitch for each rail, VDD and",
-        "# VSS staggered by half a pitch in both directions, each given at the M9 strap of its",
-        f"# net nearest the bump. Written by flow/bumps.py from the top's final DEF; do not edit.",
+        f"# Feed points of the supplies: package bumps on a {pitch:g} um pitch for each rail, VDD and",
+        "# VSS staggered by half a pitch in both directions. Each bump feeds the M9 straps of its",
+        f"# net under its {arguments.pad:g} um pad, at points {arguments.step:g} um apart along them.",
+        "# Written by flow/bumps.py from the top's final DEF; do not edit.",
         "[power]",
     ]
     for index, net in enumerate(arguments.nets):
@@ -65,8 +69,17 @@ def main():
         while y < height:
             x = offset
             while x < width:
-                x_strap, low, high = min(straps[net], key=lambda strap: abs(strap[0] - x))
-                points.append((x_strap, min(max(y, low), high)))
+                # every strap of the net under the pad, fed along its length within the pad
+                under = [strap for strap in straps[net] if abs(strap[0] - x) <= half_pad]
+                if not under:
+                    under = [min(straps[net], key=lambda strap: abs(strap[0] - x))]
+                for x_strap, low, high in under:
+                    along = y - half_pad
+                    while along <= y + half_pad + 1e-9:
+                        point = (x_strap, round(min(max(along, low), high), 3))
+                        if point not in points:
+                            points.append(point)
+                        along += arguments.step
                 x += pitch
             y += pitch
         if not points:

@@ -40,6 +40,35 @@ cut_capacity_under_straps $::env(STRAP_ADJUSTMENT)
 set pass_through_wires [nets_behind [register_inputs u_pt_stage2.*]]
 source_tool_hook top_layers
 global_route -start_incremental
+
+# Repairs can take out the buffer behind an input port, which must keep one;
+# such a port gets a buffer at its pin, kept through the repairs.
+set clock_ports {}
+foreach clock [all_clocks] {
+  foreach source [get_property $clock sources] {
+    lappend clock_ports [get_full_name $source]
+  }
+}
+set port_buffers 0
+foreach bterm [$block getBTerms] {
+  set net [$bterm getNet]
+  if {[$bterm getIoType] ne "INPUT" || $net eq "NULL" || [$bterm getName] in $clock_ports} {
+    continue
+  }
+  set loads [$net getITerms]
+  if {[llength $loads] == 0 || [llength $loads] == 1 && [regexp {^(BUF|HB)} [[[[lindex $loads 0] getInst] getMaster] getName]]} {
+    continue
+  }
+  set name port_[regsub -all {[^A-Za-z0-9]} [$bterm getName] _]
+  set box [$bterm getBBox]
+  set location [list [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}] [expr {([$box yMin] + [$box yMax]) / 2.0 / $dbu}]]
+  set buffer [insert_buffer -net [$net getName] -buffer_cell BUFx2_ASAP7_75t_R -location $location \
+    -buffer_name $name -net_name ${name}_net]
+  set_dont_touch $buffer
+  incr port_buffers
+}
+puts "ports: $port_buffers input buffers added"
+
 repair_timing -setup -skip_last_gasp
 repair_timing -hold -hold_margin $::env(HOLD_MARGIN) -max_buffer_percent $::env(HOLD_BUFFER_PCT)
 limit_slvt_share $::env(SLVT_MAX_PCT)

@@ -16,16 +16,21 @@ define_pdn_grid -name top -voltage_domains CORE -pins M9
 add_pdn_stripe -grid top -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid top -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid top -layer M5 -width 0.12 -spacing 0.072 -pitch 5.4 -offset 0.3
-add_pdn_stripe -grid top -layer M8 -width 1.6 -spacing 1.6 -pitch 20.0 -offset 4.0
-add_pdn_stripe -grid top -layer M9 -width 1.6 -spacing 1.6 -pitch 20.0 -offset 4.0
+set mesh_pitch $::env(MESH_PITCH)
+set mesh_spacing [expr {$mesh_pitch / 2.0 - 1.6}]
+add_pdn_stripe -grid top -layer M8 -width 1.6 -spacing $mesh_spacing -pitch $mesh_pitch -offset 2.0
+add_pdn_stripe -grid top -layer M9 -width 1.6 -spacing $mesh_spacing -pitch $mesh_pitch -offset 2.0
 add_pdn_connect -grid top -layers {M1 M2}
 add_pdn_connect -grid top -layers {M2 M5}
-add_pdn_connect -grid top -layers {M5 M8}
+# The stacks from M5 to M8 take at most six cuts a layer, at a pitch that
+# keeps V6 cuts 46 nm apart, so that their M6 landings stay within M6's
+# widest shape (0.64 um); a stack as wide as the M8 strap breaks both rules.
+add_pdn_connect -grid top -layers {M5 M8} -cut_pitch {0.078 0.078} -max_rows 6
 add_pdn_connect -grid top -layers {M8 M9} -cut_pitch 0.114
 
 # lanes: via stacks from the mesh to their M5 straps
 define_pdn_grid -name lanes -macro -cells dlbp_lane -voltage_domains CORE -halo {1.08 1.08 1.08 1.08}
-add_pdn_connect -grid lanes -layers {M5 M8}
+add_pdn_connect -grid lanes -layers {M5 M8} -cut_pitch {0.078 0.078} -max_rows 6
 
 # memories: M4 supply bars under the M5 straps
 define_pdn_grid -name memories -macro -cells {fakeram_256x128 fakeregfile_128x64} \

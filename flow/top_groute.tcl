@@ -144,6 +144,13 @@ foreach gate [$block getInsts] {
           [$copy findITerm [[$iterm getMTerm] getName]] connect [$iterm getNet]
         }
       }
+      # The original's scan enable net ends near the original, so the copy
+      # takes the enable from the net that serves its own registers.
+      set register_enable [[lindex $group 0 0] getInst]
+      set register_enable [$register_enable findITerm SE]
+      if {$register_enable ne "NULL" && [$register_enable getNet] ne "NULL"} {
+        [$copy findITerm SE] connect [$register_enable getNet]
+      }
       set net [odb::dbNet_create $block ${name}_gclk]
       $net setSigType CLOCK
       [$copy findITerm GCLK] connect $net

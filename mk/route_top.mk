@@ -8,7 +8,9 @@ FLOW_COMMON := $(filter-out $(TOP_ROUTE_HOOKS),$(FLOW_COMMON))
 TOP_ROUTE_LAYERS ?= M1-M7
 TOP_ROUTE_ADJUST_LAYERS ?= M2-M7
 TOP_ROUTE_ADJUSTMENT ?= 0
-TOP_STRAP_ADJUSTMENT ?= 0.7
+# M6 under each M8 strap is held back by the share that the via stacks' M6
+# landings take (six cuts, 0.44 um of the strap's 1.6 um)
+TOP_STRAP_ADJUSTMENT ?= 0.3
 TOP_CTS_MAX_SKEW ?= 30
 TOP_CTS_GATE_REACH ?= 55
 TOP_ROUTE_CORNERS ?= SS FF
@@ -66,10 +68,12 @@ lane-tree-views: $(LANE_TREE_OUT)/groute.odb flow/top_lane_views.tcl flow/kit.tc
 
 # hold repair on the global routes, then detailed route of the top on M1 to M7;
 # it starts only from a global route without overflow and with slack near met.
-# Hold repair here stops at its buffer limit about 36 ps short, and the ECO
-# rounds on the routed top finish it, so the start allows 40 ps.
+# Hold repair here stops at its buffer limit 18 to 112 ps short, on the
+# encoder stream's pin registers, and the ECO rounds on the routed top finish
+# it (run T2: -117.7 ps after route, +14.8 ps after them), so the start
+# allows 120 ps. Setup still counts against this bound.
 TOP_HOLD_MARGIN ?= 15
-TOP_ROUTE_START_SLACK ?= -40
+TOP_ROUTE_START_SLACK ?= -120
 # Hold repair's 13,000 buffers leave up to 47 tracks over in scattered gcells
 # even after a route of every net, which the detailed router cleared without
 # a violation in run R11; more than that stops the stage.

@@ -123,7 +123,33 @@ what detailed routing fills::
     groute_layer M6 resource 3292673 demand 1188365 usage_pct 36.09 overflow 203
 
 The route stage takes at most 60, so T1 stopped there. The mesh at 8 um
-takes too many M6 tracks over the lanes for the via stacks it adds.
+takes too many M6 tracks over the lanes for the via stacks it adds. Trial
+T3, at 10 um, left 81 tracks over at global route and 102 after hold
+repair, and stopped too.
+
+Trial T2 kept the mesh at 20 um with the narrow stacks and the other
+changes of T1. Global route left 36 tracks over and none after hold
+repair, but hold repair stopped at its buffer limit 111.9 ps short, on the
+encoder stream's pin registers (``s_axis_tdata[152]`` to
+``u_in_slice.pin_data[152]``), where R12 had stopped 18.2 ps short. With
+the route stage's start bound at -120 ps the two ECO rounds finished it:
+
+============================= ========= =========
+top, flow's timer             R12       T2
+============================= ========= =========
+setup at SS after route (ps)  -1.2      -17.0
+hold at SS after route (ps)   -26.1     -117.7
+setup at SS, final (ps)       +8.9      +1.0
+hold at SS, final (ps)        +24.0     +26.0
+hold at FF, final (ps)        +9.6      +14.8
+hold buffers                  27,030    26,237
+input buffers added by ECO    none      12
+router violations             0         0
+============================= ========= =========
+
+The feed points now follow the pads: every M9 strap of the net under a
+16 um pad, at points 2 um apart (765 for VDD and 720 for VSS on T2's
+layout, written by ``make bumps``).
 
 Not run: the top's whole sign-off after any of these changes, hier-timing
 on sign-off's own parasitics, and a clock-pin slew repair, which needs a

@@ -251,3 +251,33 @@ the SRAMs rest on their typical-only views and are estimates.
      - lane passed
      - 148,077
      - `Top sign-off on the rebuilt layout <11_top_signoff.rst>`_
+   * - T1
+     - top
+     - M8 and M9 at 8 um with narrow stacks; global route, stopped at 203 tracks over on M6
+     - n/a
+     - n/a
+     - n/a
+     - 203 tracks
+     - not routed
+     - 148,077
+     - `Top sign-off on the rebuilt layout <11_top_signoff.rst>`_
+   * - T3
+     - top
+     - M8 and M9 at 10 um; stopped after hold repair at 102 tracks over
+     - +2.1
+     - n/a
+     - -43.1
+     - 102 tracks
+     - not routed
+     - 148,077
+     - `Top sign-off on the rebuilt layout <11_top_signoff.rst>`_
+   * - T2
+     - top
+     - M8 and M9 at 20 um with narrow stacks, enable and port fixes: route, two ECO rounds, final layout and GDS
+     - +1.0
+     - 0
+     - +14.8 (FF)
+     - 36 tracks before hold repair, none after
+     - 0 router violations
+     - 148,077
+     - `Top sign-off on the rebuilt layout <11_top_signoff.rst>`_

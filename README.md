@@ -74,11 +74,14 @@ figure in `signoff/pending`, the review table or the run records:
   Because one run fails, sign-off's mutant, coverage and gate-level checks
   cannot finish, at either level.
 - The top's grid: IR drop 17.1% against 1.75%, and two DRC rules broken by
-  its via stacks. Narrower stacks meet both rules in the database, but a
-  mesh dense enough for the drop took too much of M6 in the first trial
+  its via stacks. The flow now builds narrower stacks that meet both rules
+  in the database, feeds the bumps over their pads, gives each copied clock
+  gate the scan enable of its own registers and buffers every input port;
+  run T2 took this to GDS with setup +1.0 ps and hold +14.8 ps in the
+  flow's timer, and none of it has been through a whole sign-off. A mesh
+  dense enough for the drop took too much of M6 in trials T1 and T3
   (runs/11_top_signoff.rst).
-- The top's scan enable at its copied clock gates, three ports without a
-  buffer and 58 clock pins over the slew limit at TT.
+- 58 of the top's clock pins are over the slew limit at TT.
 - The top's clock tree places its registers 600 to 930 ps after the clock
   pin and meets hold only with about 27,000 hold buffers, and the skew
   over the hierarchy is 96.5 ps. Reordering the chains by clock leaf did
@@ -90,8 +93,8 @@ figure in `signoff/pending`, the review table or the run records:
 - Revision B has its outline but has not been placed or routed.
 
 The figures above come from commit d7ffbb7's RTL with the flow of commit
-3461ac5 (runs R12, S4, S5) and of the commit that carries this README (R13,
-S6, which repeat them).
+3461ac5 (runs R12, S4, S5, and R13 and S6, which repeat them); run T2 used
+the flow of the commit that carries this README.
 
 ## Building
 
