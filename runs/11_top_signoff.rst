@@ -151,6 +151,29 @@ The feed points now follow the pads: every M9 strap of the net under a
 16 um pad, at points 2 um apart (765 for VDD and 720 for VSS on T2's
 layout, written by ``make bumps``).
 
+Sign-off's electrical, power and IR checks ran on T2 alone, each with its
+own output folder (30 and 16 minutes). The three input ports are buffered,
+and the slew misses fell from 220 pins to 49 at SS. What remains are long
+enable and repair nets, and one output without a buffer::
+
+    fail slew/func/SS: 49 pins over; worst u_scheduler.u_cg_lookup.u_icg/SE 0.8273 ns (at most 0.32), max_length14620/A 0.5864 ns (at most 0.32)
+    fail port_buffers: 1 ports meet logic with no buffer or pad between: scan_out[13]
+    PASS  power        4 of 4 items passed
+    fail drop/VDD: 13.852 % (at most 1.75), 97 mV at u_lane0 (84.732, 117.99)
+    fail drop/VSS: 14.406 % (at most 1.75), 101 mV at u_lane0 (84.54, 117.988)
+
+Power was 436.3 mW. The drop fell from 17.1% to 13.9% with the bumps fed
+over their pads. Its worst nodes lie at the middle of the lanes' M5 supply
+straps: the check draws each lane's current there, about 4.7 mA a strap,
+and the nearest stacks stand 5 and 15 um away along a 0.12 um strap of
+about 3.9 ohm/um. Away from the lanes the top's own cells reach 4.7% (west
+column) and the SRAM ``u_stage3`` 7.2%, so the top's grid misses the limit
+on its own too.
+
+The kit's DRC deck, run by hand on T1's floorplan streamed to GDS (mesh,
+stacks and taps, no placed cells), found no marker in five hours on one
+thread. No routed top with the narrower stacks has been through the deck.
+
 Not run: the top's whole sign-off after any of these changes, hier-timing
 on sign-off's own parasitics, and a clock-pin slew repair, which needs a
 slew bound in the tree stage.

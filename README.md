@@ -46,10 +46,10 @@ The design is not signed off.
 | west and east pins | below 94% of the die height | met (floorplan check) | R12 |
 | SLVT share | at most 32% a level | lane 1.0%, top 5.6% of the final netlists' cells | E2, R12 |
 | pass-through latency | exactly two cycles | two cycles in every bench run | bench |
-| power | no limit | lane 88.96 mW, top with its lanes 437.7 mW (estimates) | S4, S5 |
-| static IR drop | 0.75% lane, 1.75% top | lane 0.43%; top 17.1% VDD, 16.3% VSS (open) | S6, S5 |
+| power | no limit | lane 88.96 mW, top with its lanes 436.3 mW (estimates) | S4, T2 |
+| static IR drop | 0.75% lane, 1.75% top | lane 0.43%; top 13.9% VDD, 14.4% VSS with the bumps fed over their pads, 17.1% and 16.3% before (open) | S6, T2, S5 |
 | DRC | the kit's deck, no class beyond a stock block's | lane passed; top M6.W.2 499, V6.S.1-2-3 33,152, V0.M1.AUX.3 1 (open) | S6, S5 |
-| slew, load, port buffers | Liberty's limits, a buffer at each port | lane passed; top 220 scan-enable pins over at SS, three ports unbuffered (open) | S6, S5 |
+| slew, load, port buffers | Liberty's limits, a buffer at each port | lane passed; top 49 pins over at SS on long enable and repair nets, `scan_out[13]` unbuffered (open) | S6, T2 |
 | clock-pin slew | 60 ps at TT | lane 49.0 ps; top 87.7 ps, 58 pins over (open) | S6, S5 |
 | routing | no router violation | 0 at both levels | S6, S5 |
 | LVS | sign-off | passed at both levels | S6, S5 |
