@@ -37,11 +37,13 @@ flow_env = FLOW_DIR=$(CURDIR)/flow TOOLS_DIR=$(CURDIR)/tools PLATFORM_DIR=$(PLAT
   THREADS=$(PNR_THREADS) STAGE_DIR=$(abspath $(1))
 
 # A stage runs again only when the content of its inputs or settings changes.
-# Its stamp holds their digests and is rewritten only when they differ.
+# Its stamp holds their digests and is rewritten only when they differ. The
+# new digests go to a file of the make's own, so that runs side by side that
+# share a stage do not race on it.
 define stamp
 	@mkdir -p $(@D)
-	@{ sha256sum $(sort $(1)); echo '$(2)'; } > $@.new
-	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+	@{ sha256sum $(sort $(1)); echo '$(2)'; } > $@.new.$$$$ && \
+	  if cmp -s $@.new.$$$$ $@; then rm $@.new.$$$$; else mv $@.new.$$$$ $@; fi
 endef
 
 # the stage's tool writes its database; a failed stage keeps it aside for inspection
