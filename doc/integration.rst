@@ -91,20 +91,80 @@ and its timing models change, and each revision has its own.
 Hand-off views
 --------------
 
-For each revision the Makefile builds these views:
+``make handoff`` collects the hand-off set of the lane into
+``build/handoff/dlbp_lane`` and that of the top into
+``build/handoff/dlbp_top/REVISION``. ``TOP_OUT`` names the top's flow folder
+and ``TOP_REVISION`` its revision (``A`` by default), so revision B is
+collected with ``make handoff TOP_OUT=build/flow/dlbp_top_b TOP_REVISION=B``.
+The collection does not run the layout stages, so the final database, GDS
+and parasitics of both levels must exist. It stops before anything is copied
+when a file of the set is missing or empty, and the old folder is replaced
+only when the new one is complete. Each folder holds ``manifest.sha256``
+with the SHA-256 digest of every other file in it, in the form that
+``sha256sum -c`` reads.
 
-========== ============================================================
-view       contents
-========== ============================================================
-GDS        the whole engine with the four lanes merged
-LEF        abstract with pins, blockages on M1 to M7 and the M8 and M9
-           supply straps
-Liberty    timing models of the engine at the slow and fast corners
-netlist    the final netlist of the top and of the lane
-SPEF       parasitics of the top and of the lane
-SDC        the constraints of each mode, ``func`` and ``shift``
-pin map    every pin's name, layer, edge and coordinates
-========== ============================================================
+=================== ==========================================================
+file                contents
+=================== ==========================================================
+``LEVEL.gds``       the final layout, in the top with the lane's GDS in each
+                    of the four instances (the SRAMs are empty cells of their
+                    own names, because the kit has no layout for them)
+``LEVEL.lef``       abstract of the final layout with every layer in use
+                    blocked over the whole die (M1 to M5 in the lane, M1 to
+                    M9 in the top) and the supply straps as pins (M5 in the
+                    lane, M9 in the top)
+``LEVEL_ss.lib``    timing model at SS, 0.63 V, 100 C
+``LEVEL_tt.lib``    timing model at TT, 0.70 V, 25 C
+``LEVEL_ff.lib``    timing model at FF, 0.77 V, 0 C
+``LEVEL.v``         final netlist without fill and tap cells
+``LEVEL.spef``      parasitics of the final layout, which serve every corner
+                    because the kit has one set of extraction rules
+``LEVEL.sdc``       the level's constraints for both modes, ``func`` and
+                    ``shift``
+``LEVEL_pins.csv``  pin map
+=================== ==========================================================
+
+The timing models are written from the final database and its parasitics
+with the clocks propagated, so they carry each level's own clock tree and
+its insertion delay. Every corner is written in a session of its own, with
+the kit's libraries of that corner alone. A session with several corners
+puts the slow clock-to-output delays into the fast model, which then hides
+hold violations at the level above. The ports have no driving cell, because
+a model would count it into every arc, and the chip's own drivers and loads
+apply instead. The top's models time the four lanes by the lane's model of
+the same corner.
+
+The models are of the ``func`` mode, with ``scan_en`` and ``test_mode`` held
+at 0, so these two ports have no arcs, and neither has the unused
+``apb_paddr[1:0]``. The clock-crossing exceptions of the constraints are not
+carried into the models. They apply only inside the engine, because every
+port is checked against one clock.
+
+The kit gives the SRAMs a typical view only, which stands for them at every
+corner with the 10% derate of the constraints. Every arc and check of the
+models that times through an SRAM, at either level and at every corner, is
+therefore an estimate.
+
+The views are written into a folder beside the layout
+(``build/flow/dlbp_lane_views``, and ``TOP_OUT`` with ``_views`` added for
+the top). Each corner is a stage of its own and is written again only when
+the content of the final database, its parasitics, the constraints, the
+lane's views or the scripts changes.
+
+The pin map is written from the final DEF, with one row a pin:
+
+============== ==========================================================
+column         contents
+============== ==========================================================
+``pin``        port name
+``direction``  ``INPUT``, ``OUTPUT`` or ``INOUT``
+``layer``      layer of the pin's shapes
+``edge``       ``N``, ``S``, ``E`` or ``W`` for the die edge that the pin
+               touches, and ``area`` for a pin that touches none or
+               several, as the supply straps do
+``x_um``       centre of the pin's shapes, in um from the die's west edge
+``y_um``       centre of the pin's shapes, in um from the die's south edge
+============== ==========================================================
 
 The views are built with ``CONTEXT_CACHE_ENTRIES`` at 4, the default in
 ``dlbp_pkg``.

@@ -121,6 +121,7 @@ sign-off command `signoff`, which judges every level and must be on the path.
 | `make eco-lane`, `make final-lane`, `make gds-lane`, `make lane-final-views` | the scripted ECO on the routed lane, its final layout, GDS, abstract and timing views |
 | `make route-top`, `make eco-top`, `make final-top`, `make gds-top` | the top's hold repair and detailed route, its two ECO rounds, final layout and GDS with the lanes' GDS |
 | `make hier-timing` | flat timing, clock insertion delay and skew of the whole hierarchy at every corner and mode |
+| `make handoff` | the hand-off views and set of the lane and of the top in `TOP_OUT` (revision `TOP_REVISION`), with pin maps and checksums; it stops when a file is missing |
 | `make signoff` | the whole sign-off of each level, then the project's own checks; fails at the end if any failed |
 
 `build/` holds everything that is built. The documents are in `doc/`: the
