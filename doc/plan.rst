@@ -701,3 +701,42 @@ byte-identical. The top is placed and routed again from its frozen netlist.
 North pins move down to the new edge in the same order and spacing, and
 west, east and south pins keep their coordinates. Both revisions are signed
 off with the same limits and delivered.
+
+Building and checking revision B
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Revision B is built from the frozen top netlist with ``TOP_REVISION=B``
+(``make gds-top-b``), in a build folder of its own, against the same routed
+lane. The floorplan script derives revision A's outline first and places the
+lanes, the macros, the fences, the reserved band and the west, east and
+south pins on it exactly as for revision A. It then takes 6% of that height,
+rounded up to whole rows, off the north edge and moves each north pin down
+to the new edge at its x position. The floorplan stops if a lane, a macro or
+a side pin would lie above the new core. With ``TOP_REVISION=A`` the script
+writes the same floorplan as before the option existed.
+
+``make check-revisions`` holds the two final layouts to the rules below.
+
+============================= ===============================================
+item                          rule between revisions A and B
+============================= ===============================================
+west, east and south pins     same layer, shape and coordinates
+north pins                    on revision B's north edge, in the same order
+                              from west to east, with the same spacing,
+                              layer and shape
+lane instances                same names, places and orientations
+lane GDS                      the records of ``dlbp_lane`` and of every
+                              structure below it equal byte for byte and in
+                              the same order
+============================= ===============================================
+
+A macro without layout (the kit's SRAMs) has no structure in either GDS and
+counts as empty. A missing file, a DEF line that the check cannot read or a
+count that does not match the section header fails the check.
+``make check-revisions-faults`` runs it on small hand-written layouts, each
+with one fault, and fails unless each of them fails the check.
+
+Revision B is signed off with the same locked limits as revision A. Its
+configuration shares every setting of revision A's but the layout folder and
+the bump feed points, which ``make bumps-b`` writes from revision B's final
+DEF because the bump rows follow the die height.

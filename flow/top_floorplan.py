@@ -1,3 +1,4 @@
+import os
 import sys
 
 from plan import (MACRO_X_STEP, MACRO_Y_STEP, ROW_HEIGHT, SITE_WIDTH, fmt, in_order,
@@ -150,12 +151,31 @@ def fences(width, height, south, lanes, placed):
     ]
 
 
+def outline_change(height, placed, lanes, pins):
+    """Revision B: the north strip loses OUTLINE_CHANGE of revision A's height,
+    up to whole rows. Blocks, macros, fences and the side and south pins keep
+    revision A's places, so they are derived on its outline, and only the
+    north pins move down with the edge."""
+    changed = height - snap_up(OUTLINE_CHANGE * height, ROW_HEIGHT)
+    tops = [y + macro.height for macro, x, y, orient in placed] + [lane[3] for lane in lanes]
+    tops += [y for name, layer, x, y in pins if y != height]
+    if max(tops) > changed - MARGIN:
+        raise SystemExit(f"floorplan: revision A reaches {max(tops):.3f} um, above the revision B core")
+    return changed, [(name, layer, x, changed if y == height else y) for name, layer, x, y in pins]
+
+
 def main(facts_path, plan_path):
+    revision = os.environ.get("TOP_REVISION", "A")
+    if revision not in ("A", "B"):
+        raise SystemExit(f"floorplan: no revision {revision}")
     facts = read_facts(facts_path)
     width, height, south = outline(facts)
     placed, lanes = place_blocks(facts, width, height, south)
     pins = place_pins(facts, width, height, lanes)
     lane_top = lanes[0][3]
+    fenced = fences(width, height, south, lanes, placed)
+    if revision == "B":
+        height, pins = outline_change(height, placed, lanes, pins)
 
     with open(plan_path, "w") as out:
         out.write(f"initialize_floorplan -die_area {{0 0 {fmt(width)} {fmt(height)}}} "
@@ -169,14 +189,18 @@ def main(facts_path, plan_path):
             out.write(f"place_macro -macro_name {{{macro.name}}} -location {{{fmt(x)} {fmt(y)}}} "
                       f"-orientation {orient} -exact\n")
         out.write("\n")
-        for name, modules, box in fences(width, height, south, lanes, placed):
+        for name, modules, box in fenced:
             out.write(f"fence {name} {{{' '.join(modules)}}} {{{' '.join(fmt(v) for v in box)}}}\n")
         out.write("\n")
         for name, layer, x, y in pins:
             out.write(f"place_pin -pin_name {{{name}}} -layer {layer} -location {{{fmt(x)} {fmt(y)}}} "
                       f"-force_to_die_boundary\n")
-    print(f"top outline {width:.3f} x {height:.3f} um ({width / height:.2f}:1), "
-          f"north strip {height - lane_top:.2f} um, {height - lane_top - OUTLINE_CHANGE * height:.2f} um after the outline change")
+    if revision == "B":
+        print(f"top outline, revision B, {width:.3f} x {height:.3f} um ({width / height:.2f}:1), "
+              f"north strip {height - lane_top:.2f} um")
+    else:
+        print(f"top outline {width:.3f} x {height:.3f} um ({width / height:.2f}:1), "
+              f"north strip {height - lane_top:.2f} um, {height - lane_top - OUTLINE_CHANGE * height:.2f} um after the outline change")
 
 
 if __name__ == "__main__":

@@ -16,8 +16,8 @@ ci-function:
 # the main partition through global placement, held to the floorplan, then proved against the rtl
 ci-lane: place-lane check-floorplan-lane equiv-lane-placed
 
-# reset X check and the lane's scan chains
-ci-checks: xcheck scan-sim-lane
+# reset X check, the lane's scan chains and the revision compare's own test
+ci-checks: xcheck scan-sim-lane check-revisions-faults
 
 # constraints and taps of each level before routing
 ci-early: early-lane early-top

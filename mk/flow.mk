@@ -23,6 +23,8 @@ TOP_CHAINS := clk=7 pclk=1
 
 LANE_OUT := $(FLOW_OUT)/dlbp_lane
 TOP_OUT := $(FLOW_OUT)/dlbp_top
+# outline of the top: A, or B after the north strip is cut
+TOP_REVISION ?= A
 LANE_CORNERS := ss tt ff
 LANE_VIEWS := $(LANE_OUT)/dlbp_lane.lef $(patsubst %,$(LANE_OUT)/dlbp_lane_%.lib,$(LANE_CORNERS))
 
@@ -134,14 +136,14 @@ route-lane: $(LANE_OUT)/route.odb
 route-fix-lane: $(LANE_OUT)/route_fix.odb
 
 # top
-# pitch of each net's M8 and M9 straps, um
+# pitch of the M8 pairs of VDD and VSS straps, um
 TOP_MESH_PITCH ?= 20.0
 
 $(TOP_OUT)/floorplan.stamp: FORCE $(TOP_NETLIST) $(LANE_OUT)/dlbp_lane.lef $(LANE_OUT)/dlbp_lane_ss.lib
-	$(call stamp,$(TOP_NETLIST) $(TOP_SDC) $(LANE_OUT)/dlbp_lane.lef $(LANE_OUT)/dlbp_lane_ss.lib flow/top_floorplan.tcl flow/top_floorplan.py flow/top_grid.tcl $(FLOW_COMMON),$(PLATFORM_DIR) $(TOP_MESH_PITCH))
+	$(call stamp,$(TOP_NETLIST) $(TOP_SDC) $(LANE_OUT)/dlbp_lane.lef $(LANE_OUT)/dlbp_lane_ss.lib flow/top_floorplan.tcl flow/top_floorplan.py flow/top_grid.tcl $(FLOW_COMMON),$(PLATFORM_DIR) $(TOP_MESH_PITCH) $(TOP_REVISION))
 
 $(TOP_OUT)/floorplan.odb: $(TOP_OUT)/floorplan.stamp
-	$(call run_stage,$(TOP_OUT),top_floorplan,MESH_PITCH=$(TOP_MESH_PITCH) NETLIST=$(abspath $(TOP_NETLIST)) SDC=$(abspath $(TOP_SDC)) BLOCK_LEFS=$(abspath $(LANE_OUT)/dlbp_lane.lef) BLOCK_LIBS=$(abspath $(LANE_OUT)/dlbp_lane_ss.lib),floorplan.odb)
+	$(call run_stage,$(TOP_OUT),top_floorplan,TOP_REVISION=$(TOP_REVISION) MESH_PITCH=$(TOP_MESH_PITCH) NETLIST=$(abspath $(TOP_NETLIST)) SDC=$(abspath $(TOP_SDC)) BLOCK_LEFS=$(abspath $(LANE_OUT)/dlbp_lane.lef) BLOCK_LIBS=$(abspath $(LANE_OUT)/dlbp_lane_ss.lib),floorplan.odb)
 
 $(TOP_OUT)/place.stamp: FORCE $(TOP_OUT)/floorplan.odb
 	$(call stamp,$(TOP_OUT)/floorplan.odb $(TOP_SDC) flow/place.tcl $(FLOW_COMMON),$(TOP_DENSITY) $(TOP_CHAINS) $(TOP_PLACE_OPTIONS) $(PLACE_SETTINGS))

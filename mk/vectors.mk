@@ -9,6 +9,6 @@ vectors-check:
 	mkdir -p $(VECTOR_CASES)
 	cd model && PYTHONDONTWRITEBYTECODE=1 OPENBLAS_NUM_THREADS=1 python3 -m unittest -q
 	cd model && PYTHONDONTWRITEBYTECODE=1 OPENBLAS_NUM_THREADS=1 python3 make_vectors.py $(abspath $(VECTOR_CASES))
-	diff -r -x README.rst $(VECTOR_CASES) tests/cases
+	diff -r -x README.rst -x revisions $(VECTOR_CASES) tests/cases
 
 .PHONY: vectors vectors-check

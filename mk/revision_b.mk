@@ -1,0 +1,61 @@
+# revision B of the top: the frozen netlist placed and routed again on the
+# outline whose north strip is cut, in a folder of its own
+
+TOP_B_OUT := $(FLOW_OUT)/dlbp_top_b
+REVISION_A_OUT ?= $(FLOW_OUT)/dlbp_top
+TOP_B_THREADS ?= 4
+# the router still lowers revision B's markers after its third call, so it gets six
+TOP_B_ROUTE_CALLS ?= 6
+
+ifeq ($(TOP_REVISION),B)
+ifeq ($(abspath $(TOP_OUT)),$(abspath $(REVISION_A_OUT)))
+$(error revision B is built in $(TOP_B_OUT), never in revision A's $(TOP_OUT))
+endif
+endif
+
+top_b = $(MAKE) --no-print-directory TOP_REVISION=B TOP_OUT=$(TOP_B_OUT) TOP_ROUTE_OUT=$(TOP_B_OUT) \
+  PNR_THREADS=$(TOP_B_THREADS) GROUTE_THREADS=$(TOP_B_THREADS) TOP_ROUTE_THREADS=$(TOP_B_THREADS) \
+  ROUTE_CALLS=$(TOP_B_ROUTE_CALLS) $(1)
+
+place-top-b:
+	$(call top_b,place-top)
+groute-top-b:
+	$(call top_b,groute-top)
+route-top-b:
+	$(call top_b,route-top)
+gds-top-b:
+	$(call top_b,gds-top)
+
+# feed points of the bumps on revision B's outline
+bumps-b:
+	python3 flow/bumps.py $(TOP_B_OUT)/final.def signoff/dlbp_top_b_bumps.toml \
+	  --die $$(awk '/^die_um/ {print $$2, $$3}' $(TOP_B_OUT)/final_summary.txt)
+
+# both revisions' final layouts against each other
+REVISION_CELL ?= dlbp_lane
+check-revisions:
+	python3 flow/check_revisions.py --def $(REVISION_A_OUT)/final.def $(TOP_B_OUT)/final.def \
+	  --gds $(REVISION_A_OUT)/final.gds $(TOP_B_OUT)/final.gds --cell $(REVISION_CELL) \
+	  --allow-empty '$(GDS_ALLOW_EMPTY)'
+
+# the check itself, on hand-written layouts with one fault each; every fault
+# must fail it and the good pair must pass
+REVISION_CASES := tests/cases/revisions
+REVISION_GDS_CASES := $(BUILD)/checks/revisions
+check_revisions_case = python3 flow/check_revisions.py --def $(REVISION_CASES)/a.def $(1) \
+  --gds $(REVISION_GDS_CASES)/a.gds $(2) --allow-empty '$(GDS_ALLOW_EMPTY)'
+
+check-revisions-faults:
+	@rm -rf $(REVISION_GDS_CASES)
+	@python3 $(REVISION_CASES)/gds_cases.py $(REVISION_GDS_CASES)
+	@$(call check_revisions_case,$(REVISION_CASES)/b.def,$(REVISION_GDS_CASES)/b.gds) > $(REVISION_GDS_CASES)/good.log \
+	  || { cat $(REVISION_GDS_CASES)/good.log; echo "check-revisions-faults: the good pair failed"; exit 1; }
+	@for fault in $(REVISION_CASES)/b_*.def $(REVISION_GDS_CASES)/b_*.gds; do \
+	  case $$fault in *.def) layouts="$$fault $(REVISION_GDS_CASES)/b.gds" ;; *) layouts="$(REVISION_CASES)/b.def $$fault" ;; esac; \
+	  if $(call check_revisions_case,$${layouts% *},$${layouts#* }) > $(REVISION_GDS_CASES)/fault.log; then \
+	    cat $(REVISION_GDS_CASES)/fault.log; echo "check-revisions-faults: $$fault passed"; exit 1; fi; \
+	  echo "$$fault: $$(grep -m1 -E '^(fault|revision compare: cannot)' $(REVISION_GDS_CASES)/fault.log)"; \
+	done
+	@echo "check-revisions-faults: the good pair passed and every fault failed"
+
+.PHONY: place-top-b groute-top-b route-top-b gds-top-b bumps-b check-revisions check-revisions-faults
