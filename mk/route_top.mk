@@ -96,26 +96,45 @@ route-top: $(TOP_ROUTE_OUT)/top_route.odb
 
 .PHONY: route-top
 
-# ECO on the routed top: setup and hold repaired on the extracted wires, with
-# room for more hold buffers than the route stage allows, and only the nets
-# of new, resized or moved cells routed again
+# ECO on the routed top: clock leaves split and ports buffered, then slew,
+# load, setup and hold repaired on the extracted wires, with room for more
+# hold buffers than the route stage allows, and only the nets of new, resized
+# or moved cells routed again
 TOP_ECO_HOLD_MARGIN ?= 15
 TOP_ECO_HOLD_BUFFER_PCT ?= 40
 # The incremental route runs over the wires that stay, and may leave a few
 # gcells over that the detailed router clears; its violation count judges.
 TOP_ECO_START_OVERFLOW ?= 10
-TOP_ECO_SETTINGS = $(TOP_DETAIL_SETTINGS) $(TOP_ECO_HOLD_MARGIN) $(TOP_ECO_HOLD_BUFFER_PCT) $(TOP_ECO_START_OVERFLOW)
+# The rounds time TT as well, for the clock leaves, whose pin slew is judged
+# there against CLOCK_SLEW_LIMIT and split above CLOCK_SPLIT_SLEW.
+TOP_ECO_CORNERS ?= SS FF TT
+# With the scan controls free, the flow's timer read 48 pins over the 320 ps
+# limit at SS where sign-off read 49, and about 10% more than sign-off on the
+# scan enable nets (run T2). The margins take 20% on top of that.
+TOP_ECO_SLEW_MARGIN ?= 20
+TOP_ECO_CAP_MARGIN ?= 20
+# the libraries' max_transition, ps, of which the margin is taken
+TOP_ECO_SLEW_LIMIT ?= 320
+# Sign-off read setup 3 ps worse than the rounds' own timer on the mapper
+# stream's ready path after a repair to 0 ps (trial E3); setup is repaired
+# with this margin, ps.
+TOP_ECO_SETUP_MARGIN ?= 10
+TOP_ECO_VIEWS = $(LANE_OUT)/dlbp_lane.lef $(patsubst %,$(LANE_VIEW_DIR)/dlbp_lane_%.lib,$(subst SS,ss,$(subst TT,tt,$(subst FF,ff,$(TOP_ECO_CORNERS)))))
+TOP_ECO_SETTINGS = $(TOP_DETAIL_SETTINGS) $(TOP_ECO_HOLD_MARGIN) $(TOP_ECO_HOLD_BUFFER_PCT) $(TOP_ECO_START_OVERFLOW) \
+  $(TOP_ECO_CORNERS) $(TOP_ECO_SLEW_LIMIT) $(TOP_ECO_SLEW_MARGIN) $(TOP_ECO_CAP_MARGIN) $(MAX_WIRE_LENGTH) $(CLOCK_SPLIT_SLEW) $(CLOCK_SLEW_LIMIT) $(PORT_BUFFER) $(TOP_ECO_SETUP_MARGIN)
 
 # round $(1) reads stage $(2) and writes $(1)
 define top_eco_round
-$$(TOP_ROUTE_OUT)/$(1).stamp: FORCE $$(TOP_ROUTE_OUT)/$(2).odb
-	$$(call stamp,$$(TOP_ROUTE_OUT)/$(2).odb $$(TOP_ROUTE_OUT)/$(2).spef $$(TOP_SDC) $$(TOP_ROUTE_VIEWS) flow/top_eco.tcl flow/top_nets.tcl $$(FLOW_COMMON) $$(TOP_ROUTE_HOOKS) $$(LANE_ROUTE_HOOKS),$$(TOP_ECO_SETTINGS))
+$$(TOP_ROUTE_OUT)/$(1).stamp: FORCE $$(TOP_ROUTE_OUT)/$(2).odb $$(TOP_ECO_VIEWS)
+	$$(call stamp,$$(TOP_ROUTE_OUT)/$(2).odb $$(TOP_ROUTE_OUT)/$(2).spef $$(TOP_SDC) $$(TOP_ECO_VIEWS) flow/top_eco.tcl flow/top_nets.tcl flow/eco_steps.tcl $$(FLOW_COMMON) $$(TOP_ROUTE_HOOKS) $$(LANE_ROUTE_HOOKS),$$(TOP_ECO_SETTINGS))
 
 $$(TOP_ROUTE_OUT)/$(1).odb: $$(TOP_ROUTE_OUT)/$(1).stamp
 	$$(call run_stage,$$(TOP_ROUTE_OUT),top_eco,ECO_NAME=$(1) ROUTE_DB=$$(abspath $$(TOP_ROUTE_OUT)/$(2).odb) ROUTE_SPEF=$$(abspath $$(TOP_ROUTE_OUT)/$(2).spef) \
 	  SDC=$$(abspath $$(TOP_SDC)) ROUTE_LAYERS=$$(TOP_ROUTE_LAYERS) ROUTE_ADJUST_LAYERS=$$(TOP_ROUTE_ADJUST_LAYERS) \
-	  ROUTE_ADJUSTMENT=$$(TOP_ROUTE_ADJUSTMENT) STRAP_ADJUSTMENT=$$(TOP_STRAP_ADJUSTMENT) CORNERS='$$(TOP_ROUTE_CORNERS)' \
-	  HOLD_MARGIN=$$(TOP_ECO_HOLD_MARGIN) HOLD_BUFFER_PCT=$$(TOP_ECO_HOLD_BUFFER_PCT) ROUTE_START_OVERFLOW=$$(TOP_ECO_START_OVERFLOW) \
+	  ROUTE_ADJUSTMENT=$$(TOP_ROUTE_ADJUSTMENT) STRAP_ADJUSTMENT=$$(TOP_STRAP_ADJUSTMENT) CORNERS='$$(TOP_ECO_CORNERS)' \
+	  SETUP_MARGIN=$$(TOP_ECO_SETUP_MARGIN) HOLD_MARGIN=$$(TOP_ECO_HOLD_MARGIN) HOLD_BUFFER_PCT=$$(TOP_ECO_HOLD_BUFFER_PCT) ROUTE_START_OVERFLOW=$$(TOP_ECO_START_OVERFLOW) \
+	  SLEW_LIMIT=$$(TOP_ECO_SLEW_LIMIT) SLEW_MARGIN=$$(TOP_ECO_SLEW_MARGIN) CAP_MARGIN=$$(TOP_ECO_CAP_MARGIN) MAX_WIRE_LENGTH=$$(MAX_WIRE_LENGTH) \
+	  CLOCK_SPLIT_SLEW=$$(CLOCK_SPLIT_SLEW) CLOCK_SLEW_LIMIT=$$(CLOCK_SLEW_LIMIT) PORT_BUFFER=$$(PORT_BUFFER) \
 	  SLVT_MAX_PCT=$$(SLVT_MAX_PCT) ROUTE_END_ITER=$$(ROUTE_END_ITER) ROUTE_CALLS=$$(ROUTE_CALLS) ROUTE_CALL_SECONDS=$$(ROUTE_CALL_SECONDS) \
 	  BLOCK_LEFS=$$(abspath $$(LANE_OUT)/dlbp_lane.lef) LANE_VIEWS=$$(abspath $$(LANE_VIEW_DIR)) \
 	  GROUTE_THREADS=$$(GROUTE_THREADS) THREADS=$$(TOP_ROUTE_THREADS),$(1).odb,$(1))

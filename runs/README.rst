@@ -281,3 +281,13 @@ the SRAMs rest on their typical-only views and are estimates.
      - 0 router violations
      - 148,077
      - `Top sign-off on the rebuilt layout <11_top_signoff.rst>`_
+   * - E3
+     - top
+     - T2's route again through both ECO rounds with split clock leaves, port buffers and slew repair: final layout and GDS
+     - +0.2
+     - 0
+     - +13.6 (FF)
+     - none
+     - 0 router violations
+     - 148,077
+     - `Top ECO with clock, port and slew repair <12_top_eco.rst>`_
