@@ -670,15 +670,24 @@ Power grid
 A lane's grid has M1 and M2 rails along the rows and straps on M3 and M5.
 The M5 straps run over the macros, which block M1 to M4, and connect to the
 macros' M4 supply pins. The lane's supply pins are its M5 straps. The top has
-the same rails and straps in its strips and columns, and an M8 and M9 mesh
-over the whole die (1.6 um straps, 20 um apart for each net) with via
-stacks through M7 and M6 to the lanes' M5 straps, placed outside the
-reserved bands. A stack has at most six cuts a layer at a 78 nm pitch, so
-that its M6 landing stays under M6's widest shape of 0.64 um and its V6
-cuts keep their 45 nm spacing. Power enters from package bumps on a 40 um
-pitch for each rail, VDD and VSS staggered. Each bump is given to sign-off
-as feed points 2 um apart on every M9 strap of its net under its 16 um pad
-(85 bumps for VDD and 80 for VSS on the revision A outline).
+the same rails and straps in its strips and columns. Above them, M8 carries
+pairs of 0.8 um VDD and VSS straps 1 um apart, a pair every 20 um, placed so
+that one pair straddles the lanes' mid-height, and M9 carries 2 um straps
+3 um apart, VDD and VSS in turn, over the whole die. Via stacks join the M8
+straps to the top's and the lanes' M5 straps wherever they cross, outside
+the reserved band over the lanes. A stack has at most six cuts a layer at a
+78 nm pitch, so that its M6 landing stays under M6's widest shape of
+0.64 um and its V6 cuts keep their 45 nm spacing. Each SRAM has M5 straps
+of its own at a 1.08 um pitch, crossing its M4 supply bars, with a stack to
+each M8 strap above it. Power enters from package bumps on a 40 um pitch for
+each rail, VDD and VSS staggered. Each bump is given to sign-off as feed
+points 2 um apart on every M9 strap of its net under its 16 um pad (85 bumps
+for VDD and 80 for VSS on the revision A outline).
+
+The pairs sit at the lanes' mid-height because sign-off's drop analysis
+draws a lane's current at the middle of each of its 0.12 um M5 straps
+(about 4.7 mA a strap), and an SRAM's at its centre. With 20 um between
+stacks along such a strap, the strap alone gave up to 60 mV of drop.
 
 The static IR-drop budget is 2.5% a rail. The drops of the levels add, and
 most of the drop lies in the top's path from the bumps, so the budget is

@@ -140,6 +140,23 @@ about 20 ps later. The split of a register leaf must keep its branch's
 arrival, as the lane's ECO does for its memories, or upsize the leaf buffer
 instead. The rounds do not measure port skew.
 
+Follow-up in run T6
+-------------------
+
+The rounds now upsize a leaf of registers alone to BUFx12f instead of
+splitting it, so that no new load hangs on its branch, and split only a leaf
+that holds an SRAM. On T6's first attempt the SRAMs' own copies were BUFx4,
+like their leaves, and the two 25 fF clock pins of a staging SRAM left
+97.4 ps at TT, so the round stopped as designed::
+
+   [ERROR FLW-0072] clock pin slew 97.4 ps at TT on u_stage0.u_macro/wclk, 6 of 14918 pins over 60 ps
+
+An SRAM's copy is now the strongest clock buffer. The round then read
+47.7 ps at TT with no pin over. Setup is repaired with a 10 ps margin
+(``TOP_ECO_SETUP_MARGIN``), which the first round of T6 closed at +11.0 ps
+from -74.5 ps after the route. The port skew that T6 gives is in its run
+record.
+
 Setup at SS failed by 2.9 ps on four endpoints, where the flow read +0.3 ps::
 
    fail setup/func/SS: -0.00287 ns (at least 0), m_axis_tready to u_out_slice.m_axis_tdata[135]$_DFFE_PP_/D; 4 of 32833 endpoints miss, by 0.007731 ns in all

@@ -291,3 +291,33 @@ the SRAMs rest on their typical-only views and are estimates.
      - 0 router violations
      - 148,077
      - `Top ECO with clock, port and slew repair <12_top_eco.rst>`_
+   * - T4
+     - top
+     - M8 pairs across the lanes' mid-height and dense M9, T2's ECO rounds: final layout and GDS
+     - +6.2
+     - 0
+     - +15.1 (FF)
+     - none at route start
+     - 0 router violations
+     - 148,077
+     - `Top grid for the lumped drop <13_top_grid.rst>`_
+   * - T5
+     - top
+     - T4 with M5 straps and stacks over each SRAM; detailed route, read for IR drop only
+     - n/a
+     - n/a
+     - n/a
+     - none at route start
+     - 8 router violations
+     - 148,077
+     - `Top grid for the lumped drop <13_top_grid.rst>`_
+   * - T6
+     - top
+     - T5 with the band's M8 blockage over the lanes alone, and the ECO rounds of E3 with leaf upsizing and a 10 ps setup margin: final layout and GDS
+     - +11.1
+     - 0
+     - +15.0 (FF)
+     - 41 tracks at route start
+     - 0 router violations
+     - 148,077
+     - `Top grid for the lumped drop <13_top_grid.rst>`_
