@@ -33,13 +33,13 @@ The design is not signed off.
 
 | target | specification | measured | run |
 |---|---|---|---|
-| clock, functional mode | 1.000 ns at SS, 30 ps setup and 10 ps hold uncertainty | lane +18.5 ps, top +15.2 ps | S4, S5 |
-| hold | no negative slack at any corner | lane +9.7 ps, top +8.9 ps | S4, S5 |
+| clock, functional mode | 1.000 ns at SS, 30 ps setup and 10 ps hold uncertainty | lane +18.5 ps, top met (flow's timer +11.1 ps) | S4, S7 |
+| hold | no negative slack at any corner | lane +9.7 ps, top met (flow's timer +15.0 ps at FF) | S4, S7 |
 | flat timing of the hierarchy | setup and hold met | met at every corner and mode; skew over all registers 96.5 ps against the project's 60 ps (open) | R12 |
 | sustained throughput | 256 bits a cycle (`bench_peak_bits_per_cycle`) | 256 | bench run `workload`, S4 |
 | payload bound with short beats | 98% of the bound in the `partial` run | 155.6 of 249.5 bits a cycle (open) | bench run `partial` |
 | lane size | about 26,000 cells, sign-off ceiling 78,000 | 31,581 synthesized (4 cache entries) | S4 |
-| top size | about 19,000 cells of its own, sign-off ceiling 57,000 | 38,353 synthesized; 79,585 placed with 27,030 hold buffers | R12 |
+| top size | about 19,000 cells of its own, sign-off ceiling 57,000 | 38,353 synthesized; 82,352 placed with 27,318 hold buffers | T6 |
 | partition utilization | 52% | 52.4% after placement | L7 |
 | die outline | about 3:1, from 52% partition utilization | 677.916 x 218.430 um (148,077.2 um2, 3.10:1) | R12 |
 | channels between lanes | at most 12 um | 10.6 to 11.1 um | T10 |
@@ -48,13 +48,13 @@ The design is not signed off.
 | pass-through latency | exactly two cycles | two cycles in every bench run | bench |
 | power | no limit | lane 88.96 mW, top with its lanes 436.3 mW (estimates) | S4, T2 |
 | static IR drop | 0.75% lane, 1.75% top | lane 0.43%; top 13.9% VDD, 14.4% VSS with the bumps fed over their pads, 17.1% and 16.3% before (open) | S6, T2, S5 |
-| DRC | the kit's deck, no class beyond a stock block's | lane passed; top M6.W.2 499, V6.S.1-2-3 33,152, V0.M1.AUX.3 1 (open) | S6, S5 |
-| slew, load, port buffers | Liberty's limits, a buffer at each port | lane passed; top 49 pins over at SS on long enable and repair nets, `scan_out[13]` unbuffered (open) | S6, T2 |
+| DRC | the kit's deck, no class beyond a stock block's | lane passed; top V0.M1.AUX.3 1 marker inside a stock cell (open) | S6, S7 |
+| slew, load, port buffers | Liberty's limits, a buffer at each port | passed at both levels | S6, S7 |
 | clock-pin slew | 60 ps at TT | lane 49.0 ps; top 87.7 ps, 58 pins over (open) | S6, S5 |
-| routing | no router violation | 0 at both levels | S6, S5 |
-| LVS | sign-off | passed at both levels | S6, S5 |
+| routing | no router violation | 0 at both levels | S6, T6 |
+| LVS | sign-off | passed at both levels | S6, S7 |
 | reserved M6 band over the lanes | broadcast and context push without overflow | 55% to 72% of the band's tracks used, no overflow | G3 |
-| outline change (revision B) | north strip 6% of the height | outline derived (677.916 x 205.200 um), not run | |
+| outline change (revision B) | north strip 6% of the height | 677.916 x 205.200 um; placed and globally routed, detailed route left 158 violations over lane 2's north edge (open) | B2 |
 
 ## Status
 
@@ -73,15 +73,14 @@ figure in `signoff/pending`, the review table or the run records:
   bound with two slots a lane (Verification, section Known misses).
   Because one run fails, sign-off's mutant, coverage and gate-level checks
   cannot finish, at either level.
-- The top's grid: IR drop 17.1% against 1.75%, and two DRC rules broken by
-  its via stacks. The flow now builds narrower stacks that meet both rules
-  in the database, feeds the bumps over their pads, gives each copied clock
-  gate the scan enable of its own registers and buffers every input port;
-  run T2 took this to GDS with setup +1.0 ps and hold +14.8 ps in the
-  flow's timer, and none of it has been through a whole sign-off. A mesh
-  dense enough for the drop took too much of M6 in trials T1 and T3
-  (runs/11_top_signoff.rst).
-- 58 of the top's clock pins are over the slew limit at TT.
+- The top's IR drop. Sign-off draws each lane's current at the middle of
+  each of its 0.12 um M5 straps and each SRAM's at its centre. M8 pairs
+  across the lanes' mid-height, a dense M9 and straps over the SRAMs took
+  the lanes' pins from 97 mV to 44 mV (runs T4 to T6,
+  runs/13_top_grid.rst), but a stack beside the middle of such a strap
+  still leaves about 5% against the top's 1.75%. Four grids have missed it.
+- One V0.M1.AUX.3 marker inside a stock cell, in a different cell each run,
+  cause not found; the deck reads a sample of the top's windows.
 - The top's clock tree places its registers 600 to 930 ps after the clock
   pin and meets hold only with about 27,000 hold buffers, and the skew
   over the hierarchy is 96.5 ps. Reordering the chains by clock leaf did
@@ -90,7 +89,15 @@ figure in `signoff/pending`, the review table or the run records:
   (review finding Q6).
 - The lane's front unit bench starves its select stage in Verilator for
   seeds 7 and 10, where Ncb is only 67 to 211 bits and E is large.
-- Revision B has its outline but has not been placed or routed.
+- Revision B is placed and globally routed, but its thin north strip
+  pushes the input slice and the distributor into the channels, and the
+  detailed route stops at 158 violations over lane 2's north edge (run B2,
+  on the grid of T2). `make check-revisions` compares the two revisions'
+  pins, lanes and lane GDS; it has not run on a routed B, and the GDS merge
+  writes the lane's records in an order that follows the top, so two top
+  GDS files of revision A already differ there.
+- The hand-off views of both levels are written by `make handoff`; the
+  top's come from run T2's layout so far.
 
 The figures above come from commit d7ffbb7's RTL with the flow of commit
 3461ac5 (runs R12, S4, S5, and R13 and S6, which repeat them); run T2 used
