@@ -73,6 +73,11 @@ A second M8 pair, reversed and one strap further out, would put a stack on
 both sides of every lane strap's middle. The grid generator placed only one
 strap of it and gave no message, so it was left out.
 
+.. figure:: 13_top_final.png
+
+   Run T6 after its ECO rounds: the dense M9 straps over the whole die, the
+   four lanes and the staging SRAMs in the south strip.
+
 What stays
 ----------
 

@@ -10,12 +10,11 @@ and the top (`dlbp_top`) holds the context table, the scheduler, the output
 packer, the APB registers and the two stages of a 512-bit pass-through bus. It
 is built in ASAP7 at 1.000 ns at the slow corner, with 46 SRAM macros.
 
-![The final top, run R13](runs/11_top_final.png)
+![The final top, run T6](runs/13_top_final.png)
 
-The top after detailed routing and its two ECO rounds (run R13): the four
-lanes as blocks, the M8 and M9 supply mesh, the band over the lanes' north
-edge kept for the distributor broadcast and the context push, and the
-pass-through crossing the lanes on M6 below it.
+The top after detailed routing and its two ECO rounds (run T6): the four
+lanes as blocks under the dense M9 supply straps, with the staging SRAMs
+in the south strip and the context table in the east column.
 
 ## Targets and results
 
