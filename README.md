@@ -46,7 +46,7 @@ The design is not signed off.
 | SLVT share | at most 32% a level | lane 1.0%, top 5.6% of the final netlists' cells | E2, R12 |
 | pass-through latency | exactly two cycles | two cycles in every bench run | bench |
 | power | no limit | lane 88.96 mW, top with its lanes 436.3 mW (estimates) | S4, T2 |
-| static IR drop | 0.75% lane, 1.75% top | lane 0.43%; top 13.9% VDD, 14.4% VSS with the bumps fed over their pads, 17.1% and 16.3% before (open) | S6, T2, S5 |
+| static IR drop | 0.75% lane, 1.75% top | lane 0.43%; top: the lanes' pins 6.3% VDD and 6.2% VSS (T2: 13.9%, 14.4%), the worst node 16.2% on T4 and 19.2% on T5 at nodes that T5 and T6 fed (open) | S6, T4, T5 |
 | DRC | the kit's deck, no class beyond a stock block's | lane passed; top V0.M1.AUX.3 1 marker inside a stock cell (open) | S6, S7 |
 | slew, load, port buffers | Liberty's limits, a buffer at each port | passed at both levels | S6, S7 |
 | clock-pin slew | 60 ps at TT | lane 49.0 ps; top 87.7 ps, 58 pins over (open) | S6, S5 |
@@ -98,9 +98,10 @@ figure in `signoff/pending`, the review table or the run records:
 - The hand-off views of both levels are written by `make handoff`; the
   top's come from run T2's layout so far.
 
-The figures above come from commit d7ffbb7's RTL with the flow of commit
-3461ac5 (runs R12, S4, S5, and R13 and S6, which repeat them); run T2 used
-the flow of the commit that carries this README.
+The figures above come from commit d7ffbb7's RTL. The lane's come from the
+flow of commit 3461ac5 (runs S4 and S6). The top's layout figures come from
+run T6, made with the flow of commit c524c7a, which later commits change
+only in documents and records; its sign-off is run S7 on that layout.
 
 ## Building
 
