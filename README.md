@@ -32,8 +32,8 @@ The design is not signed off.
 
 | target | specification | measured | run |
 |---|---|---|---|
-| clock, functional mode | 1.000 ns at SS, 30 ps setup and 10 ps hold uncertainty | lane +18.5 ps, top met (flow's timer +11.1 ps) | S4, S7 |
-| hold | no negative slack at any corner | lane +9.7 ps, top met (flow's timer +15.0 ps at FF) | S4, S7 |
+| clock, functional mode | 1.000 ns at SS, 30 ps setup and 10 ps hold uncertainty | lane +18.5 ps, top +9.3 ps | S4, S7 |
+| hold | no negative slack at any corner | lane +9.7 ps, top +14.4 ps | S4, S7 |
 | flat timing of the hierarchy | setup and hold met | met at every corner and mode; skew over all registers 96.5 ps against the project's 60 ps (open) | R12 |
 | sustained throughput | 256 bits a cycle (`bench_peak_bits_per_cycle`) | 256 | bench run `workload`, S4 |
 | payload bound with short beats | 98% of the bound in the `partial` run | 155.6 of 249.5 bits a cycle (open) | bench run `partial` |
@@ -49,7 +49,7 @@ The design is not signed off.
 | static IR drop | 0.75% lane, 1.75% top | lane 0.43%; top: the lanes' pins 6.3% VDD and 6.2% VSS (T2: 13.9%, 14.4%), the worst node 16.2% on T4 and 19.2% on T5 at nodes that T5 and T6 fed (open) | S6, T4, T5 |
 | DRC | the kit's deck, no class beyond a stock block's | lane passed; top V0.M1.AUX.3 1 marker inside a stock cell (open) | S6, S7 |
 | slew, load, port buffers | Liberty's limits, a buffer at each port | passed at both levels | S6, S7 |
-| clock-pin slew | 60 ps at TT | lane 49.0 ps; top 87.7 ps, 58 pins over (open) | S6, S5 |
+| clock-pin slew | 60 ps at TT | passed at both levels; port register skew within 50 ps | S6, S7 |
 | routing | no router violation | 0 at both levels | S6, T6 |
 | LVS | sign-off | passed at both levels | S6, S7 |
 | reserved M6 band over the lanes | broadcast and context push without overflow | 55% to 72% of the band's tracks used, no overflow | G3 |
@@ -59,8 +59,10 @@ The design is not signed off.
 
 Both levels reach GDS from a clean checkout with `make`, with the four lane
 instances in the top's GDS as copies of the lane's own, and both have been
-through a whole sign-off in both modes: the lane ends SIGNOFF OPEN (S6), the
-top SIGNOFF FAIL (S5). Coverage and mutants run in CI at both levels.
+through a whole sign-off in both modes: the lane ends SIGNOFF OPEN (S6). The
+top's run S7 on run T6 passed timing, clocks, electrical, LVS, crossings
+and equivalence, and failed DRC on one marker (runs/13_top_grid.rst).
+Coverage and mutants run in CI at both levels.
 Closed: the trial netlist's placement targets at both levels, the flow to
 GDS with scan, clock trees and routing, the lane's layout checks, flat
 timing of the hierarchy, RTL freeze and the outline. Open, each with its
