@@ -89,3 +89,40 @@ layout the lane's cells draw their current all along the straps, which
 stacks every 20 um feed. This is the fourth grid that missed the limit
 (T1, T3, T2 and the runs here), and the row in ``signoff/pending`` keeps
 the best figure with this cause.
+
+Sign-off of T6
+--------------
+
+Run S7 signed off T6 whole (``signoff run -j 6 ... -D layout=build/flow/top_t6
+--record``). The ECO rounds' slew, port and clock repairs held there:
+
+.. list-table::
+   :header-rows: 1
+
+   * - check
+     - S5 (R12)
+     - S7 (T6)
+   * - setup at SS, func (ps)
+     - +15.2
+     - +9.3
+   * - hold, worst corner (ps)
+     - +8.9
+     - +14.4 (FF)
+   * - slew pins over at SS
+     - 220
+     - 0
+   * - ports without a buffer
+     - 3
+     - 0
+   * - clock pin slew at TT
+     - 87.7 ps, 58 pins over
+     - passed, with the port registers' skew
+   * - DRC
+     - M6.W.2 499, V6.S.1-2-3 33,152, V0.M1.AUX.3 1
+     - V0.M1.AUX.3 1
+
+The one DRC marker lies inside an OR2x2 at (317.75, 42.26), a V0 whose
+width differs from the M1 over it. S5 and T2 each had one such marker, in
+an OAI21x1 and an AO21x1. The deck reads 300 of the top's 1,496 windows, so
+others may lie outside them. The bench, coverage, mutant and gate-level
+checks stay open on the ``partial`` run, as at the lane.
