@@ -52,22 +52,22 @@ blockage spanned the channels as well. Run T6 blocks M8 over each lane alone.
      - 13.85% at the lanes
      - 9.98% at ``u_stage3``
      - 19.16% at ``load_slew14208`` (channel)
-     - see below
+     - 6.44% at ``max_length15433`` (channel, S7)
    * - VSS
      - 14.41% at the lanes
      - 16.15% at ``u_stage1``
      - 16.51% at ``max_length16607`` (channel)
-     - see below
+     - 9.06% at ``load_slew13890`` (west column, S7)
    * - lane pins, VDD / VSS (mV)
      - 97 / 101
      - 44 / 43
      - 44 / 43
-     - see below
+     - 44 / 43
    * - staging SRAMs, VDD / VSS (mV)
      - up to 50
      - up to 70 / 113
      - up to 29 / 33
-     - see below
+     - up to 29 / 33
 
 A second M8 pair, reversed and one strap further out, would put a stack on
 both sides of every lane strap's middle. The grid generator placed only one
@@ -120,9 +120,19 @@ Run S7 signed off T6 whole (``signoff run -j 6 ... -D layout=build/flow/top_t6
    * - DRC
      - M6.W.2 499, V6.S.1-2-3 33,152, V0.M1.AUX.3 1
      - V0.M1.AUX.3 1
+   * - IR drop, VDD / VSS
+     - 17.12% / 16.31%
+     - 6.44% / 9.06%
 
 The one DRC marker lies inside an OR2x2 at (317.75, 42.26), a V0 whose
 width differs from the M1 over it. S5 and T2 each had one such marker, in
 an OAI21x1 and an AO21x1. The deck reads 300 of the top's 1,496 windows, so
 others may lie outside them. The bench, coverage, mutant and gate-level
-checks stay open on the ``partial`` run, as at the lane.
+checks stay open on the ``partial`` run, as at the lane, and the levels
+check stays open because the lane's own run ends ``SIGNOFF OPEN``. Power
+was 440.9 mW. S7 took 112 minutes with six jobs and ended::
+
+    SIGNOFF FAIL dlbp_top (not signed off): 20 passed; failed: drc, clocks, electrical; open: bench, coverage, mutants, gatesim, ir, levels
+
+The clocks and electrical checks failed only on their pending rows, under
+which nothing fails any more; the rows are removed.

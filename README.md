@@ -45,8 +45,8 @@ The design is not signed off.
 | west and east pins | below 94% of the die height | met (floorplan check) | R12 |
 | SLVT share | at most 32% a level | lane 1.0%, top 5.6% of the final netlists' cells | E2, R12 |
 | pass-through latency | exactly two cycles | two cycles in every bench run | bench |
-| power | no limit | lane 88.96 mW, top with its lanes 436.3 mW (estimates) | S4, T2 |
-| static IR drop | 0.75% lane, 1.75% top | lane 0.43%; top: the lanes' pins 6.3% VDD and 6.2% VSS (T2: 13.9%, 14.4%), the worst node 16.2% on T4 and 19.2% on T5 at nodes that T5 and T6 fed (open) | S6, T4, T5 |
+| power | no limit | lane 88.96 mW, top with its lanes 440.9 mW (estimates) | S4, S7 |
+| static IR drop | 0.75% lane, 1.75% top | lane 0.43%; top 6.44% VDD and 9.06% VSS, from 13.9% and 14.4% on T2 (open) | S6, S7 |
 | DRC | the kit's deck, no class beyond a stock block's | lane passed; top V0.M1.AUX.3 1 marker inside a stock cell (open) | S6, S7 |
 | slew, load, port buffers | Liberty's limits, a buffer at each port | passed at both levels | S6, S7 |
 | clock-pin slew | 60 ps at TT | passed at both levels; port register skew within 50 ps | S6, S7 |
@@ -61,7 +61,8 @@ Both levels reach GDS from a clean checkout with `make`, with the four lane
 instances in the top's GDS as copies of the lane's own, and both have been
 through a whole sign-off in both modes: the lane ends SIGNOFF OPEN (S6). The
 top's run S7 on run T6 passed timing, clocks, electrical, LVS, crossings
-and equivalence, and failed DRC on one marker (runs/13_top_grid.rst).
+and equivalence, failed DRC on one marker, and stays open on the IR drop,
+on the partial run and on the lane's own OPEN verdict (runs/13_top_grid.rst).
 Coverage and mutants run in CI at both levels.
 Closed: the trial netlist's placement targets at both levels, the flow to
 GDS with scan, clock trees and routing, the lane's layout checks, flat
