@@ -2,10 +2,18 @@
 """Streams a routed DEF to GDS with the layouts of its cells and hardened blocks."""
 
 import argparse
+import os
 import re
+import struct
 import sys
 
 import klayout.db as db
+
+BGNSTR = 0x05
+STRNAME = 0x06
+ENDSTR = 0x07
+ENDLIB = 0x04
+UNITS = 0x03
 
 
 def read_def(def_file, technology_file, lef_files):
@@ -53,7 +61,52 @@ def same_leaf(layout, cell, other_layout, other):
     return drawn == sum(other.shapes(layer).size() for layer in other_layout.layer_indexes())
 
 
-def copy_block(target, block_file, library_names):
+def split_records(path):
+    """The library's header, its structures by name in file order, and its end."""
+    data = open(path, "rb").read()
+    header = None
+    structures = []
+    position = 0
+    start = name = None
+    while position + 4 <= len(data):
+        length, kind = struct.unpack_from(">HB", data, position)
+        if length < 4 or length % 2 or position + length > len(data):
+            sys.exit(f"{path}: bad record at byte {position}")
+        if kind == BGNSTR:
+            if header is None:
+                header = data[:position]
+            start, name = position, None
+        elif kind == STRNAME:
+            name = data[position + 4:position + length].rstrip(b"\0").decode()
+        elif kind == ENDSTR:
+            if start is None or name is None:
+                sys.exit(f"{path}: structure end without a start at byte {position}")
+            structures.append((name, data[start:position + length]))
+            start = None
+        elif kind == ENDLIB:
+            if header is None:
+                header = data[:position]
+            return header, structures, data[position:position + length]
+        position += length
+    sys.exit(f"{path}: no end of library")
+
+
+def units_record(header, path):
+    position = 0
+    while position + 4 <= len(header):
+        length, kind = struct.unpack_from(">HB", header, position)
+        if kind == UNITS:
+            return header[position:position + length]
+        position += length
+    sys.exit(f"{path}: no units record")
+
+
+def prepare_block(target, top, block_file, library_names):
+    """Leaves the block's cell empty in the target and renames each cell of the
+    top whose name the block uses for different shapes. The block's own
+    records are spliced in after writing, so that every top carries them
+    byte for byte as the block's GDS holds them. Returns the names that the
+    block's GDS defines."""
     source = db.Layout()
     source.read(block_file)
     tops = source.top_cells()
@@ -64,49 +117,49 @@ def copy_block(target, block_file, library_names):
         sys.exit(f"{block_file}: the DEF places no {block.name}")
     if abs(source.dbu - target.dbu) > 1e-12:
         sys.exit(f"{block_file}: database unit {source.dbu}, the DEF's is {target.dbu}")
+    target.cell(block.name).clear()
 
-    # The block's tree is copied as it is, so that every instance of the block
-    # is the block's own layout. Library cells, and vias and empty macro cells
-    # drawn alike at both levels, are shared with the level above. Any other
-    # cell of the block whose name is taken gets the block's name in front,
-    # because two DEFs may give one via name different shapes.
-    mapping = {}
-    created = [block]
-    below = [source.cell(index) for index in block.called_cells()]
-    for cell in below:
-        existing = target.cell(cell.name) if target.has_cell(cell.name) else None
-        if existing is not None and (cell.name in library_names or same_leaf(source, cell, target, existing)):
-            mapping[cell.cell_index()] = existing.cell_index()
+    # a macro without layout is only referenced, as in every other GDS
+    names = {cell.name for cell in source.each_cell() if not cell.is_ghost_cell()}
+    used = {target.cell(index).name for index in top.called_cells()}
+    renamed = 0
+    for name in sorted(names & used - {block.name}):
+        mine = target.cell(name)
+        theirs = source.cell(name)
+        if name in library_names or same_leaf(target, mine, source, theirs):
             continue
-        name = cell.name if existing is None else f"{block.name}_{cell.name}"
-        mapping[cell.cell_index()] = target.add_cell(name)
-        created.append(cell)
-    placed = target.cell(block.name)
-    placed.clear()
-    mapping[block.cell_index()] = placed.cell_index()
+        target.rename_cell(mine.cell_index(), f"{top.name}_{name}")
+        renamed += 1
+    print(f"{block_file}: {block.name} and {len(names) - 1} cells below it taken as they are, "
+          f"{renamed} cells of {top.name} renamed")
+    return block.name, names
 
-    # shapes and instances of each cell that the block brings
-    for cell in created:
-        copy = target.cell(mapping[cell.cell_index()])
-        for layer in source.layer_indexes():
-            copy.shapes(target.layer(source.get_info(layer))).insert(cell.shapes(layer))
-        for instance in cell.each_inst():
-            array = instance.cell_inst.dup()
-            array.cell_index = mapping[array.cell_index]
-            copy.insert(array)
 
-    # the copy must hold what the block holds
-    for layer in source.layer_indexes():
-        held = placed.shapes(target.layer(source.get_info(layer))).size()
-        if held != block.shapes(layer).size():
-            sys.exit(f"{block_file}: {block.name} has {block.shapes(layer).size()} shapes on "
-                     f"{source.get_info(layer)}, the merged copy {held}")
-    if placed.child_instances() != block.child_instances():
-        sys.exit(f"{block_file}: {block.name} has {block.child_instances()} instances, "
-                 f"the merged copy {placed.child_instances()}")
-    renamed = sum(1 for cell in created[1:] if target.cell(mapping[cell.cell_index()]).name != cell.name)
-    print(f"{block_file}: {block.name} merged, {len(below)} cells below it, {len(created) - 1} of them its own, "
-          f"{renamed} renamed")
+def splice_blocks(written, blocks, out):
+    """Replaces the written structures of each block's tree by the block GDS's own."""
+    header, structures, end = split_records(written)
+    units = units_record(header, written)
+    taken = set()
+    spliced = []
+    for block_file, names in blocks:
+        block_header, block_structures, _ = split_records(block_file)
+        if units_record(block_header, block_file) != units:
+            sys.exit(f"{block_file}: its units differ from the top's")
+        for name, records in block_structures:
+            if name in taken:
+                continue
+            taken.add(name)
+            spliced.append(records)
+        missing = names - {name for name, _ in block_structures}
+        if missing:
+            sys.exit(f"{block_file}: no structure for {sorted(missing)[:4]}")
+    kept = [records for name, records in structures if name not in taken]
+    with open(out, "wb") as output:
+        output.write(header)
+        for records in spliced + kept:
+            output.write(records)
+        output.write(end)
+    print(f"{out}: {len(spliced)} structures from the blocks, {len(kept)} of the top")
 
 
 def main():
@@ -136,8 +189,8 @@ def main():
     library_names = library_cells(arguments.gds)
     for gds_file in arguments.gds:
         layout.read(gds_file)
-    for block_file in arguments.block_gds:
-        copy_block(layout, block_file, library_names)
+    blocks = [prepare_block(layout, top, block_file, library_names) for block_file in arguments.block_gds]
+    block_names = {name for name, _ in blocks}
 
     # only the top's tree is kept
     result = db.Layout()
@@ -147,7 +200,8 @@ def main():
     errors = 0
     allowed = re.compile(arguments.allow_empty) if arguments.allow_empty else None
     for cell in result.each_cell():
-        if cell.cell_index() == result.cell(arguments.top).cell_index() or not cell.is_empty():
+        if cell.cell_index() == result.cell(arguments.top).cell_index() or not cell.is_empty() \
+                or cell.name in block_names:
             continue
         if allowed is not None and allowed.fullmatch(cell.name):
             print(f"{cell.name}: no layout in any GDS, left as an empty cell")
@@ -164,8 +218,25 @@ def main():
     options = db.SaveLayoutOptions()
     options.format = "GDS2"
     options.gds2_write_timestamps = False
-    result.write(arguments.out, options)
-    print(f"{arguments.out}: {arguments.top}, {result.cells()} cells")
+    if not blocks:
+        result.write(arguments.out, options)
+        print(f"{arguments.out}: {arguments.top}, {result.cells()} cells")
+        return 0
+
+    written = arguments.out + ".top"
+    result.write(written, options)
+    splice_blocks(written, [(block_file, names) for block_file, (_, names) in zip(arguments.block_gds, blocks)],
+                  arguments.out)
+    os.remove(written)
+
+    # the spliced file must read back with the top as its only top cell
+    check = db.Layout()
+    check.read(arguments.out)
+    tops = [cell.name for cell in check.top_cells()]
+    if tops != [arguments.top]:
+        print(f"error: the merged file has top cells {tops[:4]}")
+        return 1
+    print(f"{arguments.out}: {arguments.top}, {check.cells()} cells")
     return 0
 
 

@@ -15,7 +15,7 @@ endif
 
 top_b = $(MAKE) --no-print-directory TOP_REVISION=B TOP_OUT=$(TOP_B_OUT) TOP_ROUTE_OUT=$(TOP_B_OUT) \
   PNR_THREADS=$(TOP_B_THREADS) GROUTE_THREADS=$(TOP_B_THREADS) TOP_ROUTE_THREADS=$(TOP_B_THREADS) \
-  ROUTE_CALLS=$(TOP_B_ROUTE_CALLS) $(1)
+  TOP_ROUTE_CALLS=$(TOP_B_ROUTE_CALLS) $(1)
 
 place-top-b:
 	$(call top_b,place-top)
