@@ -12,7 +12,10 @@ SCHEDULER_ZONE = 27.0
 STRIP_FOOT = 0.54
 HALO = 1.08
 OUTLINE_CHANGE = 0.06
-NORTH_STRIP_AFTER_CHANGE = 7.02
+# Revision B keeps as many rows in its north strip as revision A had in
+# run T6. With 7.02 um the lanes' north pin fields found no room to escape,
+# and B's detailed route stopped at 158 and 532 markers there (B2, B3).
+NORTH_STRIP_AFTER_CHANGE = 20.25
 SIDE_PIN_CEILING = 0.94
 RESERVED_BAND = 40.0
 PASS_THROUGH_REACH = 2.16
