@@ -556,10 +556,18 @@ Outline at RTL freeze
 ~~~~~~~~~~~~~~~~~~~~~
 
 The outline below is the one that the flow derives from the frozen RTL's
-synthesized cell areas, by the rules of the table above, and the one that
-every routed run since has used. It is proposed as the die goal of the
-specification's limits (``die_area_um2``) for revision A, with revision B's
-as that revision's goal.
+synthesized cell areas, by the rules of the table above. It is proposed as
+the die goal of the specification's limits (``die_area_um2``) for revision
+A, with revision B's as that revision's goal.
+
+The north strip is sized for revision B. With 7.02 um of rows left after
+the cut, revision B's placer moved the input slice and the distributor into
+the channels, and the pair buses and the context push crossed lane 2's
+north pin fields from there. Detailed routing stopped at 158 and 532
+markers over lane 2's north edge (runs B2 and B3). Revision B therefore
+keeps 20.25 um of rows, the north strip that revision A had in runs R12 to
+T6, and its outline is theirs. Revision A is 14.04 um taller than in those
+runs (runs A7 and B7 onwards).
 
 =========================== ============== ============== ==========================================
 item                        revision A     revision B     derivation
@@ -575,14 +583,16 @@ channels                    10.64 to       same           lane places on the 0.4
                             11.07 um
 die width                   677.916 um     677.916 um     west column 12.96, four lanes, three
                                                           channels, east column 59.99
-die height                  218.430 um     205.200 um     south strip 38.88, lane 158.22, north
-                                                          strip 21.33; revision B cut 13.23 um
-                                                          (49 rows, 6% of 218.43 rounded up)
-north strip                 21.33 um       8.10 um        input slice and bus drivers
-die area                    148,077.2 um2  139,108.4 um2  width x height
-aspect ratio                3.10           3.30           width / height
+die height                  232.470 um     218.430 um     south strip 38.88, lane 158.22, north
+                                                          strip 35.37; revision B cut 14.04 um
+                                                          (52 rows, 6% of 232.47 rounded up)
+north strip                 35.37 um       21.33 um       input slice, distributor, link and
+                                                          context registers, bus drivers; 20.25
+                                                          of rows and the margin in revision B
+die area                    157,595.1 um2  148,077.2 um2  width x height
+aspect ratio                2.92           3.10           width / height
 side pin limit              y at most      same           the lanes' north edge, below 94% of the
-                            197.10                        revision A height (205.32)
+                            197.10                        revision A height (218.52)
 =========================== ============== ============== ==========================================
 
 Macro places are given from each level's south-west corner. The top's are
@@ -659,10 +669,9 @@ pair bus of lanes 0 and 1 does not cross lane 3.
 The pair buses and the context push run on M6 over the lanes' north band,
 in tracks reserved for them in both revisions: the top 40.0 um of every lane
 (625 tracks). The link and pair registers beside the lanes stand in the same
-band. Revision B leaves the north strip only a few rows above the lanes
-(floorplan table), so the strip holds the input slice and the bus drivers
-and the buses themselves stay over the lanes. No via stack of the power mesh lies in the reserved
-band.
+band. The buses leave the lanes' north pin fields upward into the north
+strip as well, so revision B keeps the strip's full 21.33 um (Outline at
+RTL freeze). No via stack of the power mesh lies in the reserved band.
 
 Power grid
 ~~~~~~~~~~

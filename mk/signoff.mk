@@ -13,6 +13,11 @@ signoff-lane: $(LANE_OUT)/final.gds $(LANE_FINAL_VIEW_FILES)
 signoff-top: $(TOP_OUT)/final.gds | signoff-lane
 	signoff run -j $(SIGNOFF_JOBS) signoff/dlbp_top.toml --out $(SIGNOFF_OUT)/top_whole $(SIGNOFF_RECORD)
 
+# revision B after revision A, from the same frozen netlist and lane
+signoff-top-b: | signoff-top
+	$(MAKE) --no-print-directory gds-top-b
+	signoff run -j $(SIGNOFF_JOBS) signoff/dlbp_top_b.toml --out $(SIGNOFF_OUT)/top_b_whole $(SIGNOFF_RECORD)
+
 # scan chains of the final netlists, each level on its own copies
 scan-sim-final: $(CHECK_CELLS) $(LANE_OUT)/final.odb $(TOP_OUT)/final.odb
 	@rm -rf $(CHECKS_DIR)/scan_lane_final $(CHECKS_DIR)/scan_top_final
@@ -40,7 +45,7 @@ slvt-final: $(LANE_OUT)/final.odb $(TOP_OUT)/final.odb
 # Every part runs even when an earlier one fails, and the target fails at the
 # end if any did; the whole-hierarchy timing reads the sign-off command's own
 # netlists and parasitics.
-SIGNOFF_PARTS := signoff-lane signoff-top check-floorplan scan-sim-final slvt-final xcheck
+SIGNOFF_PARTS := signoff-lane signoff-top signoff-top-b check-revisions check-floorplan scan-sim-final slvt-final xcheck
 signoff:
 	@failed=""; \
 	for part in $(SIGNOFF_PARTS); do \
@@ -51,7 +56,7 @@ signoff:
 	if [ -n "$$failed" ]; then echo "make signoff: failed:$$failed"; exit 1; fi; \
 	echo "make signoff: every level and check passed"
 
-.PHONY: signoff signoff-lane signoff-top scan-sim-final slvt-final
+.PHONY: signoff signoff-lane signoff-top signoff-top-b scan-sim-final slvt-final
 
 # feed points of the top's supplies under the package bumps, from the top's
 # final DEF; the file is committed, and this rewrites it after a floorplan change

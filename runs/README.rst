@@ -321,3 +321,43 @@ the SRAMs rest on their typical-only views and are estimates.
      - 0 router violations
      - 148,077
      - `Top grid for the lumped drop <13_top_grid.rst>`_
+   * - H6
+     - both
+     - flat timing of the hierarchy on T6 and the final lane, every corner and mode (``make hier-timing``); skew over all registers 70.1 ps at SS, against 60
+     - +10.3
+     - 0
+     - +10.6 (FF)
+     - n/a
+     - n/a
+     - 148,077
+     - none
+   * - B2
+     - top, revision B
+     - T2's flow on the 7.02 um north strip: detailed route stopped
+     - n/a
+     - n/a
+     - n/a
+     - 20 tracks
+     - 158 router violations
+     - 139,108
+     - `Revision B's north strip <14_revision_b.rst>`_
+   * - B3
+     - top, revision B
+     - T6's flow on the 7.02 um north strip: detailed route stopped
+     - n/a
+     - n/a
+     - n/a
+     - 24 tracks
+     - 532 router violations
+     - 139,108
+     - `Revision B's north strip <14_revision_b.rst>`_
+   * - B5, B6
+     - top, revision B
+     - B3 with M8 pairs at 20.88 um (B5), or the input slice and distributor fenced into the strip (B6): global route only
+     - n/a
+     - n/a
+     - n/a
+     - 74 and 1,799 tracks
+     - not routed
+     - 139,108
+     - `Revision B's north strip <14_revision_b.rst>`_
