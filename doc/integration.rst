@@ -77,8 +77,10 @@ engine's total power is given by sign-off on the sustained workload.
 Outline change
 --------------
 
-Revision B takes a full-width strip off the north edge (the revision B cut
-of the plan's floorplan table), for the larger encoder pool. These stay the same between revisions:
+Revision B takes a full-width strip of 14.04 um off the north edge, for the
+larger encoder pool, so revision A is 677.916 x 232.470 um and revision B
+677.916 x 218.430 um (the plan's Outline at RTL freeze). These stay the same
+between revisions:
 
 * the four lane partitions, byte-identical in GDS and at the same places
 * the coordinates of every west, east and south pin
