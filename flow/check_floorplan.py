@@ -229,14 +229,15 @@ def run_checks(level, def_path, lefs, limits_path, stage_script):
             if abs(right[1] - left[1]) > 1e-3:
                 check.fail("lanes do not stand in one row")
 
-        # the mesh's via stacks stay out of the reserved M6 band over the lanes' north edge
-        if lanes:
-            band = (lanes[0][0], lanes[0][3] - top_floorplan.RESERVED_BAND, lanes[-1][2], lanes[0][3])
-            intruders = [s for s in layout.special
-                         if s[0] in ("M6", "M7", "M8") and min(s[2], s[4]) < band[2] and band[0] < max(s[2], s[4])
-                         and min(s[3], s[5]) < band[3] and band[1] < max(s[3], s[5])]
-            if intruders:
-                check.fail(f"{len(intruders)} supply shapes on M6 to M8 in the reserved band")
+        # The mesh's via stacks stay out of the reserved M6 band over each
+        # lane's north edge. The channels between the lanes are not part of
+        # the band and keep their M8 pairs.
+        bands = [(lane[0], lane[3] - top_floorplan.RESERVED_BAND, lane[2], lane[3]) for lane in lanes]
+        intruders = [s for s in layout.special for band in bands
+                     if s[0] in ("M6", "M7", "M8") and min(s[2], s[4]) < band[2] and band[0] < max(s[2], s[4])
+                     and min(s[3], s[5]) < band[3] and band[1] < max(s[3], s[5])]
+        if intruders:
+            check.fail(f"{len(intruders)} supply shapes on M6 to M8 in the reserved band over the lanes")
 
     # routing layers: the stage script against the specification's limits
     limits = tomllib.load(open(limits_path, "rb"))
@@ -382,6 +383,16 @@ def spoil(def_path, out_dir, level):
     die = re.search(r"DIEAREA \( (-?\d+) (-?\d+) \) \( (-?\d+) (-?\d+) \)", text)
     pin = re.compile(r"(- " + re.escape(port) + r" .*?\+ (?:PLACED|FIXED) \( )(-?\d+) (-?\d+)( \) )(\S+)", re.S)
     cases["pin_on_wrong_edge"] = pin.sub(lambda m: f"{m.group(1)}{int(die.group(3)) // 2} 0{m.group(4)}N", text, count=1)
+    if level == "top":
+        # an M8 strap across the middle of the first lane's band, which the
+        # floorplan's M8 blockage marks
+        band = re.search(r"- LAYER M8 RECT \( (-?\d+) (-?\d+) \) \( (-?\d+) (-?\d+) \)", text)
+        strap = re.search(r"\n(\s+NEW M8 \d+ \+ SHAPE STRIPE )\(", text)
+        cases["supply_in_band"] = text
+        if band and strap:
+            x0, y0, x1, y1 = (int(value) for value in band.groups())
+            line = f"\n{strap.group(1)}( {x0} {(y0 + y1) // 2} ) ( {x1} * )"
+            cases["supply_in_band"] = text[:strap.start()] + line + text[strap.start():]
     paths = {}
     for name, content in cases.items():
         if content == text:

@@ -14,7 +14,7 @@ ci-function:
 	signoff run signoff/dlbp_top.toml --only lock,design,bench,coverage,mutants --out $(CI_OUT)/ci_top
 
 # the main partition through global placement, held to the floorplan, then proved against the rtl
-ci-lane: place-lane check-floorplan-lane equiv-lane-placed
+ci-lane: place-lane check-floorplan-lane check-floorplan-faults-lane equiv-lane-placed
 
 # reset X check, the lane's scan chains and the revision compare's own test
 ci-checks: xcheck scan-sim-lane check-revisions-faults

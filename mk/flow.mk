@@ -161,6 +161,11 @@ check-floorplan-lane: $(LANE_OUT)/place.odb
 check-floorplan-top: $(TOP_OUT)/place.odb
 	python3 flow/check_floorplan.py top $(TOP_OUT)/place.def --block-lef $(LANE_OUT)/dlbp_lane.lef
 check-floorplan: check-floorplan-lane check-floorplan-top
+# each level's placed DEF spoiled one rule at a time; every case must fail the check
+check-floorplan-faults-lane: $(LANE_OUT)/place.odb
+	python3 flow/check_floorplan.py lane $(LANE_OUT)/place.def --test-mode $(BUILD)/checks/floorplan_lane
+check-floorplan-faults-top: $(TOP_OUT)/place.odb
+	python3 flow/check_floorplan.py top $(TOP_OUT)/place.def --block-lef $(LANE_OUT)/dlbp_lane.lef --test-mode $(BUILD)/checks/floorplan_top
 check-route-lane: $(LANE_OUT)/route.odb
 	python3 flow/check_route.py $(LANE_OUT)/route_summary.txt
 check-route-fix-lane: $(LANE_OUT)/route_fix.odb
@@ -191,4 +196,4 @@ floorplan: floorplan-lane floorplan-top
 place: place-lane place-top
 
 .PHONY: FORCE floorplan place floorplan-lane place-lane groute-lane route-lane route-fix-lane floorplan-top place-top lane-views flat-timing \
-  check-floorplan check-floorplan-lane check-floorplan-top check-route-lane check-route-fix-lane picture-lane picture-top
+  check-floorplan check-floorplan-lane check-floorplan-top check-floorplan-faults-lane check-floorplan-faults-top check-route-lane check-route-fix-lane picture-lane picture-top
