@@ -361,3 +361,23 @@ the SRAMs rest on their typical-only views and are estimates.
      - not routed
      - 139,108
      - `Revision B's north strip <14_revision_b.rst>`_
+   * - A7
+     - top
+     - revision A on its 232.47 um outline with T6's flow: route, two ECO rounds, final layout and GDS
+     - +16.6
+     - 0
+     - +14.8 (FF)
+     - 3 tracks at route start
+     - 0 router violations
+     - 157,595
+     - `Revision B's north strip <14_revision_b.rst>`_
+   * - B7
+     - top, revision B
+     - revision B on T6's outline with its 21.33 um north strip: route, two ECO rounds, final layout and GDS
+     - +11.4
+     - 0
+     - +15.0 (FF)
+     - 41 tracks at route start
+     - 0 router violations
+     - 148,077
+     - `Revision B's north strip <14_revision_b.rst>`_
