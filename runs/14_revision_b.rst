@@ -86,4 +86,60 @@ revision A grows to 677.916 x 232.470 um (2.92:1), whose 6% cut is 14.04 um
 (52 rows). The plan gives the derivation (Floorplan, section Outline at
 RTL freeze).
 
-Runs A7 (revision A) and B7 (revision B) are the first on these outlines.
+Results
+-------
+
+Runs A7 and B7 are the first on the new outlines, both with T6's flow and
+7 threads. Revision B's placement is T6's again, and A7 keeps the whole input
+slice and distributor in its north strip (``14_revision_b_a7_placed.png``).
+
+.. image:: 14_revision_b_a7_placed.png
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure (flow's timer)
+     - B3 (7.02 um strip)
+     - B7 (revision B)
+     - A7 (revision A)
+   * - global route overflow at route start
+     - 24 tracks
+     - 41 tracks
+     - 3 tracks
+   * - router calls (violations)
+     - 18,688 to 532
+     - 19, 5, 2, 0
+     - 0
+   * - final setup at SS
+     - not reached
+     - +11.4 ps
+     - +16.6 ps
+   * - final hold at FF
+     - not reached
+     - +15.0 ps
+     - +14.8 ps
+   * - logic cells, hold buffers
+     - n/a
+     - 82,348, 27,317
+     - 78,705, 26,941
+
+``make check-revisions`` on A7 and B7::
+
+    die: A 677.916 x 232.470 um, B 677.916 x 218.430 um
+    west pins: 512, 0 moved
+    east pins: 595, 0 moved
+    south pins: 360, 0 moved
+    north pins: 267 in A, 267 on B's north edge
+    north pins moved by 0.000 um in x and -14.040 um in y
+    blocks: 4 in A, 4 in B
+    gds: dlbp_lane and 188 structures below it, 100639678 bytes of records in A, 2 without layout (fakeram_256x128, fakeregfile_128x64)
+    revision compare: pass
+
+The lane's structures are equal because the GDS merge now splices the
+lane's own GDS records into each top as they are. Before, it copied the
+lane's shapes into the top's layout and wrote them in an order that
+followed the top, so even two tops of revision A differed there.
+
+Not checked here: revision B's whole sign-off is its own run (see the runs
+table). B7's detailed route differs from T6's, whose stages ran with other
+thread counts, although their global routes were equal.

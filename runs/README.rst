@@ -381,3 +381,13 @@ the SRAMs rest on their typical-only views and are estimates.
      - 0 router violations
      - 148,077
      - `Revision B's north strip <14_revision_b.rst>`_
+   * - H7
+     - both
+     - flat timing of the hierarchy on A7 and the final lane, every corner and mode (``make hier-timing``); skew over all registers 70.6 ps at SS, against 60
+     - +18.8
+     - 0
+     - +10.6 (FF)
+     - n/a
+     - n/a
+     - 157,595
+     - none
