@@ -391,3 +391,13 @@ the SRAMs rest on their typical-only views and are estimates.
      - n/a
      - 157,595
      - none
+   * - S8
+     - top, revision A
+     - whole sign-off of A7 with --record: SIGNOFF OPEN
+     - +14.0
+     - 0
+     - +13.1
+     - 0 tracks
+     - V0.M1.AUX.3 1
+     - 157,595
+     - `Sign-off of both revisions <16_revision_signoff.rst>`_

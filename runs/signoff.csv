@@ -15,16 +15,16 @@ dlbp_lane,timed_endpoints,47014
 dlbp_lane,wire_length_um,356485
 dlbp_top,bench_cycles,28443
 dlbp_top,bench_peak_bits_per_cycle,256
-dlbp_top,cell_area_um2,11896.9
-dlbp_top,core_area_um2,146146
-dlbp_top,die_area_um2,148077
+dlbp_top,cell_area_um2,11661.9
+dlbp_top,core_area_um2,155633
+dlbp_top,die_area_um2,157595
 dlbp_top,excepted_endpoints,324
 dlbp_top,exceptions,8
-dlbp_top,hold_slack_ns,0.014415
+dlbp_top,hold_slack_ns,0.013111
 dlbp_top,max_delays_ns,1
 dlbp_top,period_ns,1
-dlbp_top,power_mw,440.883
-dlbp_top,setup_slack_ns,0.009261
+dlbp_top,power_mw,435.871
+dlbp_top,setup_slack_ns,0.014043
 dlbp_top,synth_cells,38286
-dlbp_top,timed_endpoints,67406
-dlbp_top,wire_length_um,1.58214e+06
+dlbp_top,timed_endpoints,67318
+dlbp_top,wire_length_um,1.4463e+06

@@ -10,18 +10,19 @@ and the top (`dlbp_top`) holds the context table, the scheduler, the output
 packer, the APB registers and the two stages of a 512-bit pass-through bus. It
 is built in ASAP7 at 1.000 ns at the slow corner, with 46 SRAM macros.
 
-![The final top, run T6](runs/13_top_final.png)
+![The final top of revision A, run A7](runs/16_top_a7_final.png)
 
-The top after detailed routing and its two ECO rounds (run T6): the four
-lanes as blocks under the dense M9 supply straps, with the staging SRAMs
-in the south strip and the context table in the east column.
+The top of revision A after detailed routing and its two ECO rounds (run
+A7): the four lanes as blocks under the dense M9 supply straps, with the
+staging SRAMs in the south strip, the context table in the east column and
+the north strip that revision B cuts down.
 
 ## Targets and results
 
 The RTL is frozen: its function has not changed since commit d7ffbb7, and
 a change to it now needs a reason from a report, a review or a failing test.
-The die outline that the frozen RTL's cell areas give, for both revisions,
-is in the plan (Floorplan, section Outline at RTL freeze).
+The die outlines that the frozen RTL's cell areas give, for both revisions,
+are in the plan (Floorplan, section Outline at RTL freeze).
 
 The figures come from that RTL and from the runs named in the last column,
 whose records are in `runs/`. Timing is at the slow corner with 5% OCV and
@@ -32,42 +33,46 @@ The design is not signed off.
 
 | target | specification | measured | run |
 |---|---|---|---|
-| clock, functional mode | 1.000 ns at SS, 30 ps setup and 10 ps hold uncertainty | lane +18.5 ps, top +9.3 ps | S4, S7 |
-| hold | no negative slack at any corner | lane +9.7 ps, top +14.4 ps | S4, S7 |
-| flat timing of the hierarchy | setup and hold met | met at every corner and mode; skew over all registers 96.5 ps against the project's 60 ps (open) | R12 |
-| sustained throughput | 256 bits a cycle (`bench_peak_bits_per_cycle`) | 256 | bench run `workload`, S4 |
+| clock, functional mode | 1.000 ns at SS, 30 ps setup and 10 ps hold uncertainty | lane +18.5 ps, top +14.0 ps (revision A) | S4, S8 |
+| hold | no negative slack at any corner | lane +9.7 ps, top +13.1 ps (revision A) | S4, S8 |
+| flat timing of the hierarchy | setup and hold met | met at every corner and mode (+18.8 ps, +10.6 ps); skew over all registers 70.6 ps against the project's 60 ps (open) | H7 |
+| sustained throughput | 256 bits a cycle (`bench_peak_bits_per_cycle`) | 256 | bench run `workload`, S8 |
 | payload bound with short beats | 98% of the bound in the `partial` run | 155.6 of 249.5 bits a cycle (open) | bench run `partial` |
 | lane size | about 26,000 cells, sign-off ceiling 78,000 | 31,581 synthesized (4 cache entries) | S4 |
-| top size | about 19,000 cells of its own, sign-off ceiling 57,000 | 38,353 synthesized; 82,352 placed with 27,318 hold buffers | T6 |
+| top size | about 19,000 cells of its own, sign-off ceiling 57,000 | 38,286 synthesized; 78,705 placed with 26,941 hold buffers (A), 82,348 (B) | S8, A7, B7 |
 | partition utilization | 52% | 52.4% after placement | L7 |
-| die outline | about 3:1, from 52% partition utilization | 677.916 x 218.430 um (148,077.2 um2, 3.10:1) | R12 |
-| channels between lanes | at most 12 um | 10.6 to 11.1 um | T10 |
-| west and east pins | below 94% of the die height | met (floorplan check) | R12 |
-| SLVT share | at most 32% a level | lane 1.0%, top 5.6% of the final netlists' cells | E2, R12 |
+| die outline | about 3:1, from 52% partition utilization | revision A 677.916 x 232.470 um (157,595.1 um2, 2.92:1), revision B 677.916 x 218.430 um (148,077.2 um2, 3.10:1) | A7, B7 |
+| channels between lanes | at most 12 um | 10.6 to 11.1 um | A7, B7 |
+| west and east pins | below 94% of the die height | met (floorplan check) | A7, B7 |
+| SLVT share | at most 32% a level | lane 1.0%, top 4.2% (A) and 9.4% (B) of the final netlists' cells | E2, A7, B7 |
 | pass-through latency | exactly two cycles | two cycles in every bench run | bench |
-| power | no limit | lane 88.96 mW, top with its lanes 440.9 mW (estimates) | S4, S7 |
-| static IR drop | 0.75% lane, 1.75% top | lane 0.43%; top 6.44% VDD and 9.06% VSS, from 13.9% and 14.4% on T2 (open) | S6, S7 |
-| DRC | the kit's deck, no class beyond a stock block's | lane passed; top V0.M1.AUX.3 1 marker inside a stock cell (open) | S6, S7 |
-| slew, load, port buffers | Liberty's limits, a buffer at each port | passed at both levels | S6, S7 |
-| clock-pin slew | 60 ps at TT | passed at both levels; port register skew within 50 ps | S6, S7 |
-| routing | no router violation | 0 at both levels | S6, T6 |
-| LVS | sign-off | passed at both levels | S6, S7 |
+| power | no limit | lane 88.96 mW, top with its lanes 435.9 mW (estimates) | S4, S8 |
+| static IR drop | 0.75% lane, 1.75% top | lane 0.43%; top 6.37% VDD and 6.78% VSS (open) | S6, S8 |
+| DRC | the kit's deck, no class beyond a stock block's | lane passed; top one V0.M1.AUX.3 marker (open), and the same pattern unseen inside the lane | S6, S8 |
+| slew, load, port buffers | Liberty's limits, a buffer at each port | passed at both levels | S6, S8 |
+| clock-pin slew | 60 ps at TT | passed at both levels; port register skew within 50 ps | S6, S8 |
+| routing | no router violation | 0 at both levels and in both revisions | S6, S8, B7 |
+| LVS | sign-off | passed at both levels | S6, S8 |
 | reserved M6 band over the lanes | broadcast and context push without overflow | 55% to 72% of the band's tracks used, no overflow | G3 |
-| outline change (revision B) | north strip 6% of the height | 677.916 x 205.200 um; placed and globally routed, detailed route left 158 violations over lane 2's north edge (open) | B2 |
+| outline change (revision B) | north strip 6% of the height, partitions and side pins unchanged | routed clean; `make check-revisions` passes (lane GDS byte-identical, no side pin moved, north pins in order) | B7 |
+| revision B sign-off | the same limits as revision A | whole sign-off S9 on B7 not finished at this commit | S9 |
 
 ## Status
 
-Both levels reach GDS from a clean checkout with `make`, with the four lane
-instances in the top's GDS as copies of the lane's own, and both have been
-through a whole sign-off in both modes: the lane ends SIGNOFF OPEN (S6). The
-top's run S7 on run T6 passed timing, clocks, electrical, LVS, crossings
-and equivalence, failed DRC on one marker, and stays open on the IR drop,
-on the partial run and on the lane's own OPEN verdict (runs/13_top_grid.rst).
+Both levels and both revisions of the top reach GDS from a clean checkout
+with `make`, with the four lane instances in each top's GDS as byte-for-byte
+copies of the lane's own records. The lane and revision A of the top have
+been through a whole sign-off in both modes: the lane ends SIGNOFF OPEN
+(S6), and revision A ends SIGNOFF OPEN (S8, runs/16_revision_signoff.rst)
+on the IR drop, one DRC marker, the partial run and the lane's own verdict.
+Revision B's whole sign-off (S9) had not finished at this commit.
+`make handoff` writes both revisions' sets.
 Coverage and mutants run in CI at both levels.
 Closed: the trial netlist's placement targets at both levels, the flow to
 GDS with scan, clock trees and routing, the lane's layout checks, flat
-timing of the hierarchy, RTL freeze and the outline. Open, each with its
-figure in `signoff/pending`, the review table or the run records:
+timing of the hierarchy, RTL freeze and the outlines, the outline change
+with both revisions routed and compared. Open, each with its figure in
+`signoff/pending`, the review table or the run records:
 
 - The `partial` run reaches 155.6 of 249.5 bits a cycle. The in-order
   stream waits on a lane whose two codeblock slots are full while other
@@ -75,36 +80,32 @@ figure in `signoff/pending`, the review table or the run records:
   bound with two slots a lane (Verification, section Known misses).
   Because one run fails, sign-off's mutant, coverage and gate-level checks
   cannot finish, at either level.
-- The top's IR drop. Sign-off draws each lane's current at the middle of
-  each of its 0.12 um M5 straps and each SRAM's at its centre. M8 pairs
-  across the lanes' mid-height, a dense M9 and straps over the SRAMs took
-  the lanes' pins from 97 mV to 44 mV (runs T4 to T6,
-  runs/13_top_grid.rst), but a stack beside the middle of such a strap
-  still leaves about 5% against the top's 1.75%. Four grids have missed it.
-- One V0.M1.AUX.3 marker inside a stock cell, in a different cell each run,
-  cause not found; the deck reads a sample of the top's windows.
-- The top's clock tree places its registers 600 to 930 ps after the clock
-  pin and meets hold only with about 27,000 hold buffers, and the skew
-  over the hierarchy is 96.5 ps. Reordering the chains by clock leaf did
-  not help.
+- The top's IR drop, 6.37% and 6.78% against 1.75%. Sign-off draws each
+  lane's current at the middle of each of its 0.12 um M5 straps and each
+  SRAM's at its centre, and a stack beside the middle of such a strap
+  still leaves about 5% (runs/13_top_grid.rst). Four grids have missed it.
+- One V0.M1.AUX.3 marker a run in the top. The router reaches a pin at a
+  cell's gate contact between two M2 tracks and runs M1 both ways, so that
+  the M1 encloses the contact. The same pattern sits inside the lane, in all
+  four instances, where neither level's sampled DRC windows read it. A
+  scripted reroute was tried and not kept (runs/15_pin_access.rst).
+- The top's clock tree meets hold only with about 27,000 hold buffers, and
+  the skew over the hierarchy is 70.6 ps against the project's 60 ps.
 - For Qm 6 two codeblocks above E = 30,720 follow each other with a gap
   (review finding Q6).
 - The lane's front unit bench starves its select stage in Verilator for
   seeds 7 and 10, where Ncb is only 67 to 211 bits and E is large.
-- Revision B is placed and globally routed, but its thin north strip
-  pushes the input slice and the distributor into the channels, and the
-  detailed route stops at 158 violations over lane 2's north edge (run B2,
-  on the grid of T2). `make check-revisions` compares the two revisions'
-  pins, lanes and lane GDS; it has not run on a routed B, and the GDS merge
-  writes the lane's records in an order that follows the top, so two top
-  GDS files of revision A already differ there.
-- The hand-off views of both levels are written by `make handoff`; the
-  top's come from run T2's layout so far.
+
+Revision B needed a taller north strip. With the 7.02 um that the first
+outline left it, its detailed route stopped at 158 and 532 markers over lane
+2's north pin fields (B2, B3). The strip now keeps 20.25 um of rows after
+the cut, so revision A grew by 14.04 um (runs/14_revision_b.rst).
 
 The figures above come from commit d7ffbb7's RTL. The lane's come from the
-flow of commit 3461ac5 (runs S4 and S6). The top's layout figures come from
-run T6, made with the flow of commit c524c7a, which later commits change
-only in documents and records; its sign-off is run S7 on that layout.
+flow of commit 3461ac5 (runs S4 and S6). The top's come from runs A7 and
+B7, made with the flow of commit 6914938, and their sign-offs S8 and S9.
+Later commits change only the floorplan check, the sign-off and CI targets
+and documents, none of which a layout stage reads.
 
 ## Building
 
