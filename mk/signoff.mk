@@ -5,16 +5,18 @@ SIGNOFF_JOBS ?= 4
 # --record renews runs/signoff.csv from a whole run; CI never records
 SIGNOFF_RECORD ?=
 
-# The lane goes first and alone: the top's levels check reads the lane's
-# report, and only one whole run may go at a time.
+# The lane goes first and alone, because the top's levels check reads the
+# lane's report, and only one whole run may go at a time. The order is that
+# of SIGNOFF_PARTS below, each part a make of its own, so that no part
+# starts another's sign-off again.
 signoff-lane: $(LANE_OUT)/final.gds $(LANE_FINAL_VIEW_FILES)
 	signoff run -j $(SIGNOFF_JOBS) signoff/dlbp_lane.toml --out $(SIGNOFF_OUT)/lane_whole $(SIGNOFF_RECORD)
 
-signoff-top: $(TOP_OUT)/final.gds | signoff-lane
+signoff-top: $(TOP_OUT)/final.gds
 	signoff run -j $(SIGNOFF_JOBS) signoff/dlbp_top.toml --out $(SIGNOFF_OUT)/top_whole $(SIGNOFF_RECORD)
 
-# revision B after revision A, from the same frozen netlist and lane
-signoff-top-b: | signoff-top
+# revision B, from the same frozen netlist and lane
+signoff-top-b:
 	$(MAKE) --no-print-directory gds-top-b
 	signoff run -j $(SIGNOFF_JOBS) signoff/dlbp_top_b.toml --out $(SIGNOFF_OUT)/top_b_whole $(SIGNOFF_RECORD)
 
