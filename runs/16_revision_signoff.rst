@@ -56,5 +56,56 @@ views, so they are estimates. The bench, coverage, mutant and gate-level
 items stay open on the ``partial`` run, and the levels item on the lane's
 OPEN verdict (S6), as before.
 
-Run S9, the whole sign-off of revision B on B7, had not finished when this
-record was written.
+Run S9 is the whole sign-off of revision B on run B7's layout, with the same
+limits, ``-j 8`` and ``--record``::
+
+    signoff run -j 8 signoff/dlbp_top_b.toml -D layout=build/flow/top_b7 --out build/signoff/top_b_whole_b7 --record
+
+It took about 110 minutes and ended SIGNOFF FAIL, because ``signoff/pending`` held
+no rows under revision B's name (``dlbp_top-b``): the rows of revision A
+cover ``dlbp_top`` alone. Every failure is one that revision A has too::
+
+    FAIL  bench        15 of 16 items passed, 108 s
+    FAIL  gatesim      22 of 24 items passed, 299 s
+    FAIL  drc          3 of 4 items passed, 2341 s
+            fail rule/V0.M1.AUX.3: 1 of '...' at (317.75, 42.26) in dlbp_top
+    PASS  slack        36 of 36 items passed, 3218 s
+    PASS  lvs          7 of 7 items passed, 3359 s
+    FAIL  ir           0 of 2 items passed, 4442 s
+            fail drop/VDD: 6.4306 % (at most 1.75), 45 mV at max_length15433 (319.572, 82.89)
+            fail drop/VSS: 9.0811 % (at most 1.75), 63.6 mV at load_slew13890 (11.556, 161.46)
+    PASS  clocks       16 of 16 items passed, 5241 s
+    PASS  routing      6 of 6 items passed, 5556 s
+    OPEN  levels       0 of 1 items passed, 0 s
+    SIGNOFF FAIL dlbp_top-b (not signed off): 22 passed; failed: bench, coverage, mutants, gatesim, ir, drc; open: levels
+
+The DRC marker is S7's, in the same OR2x2, and the IR drop is S7's within
+0.02 points, because revision B has T6's outline, grid and bumps. Rows for
+revision B were added after the run under ``dlbp_top*b``; a run of the bench
+check alone with them reads the partial run as open. The whole run was not
+repeated, so S9's verdict stands as FAIL in the record.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - S8 (revision A, A7)
+     - S9 (revision B, B7)
+   * - setup at SS
+     - +14.0 ps
+     - +7.9 ps
+   * - hold
+     - +13.1 ps
+     - +14.4 ps
+   * - power
+     - 435.9 mW
+     - 440.9 mW
+   * - IR drop VDD, VSS
+     - 6.37%, 6.78%
+     - 6.43%, 9.08%
+   * - V0.M1.AUX.3 markers
+     - 1
+     - 1
+   * - verdict
+     - SIGNOFF OPEN
+     - SIGNOFF FAIL, every failure now pending

@@ -401,3 +401,13 @@ the SRAMs rest on their typical-only views and are estimates.
      - V0.M1.AUX.3 1
      - 157,595
      - `Sign-off of both revisions <16_revision_signoff.rst>`_
+   * - S9
+     - top, revision B
+     - whole sign-off of B7 with --record: SIGNOFF FAIL on failures that had rows for revision A only
+     - +7.9
+     - 0
+     - +14.4
+     - 41 tracks at route start
+     - V0.M1.AUX.3 1
+     - 148,077
+     - `Sign-off of both revisions <16_revision_signoff.rst>`_

@@ -55,17 +55,19 @@ The design is not signed off.
 | LVS | sign-off | passed at both levels | S6, S8 |
 | reserved M6 band over the lanes | broadcast and context push without overflow | 55% to 72% of the band's tracks used, no overflow | G3 |
 | outline change (revision B) | north strip 6% of the height, partitions and side pins unchanged | routed clean; `make check-revisions` passes (lane GDS byte-identical, no side pin moved, north pins in order) | B7 |
-| revision B sign-off | the same limits as revision A | whole sign-off S9 on B7 not finished at this commit | S9 |
+| revision B sign-off | the same limits as revision A | setup +7.9 ps, hold +14.4 ps, 440.9 mW; IR drop 6.43% VDD and 9.08% VSS and one V0.M1.AUX.3 marker (open) | S9 |
 
 ## Status
 
 Both levels and both revisions of the top reach GDS from a clean checkout
 with `make`, with the four lane instances in each top's GDS as byte-for-byte
-copies of the lane's own records. The lane and revision A of the top have
-been through a whole sign-off in both modes: the lane ends SIGNOFF OPEN
+copies of the lane's own records. The lane and both revisions of the top
+have been through a whole sign-off in both modes: the lane ends SIGNOFF OPEN
 (S6), and revision A ends SIGNOFF OPEN (S8, runs/16_revision_signoff.rst)
 on the IR drop, one DRC marker, the partial run and the lane's own verdict.
-Revision B's whole sign-off (S9) had not finished at this commit.
+Revision B's whole sign-off (S9) failed on the same items, because the
+pending list held rows for revision A's name alone; rows for revision B
+were added after it, and the run was not repeated.
 `make handoff` writes both revisions' sets.
 Coverage and mutants run in CI at both levels.
 Closed: the trial netlist's placement targets at both levels, the flow to
