@@ -20,8 +20,15 @@ set counts {}
 foreach count $::env(SCAN_CHAINS) {
   lappend counts --count $count
 }
-exec python3 $::env(FLOW_DIR)/scan_chains.py $::env(STAGE_DIR)/scan_flops.txt $::env(STAGE_DIR)/scan_chains.txt \
-  {*}$counts >@ stdout
+# a later revision of the same netlist keeps the first one's chains, so that
+# the two netlists differ only in buffers and sizes
+if {[info exists ::env(SCAN_CHAIN_ORDER)] && $::env(SCAN_CHAIN_ORDER) ne ""} {
+  exec python3 $::env(FLOW_DIR)/scan_order.py $::env(STAGE_DIR)/scan_flops.txt $::env(STAGE_DIR)/scan_chains.txt \
+    --order $::env(SCAN_CHAIN_ORDER) {*}$counts >@ stdout
+} else {
+  exec python3 $::env(FLOW_DIR)/scan_chains.py $::env(STAGE_DIR)/scan_flops.txt $::env(STAGE_DIR)/scan_chains.txt \
+    {*}$counts >@ stdout
+}
 apply_chains $::env(STAGE_DIR)/scan_chains.txt
 global_placement -timing_driven -incremental {*}$::env(PLACE_OPTIONS) -density $::env(PLACE_DENSITY)
 

@@ -4,6 +4,9 @@ FLOW_OUT := $(BUILD)/flow
 PLATFORM_DIR ?= $(FLOW_HOME)/platforms/asap7
 PNR ?=
 PNR_THREADS ?= 4
+# the top's stages run on 7 threads, as its recorded runs did, since a
+# stage repeats exactly only at the thread count that made it
+TOP_THREADS ?= 7
 PICTURE_TOOL ?= openroad -no_init -exit
 
 LANE_NETLIST ?= $(BUILD)/synth/dlbp_lane/synth.v
@@ -143,13 +146,16 @@ $(TOP_OUT)/floorplan.stamp: FORCE $(TOP_NETLIST) $(LANE_OUT)/dlbp_lane.lef $(LAN
 	$(call stamp,$(TOP_NETLIST) $(TOP_SDC) $(LANE_OUT)/dlbp_lane.lef $(LANE_OUT)/dlbp_lane_ss.lib flow/top_floorplan.tcl flow/top_floorplan.py flow/top_grid.tcl $(FLOW_COMMON),$(PLATFORM_DIR) $(TOP_MESH_PITCH) $(TOP_REVISION))
 
 $(TOP_OUT)/floorplan.odb: $(TOP_OUT)/floorplan.stamp
-	$(call run_stage,$(TOP_OUT),top_floorplan,TOP_REVISION=$(TOP_REVISION) MESH_PITCH=$(TOP_MESH_PITCH) NETLIST=$(abspath $(TOP_NETLIST)) SDC=$(abspath $(TOP_SDC)) BLOCK_LEFS=$(abspath $(LANE_OUT)/dlbp_lane.lef) BLOCK_LIBS=$(abspath $(LANE_OUT)/dlbp_lane_ss.lib),floorplan.odb)
+	$(call run_stage,$(TOP_OUT),top_floorplan,TOP_REVISION=$(TOP_REVISION) MESH_PITCH=$(TOP_MESH_PITCH) NETLIST=$(abspath $(TOP_NETLIST)) SDC=$(abspath $(TOP_SDC)) BLOCK_LEFS=$(abspath $(LANE_OUT)/dlbp_lane.lef) BLOCK_LIBS=$(abspath $(LANE_OUT)/dlbp_lane_ss.lib) THREADS=$(TOP_THREADS),floorplan.odb)
 
-$(TOP_OUT)/place.stamp: FORCE $(TOP_OUT)/floorplan.odb
-	$(call stamp,$(TOP_OUT)/floorplan.odb $(TOP_SDC) flow/place.tcl $(FLOW_COMMON),$(TOP_DENSITY) $(TOP_CHAINS) $(TOP_PLACE_OPTIONS) $(PLACE_SETTINGS))
+# revision B takes revision A's chains, which this names
+TOP_CHAIN_ORDER ?=
+
+$(TOP_OUT)/place.stamp: FORCE $(TOP_OUT)/floorplan.odb $(TOP_CHAIN_ORDER)
+	$(call stamp,$(TOP_OUT)/floorplan.odb $(TOP_SDC) flow/place.tcl flow/scan_order.py $(FLOW_COMMON) $(TOP_CHAIN_ORDER),$(TOP_DENSITY) $(TOP_CHAINS) $(TOP_PLACE_OPTIONS) $(PLACE_SETTINGS))
 
 $(TOP_OUT)/place.odb: $(TOP_OUT)/place.stamp
-	$(call run_stage,$(TOP_OUT),place,SDC=$(abspath $(TOP_SDC)) PLACE_DENSITY=$(TOP_DENSITY) PLACE_OPTIONS='$(TOP_PLACE_OPTIONS)' SCAN_CHAINS='$(TOP_CHAINS)' MAX_WIRE_LENGTH=$(MAX_WIRE_LENGTH) SLVT_MAX_PCT=$(SLVT_MAX_PCT) BLOCK_LEFS=$(abspath $(LANE_OUT)/dlbp_lane.lef) BLOCK_LIBS=$(abspath $(LANE_OUT)/dlbp_lane_ss.lib),place.odb)
+	$(call run_stage,$(TOP_OUT),place,SDC=$(abspath $(TOP_SDC)) PLACE_DENSITY=$(TOP_DENSITY) PLACE_OPTIONS='$(TOP_PLACE_OPTIONS)' SCAN_CHAINS='$(TOP_CHAINS)' SCAN_CHAIN_ORDER=$(abspath $(TOP_CHAIN_ORDER)) MAX_WIRE_LENGTH=$(MAX_WIRE_LENGTH) SLVT_MAX_PCT=$(SLVT_MAX_PCT) BLOCK_LEFS=$(abspath $(LANE_OUT)/dlbp_lane.lef) BLOCK_LIBS=$(abspath $(LANE_OUT)/dlbp_lane_ss.lib) THREADS=$(TOP_THREADS),place.odb)
 $(TOP_OUT)/place.def: $(TOP_OUT)/place.odb
 
 floorplan-top: $(TOP_OUT)/floorplan.odb

@@ -3,7 +3,7 @@
 
 TOP_B_OUT := $(FLOW_OUT)/dlbp_top_b
 REVISION_A_OUT ?= $(FLOW_OUT)/dlbp_top
-TOP_B_THREADS ?= 4
+TOP_B_THREADS ?= $(TOP_THREADS)
 # the router still lowers revision B's markers after its third call, so it gets six
 TOP_B_ROUTE_CALLS ?= 6
 
@@ -14,8 +14,8 @@ endif
 endif
 
 top_b = $(MAKE) --no-print-directory TOP_REVISION=B TOP_OUT=$(TOP_B_OUT) TOP_ROUTE_OUT=$(TOP_B_OUT) \
-  PNR_THREADS=$(TOP_B_THREADS) GROUTE_THREADS=$(TOP_B_THREADS) TOP_ROUTE_THREADS=$(TOP_B_THREADS) \
-  TOP_ROUTE_CALLS=$(TOP_B_ROUTE_CALLS) $(1)
+  TOP_THREADS=$(TOP_B_THREADS) GROUTE_THREADS=$(TOP_B_THREADS) TOP_ROUTE_THREADS=$(TOP_B_THREADS) \
+  TOP_ROUTE_CALLS=$(TOP_B_ROUTE_CALLS) TOP_CHAIN_ORDER=$(REVISION_A_OUT)/scan_chains.txt $(1)
 
 place-top-b:
 	$(call top_b,place-top)

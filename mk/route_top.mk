@@ -17,7 +17,7 @@ TOP_ROUTE_CORNERS ?= SS FF
 # the routed lane's views, which carry its tree and its extracted wires
 LANE_VIEW_DIR ?= $(LANE_FINAL_VIEWS)
 TOP_ROUTE_OUT ?= $(TOP_OUT)
-GROUTE_THREADS ?= 8
+GROUTE_THREADS ?= $(TOP_THREADS)
 TOP_ROUTE_SETTINGS = $(TOP_ROUTE_LAYERS) $(TOP_ROUTE_ADJUST_LAYERS) $(TOP_ROUTE_ADJUSTMENT) $(TOP_STRAP_ADJUSTMENT) $(TOP_CTS_MAX_SKEW) $(TOP_CTS_GATE_REACH) $(TOP_ROUTE_CORNERS) $(SLVT_MAX_PCT)
 TOP_VIEW_CORNERS = $(subst SS,ss,$(subst TT,tt,$(subst FF,ff,$(TOP_ROUTE_CORNERS))))
 TOP_ROUTE_VIEWS = $(LANE_OUT)/dlbp_lane.lef $(patsubst %,$(LANE_VIEW_DIR)/dlbp_lane_%.lib,$(TOP_VIEW_CORNERS))
@@ -29,7 +29,7 @@ $(TOP_ROUTE_OUT)/top_groute.odb: $(TOP_ROUTE_OUT)/top_groute.stamp
 	$(call run_stage,$(TOP_ROUTE_OUT),top_groute,PLACE_DB=$(abspath $(TOP_OUT)/place.odb) SDC=$(abspath $(TOP_SDC)) ROUTE_LAYERS=$(TOP_ROUTE_LAYERS) \
 	  ROUTE_ADJUST_LAYERS=$(TOP_ROUTE_ADJUST_LAYERS) ROUTE_ADJUSTMENT=$(TOP_ROUTE_ADJUSTMENT) STRAP_ADJUSTMENT=$(TOP_STRAP_ADJUSTMENT) \
 	  CORNERS='$(TOP_ROUTE_CORNERS)' CTS_MAX_SKEW=$(TOP_CTS_MAX_SKEW) GATE_REACH=$(TOP_CTS_GATE_REACH) SLVT_MAX_PCT=$(SLVT_MAX_PCT) \
-	  BLOCK_LEFS=$(abspath $(LANE_OUT)/dlbp_lane.lef) LANE_VIEWS=$(abspath $(LANE_VIEW_DIR)) GROUTE_THREADS=$(GROUTE_THREADS),top_groute.odb)
+	  BLOCK_LEFS=$(abspath $(LANE_OUT)/dlbp_lane.lef) LANE_VIEWS=$(abspath $(LANE_VIEW_DIR)) GROUTE_THREADS=$(GROUTE_THREADS) THREADS=$(TOP_THREADS),top_groute.odb)
 
 groute-top: $(TOP_ROUTE_OUT)/top_groute.odb
 
@@ -78,7 +78,7 @@ TOP_ROUTE_START_SLACK ?= -120
 # even after a route of every net, which the detailed router cleared without
 # a violation in run R11; more than that stops the stage.
 TOP_ROUTE_START_OVERFLOW ?= 60
-TOP_ROUTE_THREADS ?= 8
+TOP_ROUTE_THREADS ?= $(TOP_THREADS)
 # the top's own, so that a revision's setting never reaches the lane's stamps
 TOP_ROUTE_CALLS ?= $(ROUTE_CALLS)
 TOP_DETAIL_SETTINGS = $(TOP_ROUTE_SETTINGS) $(TOP_HOLD_MARGIN) $(TOP_ROUTE_START_SLACK) $(TOP_ROUTE_START_OVERFLOW) $(ROUTE_END_ITER) $(TOP_ROUTE_CALLS) $(ROUTE_CALL_SECONDS)
@@ -157,7 +157,7 @@ $(TOP_ROUTE_OUT)/final.stamp: FORCE $(TOP_ROUTE_OUT)/top_eco2.odb
 
 $(TOP_ROUTE_OUT)/final.odb: $(TOP_ROUTE_OUT)/final.stamp
 	$(call run_stage,$(TOP_ROUTE_OUT),top_final,ROUTE_DB=$(abspath $(TOP_ROUTE_OUT)/top_eco2.odb) SDC=$(abspath $(TOP_SDC)) \
-	  CORNERS='$(TOP_FINAL_CORNERS)' BLOCK_LEFS=$(abspath $(LANE_OUT)/dlbp_lane.lef) LANE_VIEWS=$(abspath $(LANE_VIEW_DIR)),final.odb final.def)
+	  CORNERS='$(TOP_FINAL_CORNERS)' BLOCK_LEFS=$(abspath $(LANE_OUT)/dlbp_lane.lef) LANE_VIEWS=$(abspath $(LANE_VIEW_DIR)) THREADS=$(TOP_THREADS),final.odb final.def)
 $(TOP_ROUTE_OUT)/final.def $(TOP_ROUTE_OUT)/final.v $(TOP_ROUTE_OUT)/final_lvs.v $(TOP_ROUTE_OUT)/final.spef: $(TOP_ROUTE_OUT)/final.odb
 
 final-top: $(TOP_ROUTE_OUT)/final.odb
