@@ -229,7 +229,12 @@ tool, input or report is missing.
        ``sch_pending``, ``sch_len_error``, ``out_valid`` and
        ``out_desc_valid`` at each lane. Because an ``if`` on an unknown value
        takes its else branch in RTL, a lost reset behind a condition can go
-       unseen. The same check on the netlists is not written yet.
+       unseen, so ``make xcheck-final`` and ``make xcheck-final-b`` run the
+       same bench on the final netlists of the lane and of each revision of
+       the top, with the cells' own four-state models and the memories
+       starting unknown. ``make xcheck-final-fault`` spoils the netlist's
+       ``m_axis_tvalid`` flop so that it loads its own output, and must
+       report it.
    * - flat timing
      - The top's netlist with the lanes' netlists and parasitics, timed flat
        at the slow and fast corners in both modes, against the lanes'

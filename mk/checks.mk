@@ -63,9 +63,9 @@ XCHECK_RTL := rtl/common/dlbp_pkg.sv \
               $(filter-out rtl/common/dlbp_pkg.sv,$(sort $(wildcard rtl/common/*.sv))) \
               $(sort $(wildcard rtl/macros/*.sv rtl/lane/*.sv rtl/top/*.sv))
 
-# reset check in folder $(1) on the rtl files listed in $(1)/rtl.txt
+# reset check in folder $(1) on the sources listed in $(1)/sources.txt
 define xcheck_run
-printf '%s\n' $(abspath $(CHECK_CELLS)) $$(cat $(1)/rtl.txt) $(abspath tests/xcheck/xcheck_tb.sv) > $(1)/files.f; \
+printf '%s\n' $(abspath $(CHECK_CELLS)) $$(cat $(1)/sources.txt) $(abspath tests/xcheck/xcheck_tb.sv) > $(1)/files.f; \
 start=$$(date +%s.%N); \
 $(call simulate_xcheck,$(1)/files.f,$(1)); simulated=$$?; \
 grep -E '^(ERROR|unknown|core clock)' $(1)/sim.log | head -40; \
@@ -76,7 +76,7 @@ endef
 
 xcheck: $(CHECK_CELLS)
 	@rm -rf $(XCHECK_DIR) && mkdir -p $(XCHECK_DIR)
-	@printf '%s\n' $(abspath $(XCHECK_RTL)) > $(XCHECK_DIR)/rtl.txt
+	@printf '%s\n' $(abspath $(XCHECK_RTL)) > $(XCHECK_DIR)/sources.txt
 	@$(call xcheck_run,$(XCHECK_DIR))
 
 # the check itself on a copy of the rtl with one reset removed: folder $(1), file $(2),
@@ -86,7 +86,7 @@ rm -rf $(1) && mkdir -p $(1)/rtl
 cp $(XCHECK_RTL) $(1)/rtl/
 sed -i "$(3)" $(1)/rtl/$(2)
 ! cmp -s $(filter %/$(2),$(XCHECK_RTL)) $(1)/rtl/$(2) || { echo "xcheck-fault: no reset removed in $(2)"; exit 1; }
-printf '%s\n' $(abspath $(addprefix $(1)/rtl/,$(notdir $(XCHECK_RTL)))) > $(1)/rtl.txt
+printf '%s\n' $(abspath $(addprefix $(1)/rtl/,$(notdir $(XCHECK_RTL)))) > $(1)/sources.txt
 if ($(call xcheck_run,$(1))); then echo "xcheck-fault: the lost reset in $(2) was not found"; exit 1; fi
 grep -q '^unknown  $(4) ' $(1)/sim.log || { echo "xcheck-fault: $(4) was not reported"; exit 1; }
 echo "xcheck-fault: the lost reset in $(2) fails as it should"
@@ -98,4 +98,30 @@ xcheck-fault: $(CHECK_CELLS)
 	@$(call xcheck_fault,$(XCHECK_DIR)_fault_tvalid,out_slice.sv,s/^\( *\)m_axis_tvalid <= 1'b0;/\1m_axis_tvalid <= m_axis_tvalid;/,m_axis_tvalid)
 	@$(call xcheck_fault,$(XCHECK_DIR)_fault_count,in_slice.sv,s/^\( *\)count        <= '0;/\1count        <= count;/,s_axis_tready)
 
-.PHONY: scan-sim-lane scan-sim-top scan-sim-fault xcheck xcheck-fault
+# the same check on the final netlists of the lane and the top, where an
+# unknown select or enable is not taken as false as it is in the rtl
+XCHECK_FINAL_DIR := $(CHECKS_DIR)/xcheck_final
+XCHECK_LANE_FLOW ?= $(BUILD)/flow/dlbp_lane
+XCHECK_TOP_FLOW ?= $(BUILD)/flow/dlbp_top
+
+define xcheck_netlists
+rm -rf $(1) && mkdir -p $(1)
+cp $(XCHECK_LANE_FLOW)/final.v $(1)/dlbp_lane.v
+cp $(XCHECK_TOP_FLOW)/final.v $(1)/dlbp_top.v
+printf '%s\n' $(abspath $(CHECK_MACROS) $(1)/dlbp_lane.v $(1)/dlbp_top.v) > $(1)/sources.txt
+endef
+
+xcheck-final: $(CHECK_CELLS)
+	@$(call xcheck_netlists,$(XCHECK_FINAL_DIR))
+	@$(call xcheck_run,$(XCHECK_FINAL_DIR))
+
+# the check itself on the top's netlist with the m_axis_tvalid flop loading its own output
+xcheck-final-fault: $(CHECK_CELLS)
+	@$(call xcheck_netlists,$(XCHECK_FINAL_DIR)_fault)
+	@python3 tests/xcheck/lose_reset.py $(XCHECK_TOP_FLOW)/final.v $(XCHECK_FINAL_DIR)_fault/dlbp_top.v \
+	  --flop 'u_out_slice.m_axis_tvalid$$'
+	@if ($(call xcheck_run,$(XCHECK_FINAL_DIR)_fault)); then echo "xcheck-final-fault: the lost reset was not found"; exit 1; fi
+	@grep -q '^unknown  m_axis_tvalid ' $(XCHECK_FINAL_DIR)_fault/sim.log || { echo "xcheck-final-fault: m_axis_tvalid was not reported"; exit 1; }
+	@echo "xcheck-final-fault: the lost reset fails as it should"
+
+.PHONY: scan-sim-lane scan-sim-top scan-sim-fault xcheck xcheck-fault xcheck-final xcheck-final-fault

@@ -47,7 +47,8 @@ slvt-final: $(LANE_OUT)/final.odb $(TOP_OUT)/final.odb
 # Every part runs even when an earlier one fails, and the target fails at the
 # end if any did; the whole-hierarchy timing reads the sign-off command's own
 # netlists and parasitics.
-SIGNOFF_PARTS := signoff-lane signoff-top signoff-top-b check-revisions check-floorplan scan-sim-final slvt-final xcheck
+SIGNOFF_PARTS := signoff-lane signoff-top signoff-top-b check-revisions check-floorplan scan-sim-final slvt-final xcheck \
+  xcheck-final xcheck-final-b xcheck-final-fault
 signoff:
 	@failed=""; \
 	for part in $(SIGNOFF_PARTS); do \
@@ -58,7 +59,11 @@ signoff:
 	if [ -n "$$failed" ]; then echo "make signoff: failed:$$failed"; exit 1; fi; \
 	echo "make signoff: every level and check passed"
 
-.PHONY: signoff signoff-lane signoff-top signoff-top-b scan-sim-final slvt-final
+.PHONY: signoff signoff-lane signoff-top signoff-top-b scan-sim-final slvt-final xcheck-final-b
+
+# reset X check of revision B's final netlist
+xcheck-final-b:
+	$(MAKE) --no-print-directory xcheck-final XCHECK_TOP_FLOW=$(TOP_B_OUT) XCHECK_FINAL_DIR=$(CHECKS_DIR)/xcheck_final_b
 
 # feed points of the top's supplies under the package bumps, from the top's
 # final DEF; the file is committed, and this rewrites it after a floorplan change
