@@ -236,9 +236,13 @@ tool, input or report is missing.
        ``m_axis_tvalid`` flop so that it loads its own output, and must
        report it.
    * - flat timing
-     - The top's netlist with the lanes' netlists and parasitics, timed flat
-       at the slow and fast corners in both modes, against the lanes'
-       abstract timing.
+     - ``make hier-timing``: the top's final netlist with the lane's, each
+       lane instance with the lane's parasitics, timed flat at every corner
+       in both modes. Setup and hold slack, the slack into and out of each
+       lane, and the clock insertion delay and skew over all registers
+       (at most 60 ps at SS) are judged, and every driver left without
+       parasitics must load nothing. ``make hier-check-fault`` feeds the
+       judging script spoiled summaries.
    * - floorplan check
      - In CI, the placed design and the flow settings against the plan:
        utilization, keep-outs, pin sides, the 94% rule for west and east

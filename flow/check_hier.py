@@ -18,7 +18,8 @@ def parse_bound(text):
 
 
 def expected_keys(clocks, lane_clocks, lanes):
-    keys = ["setup_wns_ps", "setup_tns_ps", "hold_wns_ps", "hold_tns_ps", "unannotated_drivers"]
+    keys = ["setup_wns_ps", "setup_tns_ps", "hold_wns_ps", "hold_tns_ps", "unannotated_drivers",
+            "unannotated_loaded_drivers"]
     for lane in lanes:
         for side in ("in", "out"):
             for check in ("setup", "hold"):
@@ -59,6 +60,8 @@ def check_session(path, mode, corner, args, faults):
     for key, value in figures.items():
         if key.endswith(("_setup_ps", "_hold_ps", "_wns_ps", "_tns_ps")) and value < 0:
             faults.append(f"{mode} {corner}: {key} {value:.1f} ps")
+    if figures.get("unannotated_loaded_drivers", 0) > 0:
+        faults.append(f"{mode} {corner}: {figures['unannotated_loaded_drivers']:.0f} drivers with loads have no parasitics")
     for clock, bound_corner, bound in args.max_skew:
         if bound_corner not in (None, corner):
             continue

@@ -70,6 +70,33 @@ if {![regexp {Found (\d+) unannotated drivers} $annotation -> unannotated]} {
 }
 figure unannotated_drivers $unannotated %d
 
+# An unannotated driver must load nothing, as an unused adder output or
+# address bit does. One with a load has lost its wires from a SPEF.
+set loaded_unannotated 0
+with_output_to_variable unannotated_list {report_parasitic_annotation -report_unannotated}
+foreach line [lrange [split $unannotated_list "\n"] 1 end] {
+  set name [string trim $line]
+  if {$name eq ""} {
+    continue
+  }
+  set pin [get_pins -quiet $name]
+  if {[llength $pin]} {
+    set net [get_nets -quiet -of_objects $pin]
+  } else {
+    set net [get_nets -quiet -of_objects [get_ports $name]]
+  }
+  if {![llength $net]} {
+    continue
+  }
+  set loads [concat [get_pins -quiet -of_objects $net -filter "direction == input"] \
+    [get_ports -quiet -of_objects $net -filter "direction == output"]]
+  if {[llength $loads]} {
+    incr loaded_unannotated
+    puts "hier timing: $name drives [llength $loads] loads without parasitics"
+  }
+}
+figure unannotated_loaded_drivers $loaded_unannotated %d
+
 # paths into and out of each lane
 file delete $out/boundary.rpt
 foreach lane $lanes {

@@ -64,7 +64,8 @@ hier-top-estimate:
 
 # The check itself, on copies of the func SS summary. The base copy has every
 # slack made positive and must pass. One copy with a lane's boundary slack made
-# negative and one without the skew of clk must each fail, for that alone.
+# negative, one without the skew of clk and one with two loaded drivers
+# lacking parasitics must each fail, for that alone.
 HIER_FAULT_OUT := $(HIER_OUT)/check_fault
 hier_fault_check = python3 flow/check_hier.py $(HIER_FAULT_OUT)/$(1) --modes func --corners ss --max-skew clk:ss=100000 \
   > $(HIER_FAULT_OUT)/$(1).log
@@ -72,19 +73,24 @@ hier_fault_check = python3 flow/check_hier.py $(HIER_FAULT_OUT)/$(1) --modes fun
 hier-check-fault:
 	@test -f $(HIER_OUT)/func_ss/summary.txt || { echo "hier-check-fault: no summary in $(HIER_OUT); run hier-timing first"; exit 1; }
 	@rm -rf $(HIER_FAULT_OUT)
-	@mkdir -p $(HIER_FAULT_OUT)/base/func_ss $(HIER_FAULT_OUT)/negative/func_ss $(HIER_FAULT_OUT)/missing/func_ss
+	@mkdir -p $(HIER_FAULT_OUT)/base/func_ss $(HIER_FAULT_OUT)/negative/func_ss $(HIER_FAULT_OUT)/missing/func_ss \
+	  $(HIER_FAULT_OUT)/unannotated/func_ss
 	@sed -E 's/ -([0-9.]+)$$/ \1/' $(HIER_OUT)/func_ss/summary.txt > $(HIER_FAULT_OUT)/base/func_ss/summary.txt
 	@sed -E 's/^(u_lane2_out_setup_ps) .*/\1 -12.5/' $(HIER_FAULT_OUT)/base/func_ss/summary.txt > $(HIER_FAULT_OUT)/negative/func_ss/summary.txt
 	@sed -E '/^clk_skew_ps /d' $(HIER_FAULT_OUT)/base/func_ss/summary.txt > $(HIER_FAULT_OUT)/missing/func_ss/summary.txt
+	@sed -E 's/^(unannotated_loaded_drivers) .*/\1 2/' $(HIER_FAULT_OUT)/base/func_ss/summary.txt > $(HIER_FAULT_OUT)/unannotated/func_ss/summary.txt
 	@$(call hier_fault_check,base) || { cat $(HIER_FAULT_OUT)/base.log; echo "hier-check-fault: the base summary failed"; exit 1; }
 	@! $(call hier_fault_check,negative) || { echo "hier-check-fault: the negative slack passed"; exit 1; }
 	@! $(call hier_fault_check,missing) || { echo "hier-check-fault: the missing skew passed"; exit 1; }
-	@grep '^FAIL' $(HIER_FAULT_OUT)/negative.log $(HIER_FAULT_OUT)/missing.log
+	@! $(call hier_fault_check,unannotated) || { echo "hier-check-fault: the unannotated loads passed"; exit 1; }
+	@grep '^FAIL' $(HIER_FAULT_OUT)/negative.log $(HIER_FAULT_OUT)/missing.log $(HIER_FAULT_OUT)/unannotated.log
 	@[ "$$(grep '^FAIL' $(HIER_FAULT_OUT)/negative.log)" = "FAIL func ss: u_lane2_out_setup_ps -12.5 ps" ] \
 	  || { echo "hier-check-fault: the negative summary did not fail on its slack alone"; exit 1; }
 	@[ "$$(grep '^FAIL' $(HIER_FAULT_OUT)/missing.log)" = "FAIL $(HIER_FAULT_OUT)/missing/func_ss/summary.txt: clk_skew_ps missing" ] \
 	  || { echo "hier-check-fault: the missing summary did not fail on its skew alone"; exit 1; }
-	@echo "hier-check-fault: both bad summaries fail as they should"
+	@[ "$$(grep '^FAIL' $(HIER_FAULT_OUT)/unannotated.log)" = "FAIL func ss: 2 drivers with loads have no parasitics" ] \
+	  || { echo "hier-check-fault: the unannotated summary did not fail on its loads alone"; exit 1; }
+	@echo "hier-check-fault: every bad summary fails as it should"
 
 .PHONY: hier-sessions hier-timing hier-top-estimate hier-check-fault
 
