@@ -26,6 +26,12 @@ route-top-b:
 gds-top-b:
 	$(call top_b,gds-top)
 
+# scan chains and SLVT share of revision B's final netlist, with checks folders of its own
+scan-sim-final-b:
+	$(call top_b,scan-sim-final CHECKS_DIR=$(CHECKS_DIR)/revision_b)
+slvt-final-b:
+	$(call top_b,slvt-final)
+
 # feed points of the bumps on revision B's outline
 bumps-b:
 	python3 flow/bumps.py $(TOP_B_OUT)/final.def signoff/dlbp_top_b_bumps.toml \
@@ -58,4 +64,4 @@ check-revisions-faults:
 	done
 	@echo "check-revisions-faults: the good pair passed and every fault failed"
 
-.PHONY: place-top-b groute-top-b route-top-b gds-top-b bumps-b check-revisions check-revisions-faults
+.PHONY: place-top-b groute-top-b route-top-b gds-top-b scan-sim-final-b slvt-final-b bumps-b check-revisions check-revisions-faults

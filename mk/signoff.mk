@@ -45,10 +45,10 @@ slvt-final: $(LANE_OUT)/final.odb $(TOP_OUT)/final.odb
 	done
 
 # Every part runs even when an earlier one fails, and the target fails at the
-# end if any did; the whole-hierarchy timing reads the sign-off command's own
-# netlists and parasitics.
-SIGNOFF_PARTS := signoff-lane signoff-top signoff-top-b check-revisions check-floorplan scan-sim-final slvt-final xcheck \
-  xcheck-final xcheck-final-b xcheck-final-fault
+# end if any did; the whole-hierarchy timing of each revision reads the
+# sign-off command's own netlists and parasitics.
+SIGNOFF_PARTS := signoff-lane signoff-top signoff-top-b check-revisions check-floorplan scan-sim-final scan-sim-final-b \
+  slvt-final slvt-final-b xcheck xcheck-final xcheck-final-b xcheck-final-fault
 signoff:
 	@failed=""; \
 	for part in $(SIGNOFF_PARTS); do \
@@ -56,6 +56,8 @@ signoff:
 	done; \
 	$(MAKE) --no-print-directory hier-timing HIER_LANE_SIGNOFF=$(SIGNOFF_OUT)/lane_whole HIER_TOP_SIGNOFF=$(SIGNOFF_OUT)/top_whole \
 	  || failed="$$failed hier-timing"; \
+	$(MAKE) --no-print-directory hier-timing HIER_OUT=$(FLOW_OUT)/hier_timing_b HIER_LANE_SIGNOFF=$(SIGNOFF_OUT)/lane_whole \
+	  HIER_TOP_SIGNOFF=$(SIGNOFF_OUT)/top_b_whole || failed="$$failed hier-timing-b"; \
 	if [ -n "$$failed" ]; then echo "make signoff: failed:$$failed"; exit 1; fi; \
 	echo "make signoff: every level and check passed"
 
