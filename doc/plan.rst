@@ -733,6 +733,15 @@ to the new edge at its x position. The floorplan stops if a lane, a macro or
 a side pin would lie above the new core. With ``TOP_REVISION=A`` the script
 writes the same floorplan as before the option existed.
 
+Revision B's placement does not stitch its own chains. It takes revision A's
+chain file (``scan_chains.txt`` of revision A's build folder), and stops if
+that file lists other flops, other clocks, other chain counts or scan ports
+that are not free. The chains that test programs were written for then stay
+the same, and the two netlists differ only in what placement and routing
+change: buffers, sizes, copies of gates and the cones of logic that the
+timing repair rebuilds. The lanes and most of the top keep
+their places, so revision A's order by location still suits revision B.
+
 ``make check-revisions`` holds the two final layouts to the rules below.
 
 ============================= ===============================================
@@ -757,4 +766,8 @@ with one fault, and fails unless each of them fails the check.
 Revision B is signed off with the same locked limits as revision A. Its
 configuration shares every setting of revision A's but the layout folder and
 the bump feed points, which ``make bumps-b`` writes from revision B's final
-DEF because the bump rows follow the die height.
+DEF because the bump rows follow the die height. Its ``[frozen]`` table
+starts from revision A's final DEF and keeps the ports, the north pins'
+order and the logic, where only sizes, buffers, inverter pairs, cloned gates
+and swaps of like pins may differ. The logic keeps only if neither revision
+rebuilds cones of logic in its timing repair.

@@ -11,4 +11,5 @@ foreach lef [split [string trim [expr {[info exists ::env(BLOCK_LEFS)] ? $::env(
 }
 read_def $::env(PICTURE_DEF)
 
-save_image -width 1600 $::env(PICTURE)
+set width [expr {[info exists ::env(PICTURE_WIDTH)] ? $::env(PICTURE_WIDTH) : 1600}]
+save_image -width $width $::env(PICTURE)
