@@ -11,7 +11,6 @@ foreach corner $::env(CORNERS) {
 }
 
 read_db $::env(PLACE_DB)
-source_tool_hook top_logic
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 read_sdc $::env(SDC)
