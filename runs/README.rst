@@ -411,3 +411,63 @@ the SRAMs rest on their typical-only views and are estimates.
      - V0.M1.AUX.3 1
      - 148,077
      - `Sign-off of both revisions <16_revision_signoff.rst>`_
+   * - B8
+     - top, revision B
+     - revision B with revision A's scan chains (flow of 168447b, 7 threads): route, two ECO rounds, final layout and GDS; frozen logic against A7: 2,161 changes
+     - +7.9
+     - 0
+     - +14.2 (FF)
+     - 0 tracks at route start
+     - 0 router violations
+     - 148,077
+     - `Revision B's frozen netlist <17_frozen_netlist.rst>`_
+   * - A8
+     - top, revision A
+     - trial: revision A with the synthesized logic kept in every repair, to the final layout; not kept
+     - +14.3
+     - 0
+     - +15.0 (FF)
+     - 0 tracks at route start
+     - 0 router violations
+     - 157,595
+     - `Revision B's frozen netlist <17_frozen_netlist.rst>`_
+   * - B9
+     - top, revision B
+     - trial: revision B with the logic kept and A8's chains; frozen logic against A8: 0 changes; not kept
+     - -23.0
+     - -421.9 (last ECO round)
+     - +0.6 (FF)
+     - 0 tracks at route start
+     - 0 router violations
+     - 148,077
+     - `Revision B's frozen netlist <17_frozen_netlist.rst>`_
+   * - S10
+     - top, revision B
+     - whole sign-off of B8 with --record, against A7: SIGNOFF OPEN
+     - +9.0
+     - 0
+     - +13.9
+     - 0 tracks at route start
+     - V0.M1.AUX.3 1
+     - 148,077
+     - `Revision B's frozen netlist <17_frozen_netlist.rst>`_
+   * - H8
+     - both
+     - flat timing of the hierarchy on B8 and the final lane from S10's netlist and parasitics; skew over all registers 80.8 ps at SS, against 60
+     - +14.4
+     - 0
+     - +9.6 (FF)
+     - n/a
+     - n/a
+     - 148,077
+     - `Revision B's frozen netlist <17_frozen_netlist.rst>`_
+   * - A7r
+     - top, revision A
+     - A7 built again from the synthesized netlist with the flow of this record: every DEF, the final netlist and the GDS byte for byte equal to A7's
+     - +16.6
+     - 0
+     - +14.8 (FF)
+     - 0 tracks at route start
+     - 0 router violations
+     - 157,595
+     - `Revision B's frozen netlist <17_frozen_netlist.rst>`_
