@@ -85,10 +85,15 @@ between revisions:
 * the four lane partitions, byte-identical in GDS and at the same places
 * the coordinates of every west, east and south pin
 * the order and spacing of the north pins, which move down with the edge
-* the netlist of the top, which is frozen, and every signed-off limit.
+* the synthesized netlist of the top and its scan chains, flop by flop, so
+  that test patterns written for revision A shift the same way in revision B
+* every signed-off limit.
 
 The top is placed and routed again, so its internal timing, its parasitics
-and its timing models change, and each revision has its own.
+and its timing models change, and each revision has its own. The two final
+netlists differ in buffers, sizes and the cones of logic that the timing
+repair rebuilt. Each passed sign-off's equivalence checks against the RTL
+(runs S8 and S10).
 
 Hand-off views
 --------------

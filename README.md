@@ -33,43 +33,43 @@ The design is not signed off.
 
 | target | specification | measured | run |
 |---|---|---|---|
-| clock, functional mode | 1.000 ns at SS, 30 ps setup and 10 ps hold uncertainty | lane +18.5 ps, top +14.0 ps (revision A) | S4, S8 |
-| hold | no negative slack at any corner | lane +9.7 ps, top +13.1 ps (revision A) | S4, S8 |
-| flat timing of the hierarchy | setup and hold met | met at every corner and mode (+18.8 ps, +10.6 ps); skew over all registers 70.6 ps against the project's 60 ps (open) | H7 |
+| clock, functional mode | 1.000 ns at SS, 30 ps setup and 10 ps hold uncertainty | lane +18.5 ps, top +14.0 ps (revision A) and +9.0 ps (revision B) | S4, S8, S10 |
+| hold | no negative slack at any corner | lane +9.7 ps, top +13.1 ps (revision A) and +13.9 ps (revision B) | S4, S8, S10 |
+| flat timing of the hierarchy | setup and hold met | met at every corner and mode (A +18.8 ps and +10.6 ps, B +14.4 ps and +9.6 ps); skew over all registers 70.6 ps (A) and 80.8 ps (B) against the project's 60 ps (open) | H7, H8 |
 | sustained throughput | 256 bits a cycle (`bench_peak_bits_per_cycle`) | 256 | bench run `workload`, S8 |
 | payload bound with short beats | 98% of the bound in the `partial` run | 155.6 of 249.5 bits a cycle (open) | bench run `partial` |
 | lane size | about 26,000 cells, sign-off ceiling 78,000 | 31,581 synthesized (4 cache entries) | S4 |
-| top size | about 19,000 cells of its own, sign-off ceiling 57,000 | 38,286 synthesized; 78,705 placed with 26,941 hold buffers (A), 82,348 (B) | S8, A7, B7 |
+| top size | about 19,000 cells of its own, sign-off ceiling 57,000 | 38,286 synthesized; 78,705 placed with 26,941 hold buffers (A), 84,322 with 28,778 (B) | S8, A7, B8 |
 | partition utilization | 52% | 52.4% after placement | L7 |
-| die outline | about 3:1, from 52% partition utilization | revision A 677.916 x 232.470 um (157,595.1 um2, 2.92:1), revision B 677.916 x 218.430 um (148,077.2 um2, 3.10:1) | A7, B7 |
-| channels between lanes | at most 12 um | 10.6 to 11.1 um | A7, B7 |
-| west and east pins | below 94% of the die height | met (floorplan check) | A7, B7 |
-| SLVT share | at most 32% a level | lane 1.0%, top 4.2% (A) and 9.4% (B) of the final netlists' cells | E2, A7, B7 |
+| die outline | about 3:1, from 52% partition utilization | revision A 677.916 x 232.470 um (157,595.1 um2, 2.92:1), revision B 677.916 x 218.430 um (148,077.2 um2, 3.10:1) | A7, B8 |
+| channels between lanes | at most 12 um | 10.6 to 11.1 um | A7, B8 |
+| west and east pins | below 94% of the die height | met (floorplan check) | A7, B8 |
+| SLVT share | at most 32% a level | lane 1.0%, top 4.2% (A) and 8.7% (B) of the final netlists' cells | E2, A7, B8 |
 | pass-through latency | exactly two cycles | two cycles in every bench run | bench |
-| power | no limit | lane 88.96 mW, top with its lanes 435.9 mW (estimates) | S4, S8 |
-| static IR drop | 0.75% lane, 1.75% top | lane 0.43%; top 6.37% VDD and 6.78% VSS (open) | S6, S8 |
-| DRC | the kit's deck, no class beyond a stock block's | lane passed; top one V0.M1.AUX.3 marker (open), and the same pattern unseen inside the lane | S6, S8 |
-| slew, load, port buffers | Liberty's limits, a buffer at each port | passed at both levels | S6, S8 |
-| clock-pin slew | 60 ps at TT | passed at both levels; port register skew within 50 ps | S6, S8 |
-| routing | no router violation | 0 at both levels and in both revisions | S6, S8, B7 |
-| LVS | sign-off | passed at both levels | S6, S8 |
+| power | no limit | lane 88.96 mW, top with its lanes 435.9 mW (A) and 442.0 mW (B) (estimates) | S4, S8, S10 |
+| static IR drop | 0.75% lane, 1.75% top | lane 0.43%; top 6.37% VDD and 6.78% VSS (A), 6.47% and 8.43% (B) (open) | S6, S8, S10 |
+| DRC | the kit's deck, no class beyond a stock block's | lane passed; top one V0.M1.AUX.3 marker in each revision (open), and the same pattern unseen inside the lane | S6, S8, S10 |
+| slew, load, port buffers | Liberty's limits, a buffer at each port | passed at both levels and in both revisions | S6, S8, S10 |
+| clock-pin slew | 60 ps at TT | passed at both levels and in both revisions; port register skew within 50 ps | S6, S8, S10 |
+| routing | no router violation | 0 at both levels and in both revisions | S6, S8, S10 |
+| LVS | sign-off | passed at both levels and in both revisions | S6, S8, S10 |
 | reserved M6 band over the lanes | broadcast and context push without overflow | 55% to 72% of the band's tracks used, no overflow | G3 |
-| outline change (revision B) | north strip 6% of the height, partitions and side pins unchanged | routed clean; `make check-revisions` passes (lane GDS byte-identical, no side pin moved, north pins in order) | B7 |
-| revision B sign-off | the same limits as revision A | setup +7.9 ps, hold +14.4 ps, 440.9 mW; IR drop 6.43% VDD and 9.08% VSS and one V0.M1.AUX.3 marker (open) | S9 |
+| outline change (revision B) | north strip 6% of the height, partitions and side pins unchanged | routed clean; `make check-revisions` passes (lane GDS byte-identical, no side pin moved, north pins in order) | B8 |
+| revision B sign-off | the same limits as revision A, and its netlist frozen | SIGNOFF OPEN; ports and north pin order as revision A's, scan chains the same; logic beside 2,161 registers differs where the timing repair rebuilt cones (open) | S10 |
 
 ## Status
 
 Both levels and both revisions of the top reach GDS from a clean checkout
 with `make`, with the four lane instances in each top's GDS as byte-for-byte
 copies of the lane's own records. The lane and both revisions of the top
-have been through a whole sign-off in both modes: the lane ends SIGNOFF OPEN
-(S6), and revision A ends SIGNOFF OPEN (S8, runs/16_revision_signoff.rst)
-on the IR drop, one DRC marker, the partial run and the lane's own verdict.
-Revision B's whole sign-off (S9) failed on the same items, because the
-pending list held rows for revision A's name alone; rows for revision B
-were added after it, and the run was not repeated.
+have been through a whole sign-off in both modes, and each ends SIGNOFF
+OPEN: the lane (S6) on the partial run, revision A (S8,
+runs/16_revision_signoff.rst) and revision B (S10,
+runs/17_frozen_netlist.rst) on the IR drop, one DRC marker, the partial run
+and the lane's own verdict, and revision B also on its frozen logic.
 `make handoff` writes both revisions' sets.
-Coverage and mutants run in CI at both levels.
+CI runs sign-off's coverage and mutant checks at both levels; both stay
+open while the partial run fails.
 Closed: the trial netlist's placement targets at both levels, the flow to
 GDS with scan, clock trees and routing, the lane's layout checks, flat
 timing of the hierarchy, RTL freeze and the outlines, the outline change
@@ -82,17 +82,25 @@ with both revisions routed and compared. Open, each with its figure in
   bound with two slots a lane (Verification, section Known misses).
   Because one run fails, sign-off's mutant, coverage and gate-level checks
   cannot finish, at either level.
-- The top's IR drop, 6.37% and 6.78% against 1.75%. Sign-off draws each
+- The top's IR drop, 6.37% and 6.78% (revision A) and 6.47% and 8.43%
+  (revision B) against 1.75%. Sign-off draws each
   lane's current at the middle of each of its 0.12 um M5 straps and each
   SRAM's at its centre, and a stack beside the middle of such a strap
   still leaves about 5% (runs/13_top_grid.rst). Four grids have missed it.
-- One V0.M1.AUX.3 marker a run in the top. The router reaches a pin at a
+- One V0.M1.AUX.3 marker a run in each revision of the top. The router reaches a pin at a
   cell's gate contact between two M2 tracks and runs M1 both ways, so that
   the M1 encloses the contact. The same pattern sits inside the lane, in all
   four instances, where neither level's sampled DRC windows read it. A
   scripted reroute was tried and not kept (runs/15_pin_access.rst).
 - The top's clock tree meets hold only with about 27,000 hold buffers, and
-  the skew over the hierarchy is 70.6 ps against the project's 60 ps.
+  the skew over the hierarchy is 70.6 ps (revision A) and 80.8 ps
+  (revision B) against the project's 60 ps.
+- Revision B's frozen logic. It keeps revision A's ports, north pin order
+  and scan chains, but the timing repair rebuilds cones of logic in each
+  revision on its own, so the logic beside 2,161 registers differs from
+  revision A's. With both revisions keeping their logic the check passed,
+  but revision B then missed setup by 23.0 ps on hold-padded pass-through
+  inputs (run B9), so that setting is not in the flow.
 - For Qm 6 two codeblocks above E = 30,720 follow each other with a gap
   (review finding Q6).
 - The lane's front unit bench starves its select stage in Verilator for
@@ -104,10 +112,12 @@ outline left it, its detailed route stopped at 158 and 532 markers over lane
 the cut, so revision A grew by 14.04 um (runs/14_revision_b.rst).
 
 The figures above come from commit d7ffbb7's RTL. The lane's come from the
-flow of commit 3461ac5 (runs S4 and S6). The top's come from runs A7 and
-B7, made with the flow of commit 6914938, and their sign-offs S8 and S9.
-Later commits change only the floorplan check, the sign-off and CI targets
-and documents, none of which a layout stage reads.
+flow of commit 3461ac5 (runs S4 and S6). Revision A's come from run A7,
+made with the flow of commit 6914938, and its sign-off S8; the flow of
+commit 168447b builds A7 again byte for byte (run A7r). Revision B's come
+from run B8, made with the flow of commit 168447b, and its sign-off S10.
+Later commits change checks, records and documents, and no layout stage
+reads them.
 
 ## Building
 
