@@ -68,6 +68,11 @@ the hold repair at FF had added, against a 15 ps earlier capture clock::
        0.4 1692.7 v u_pt_stage1.q[285]$_DFF_P_/D (SDFHx4_ASAP7_75t_SL)
      -23.0   slack (VIOLATED)
 
+This padding is not B9's alone. A count of the hold buffers in front of
+each of the 512 first-stage pass-through flops, made outside the tree on
+the final netlists, gives 3,667 in A7, 3,531 in B8, 3,621 in A8 and 4,040
+in B9, mostly seven or eight a flop.
+
 The setting was therefore taken out of the flow again (commits 4d85a92 and
 38c1e38), and revision A stays A7 and revision B stays B8. The frozen logic
 item stays open in ``signoff/pending`` with this cause. Keeping the logic in
