@@ -71,7 +71,15 @@ the hold repair at FF had added, against a 15 ps earlier capture clock::
 This padding is not B9's alone. A count of the hold buffers in front of
 each of the 512 first-stage pass-through flops, made outside the tree on
 the final netlists, gives 3,667 in A7, 3,531 in B8, 3,621 in A8 and 4,040
-in B9, mostly seven or eight a flop.
+in B9, mostly seven or eight a flop. S10's own path reports show why. The
+port delays count from a reference pin at the mean clock arrival, and the
+first-stage flops in the west column move against it from corner to
+corner: at FF ``u_pt_stage1.q[270]`` is clocked 87 ps after the reference
+(433 ps against 346 ps), so hold repair adds seven buffers, while at SS
+``u_pt_stage1.q[496]`` is clocked 67 ps before it (666 ps against 734 ps),
+where those buffers cost 290 ps and leave 9 ps of setup slack. A clock
+path to the west column that tracks the mean over the corners is the next
+fix, before the logic setting is tried again.
 
 The setting was therefore taken out of the flow again (commits 4d85a92 and
 38c1e38), and revision A stays A7 and revision B stays B8. The frozen logic
