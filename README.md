@@ -138,12 +138,14 @@ sign-off command `signoff`, which judges every level and must be on the path.
 | `make groute-lane`, `make route-lane`, `make route-fix-lane`, `make check-route-fix-lane` | the lane's clock tree, hold repair, global and detailed route, the scripted repair of router markers, and the check of the routed lane |
 | `make groute-top`, `make lane-tree-views` | the top's clock trees and global route, and lane views that count the lane's tree |
 | `make early-lane`, `make early-top` | sign-off's checks of constraints and taps before routing |
-| `make xcheck` | four-state simulation: no control output unknown after reset |
+| `make xcheck`, `make xcheck-final`, `make xcheck-final-b`, `make xcheck-final-fault` | four-state simulation of the RTL and of each final netlist: no control output unknown after reset; the fault target spoils one flop and must fail |
 | `make scan-sim-lane`, `make scan-sim-top` | a pattern shifted through every scan chain of the placed netlists |
 | `make pictures` | layout pictures of the placed levels |
 | `make eco-lane`, `make final-lane`, `make gds-lane`, `make lane-final-views` | the scripted ECO on the routed lane, its final layout, GDS, abstract and timing views |
 | `make route-top`, `make eco-top`, `make final-top`, `make gds-top` | the top's hold repair and detailed route, its two ECO rounds, final layout and GDS with the lanes' GDS |
 | `make hier-timing` | flat timing, clock insertion delay and skew of the whole hierarchy at every corner and mode |
+| `make gds-top-b`, `make check-revisions` | revision B of the top from the frozen netlist with revision A's scan chains, and the compare of both revisions' final layouts |
+| `make scan-sim-final-b`, `make slvt-final-b` | the scan shift and SLVT share of revision B's final netlist |
 | `make handoff` | the hand-off views and set of the lane and of the top in `TOP_OUT` (revision `TOP_REVISION`), with pin maps and checksums; it stops when a file is missing |
 | `make signoff` | the whole sign-off of each level, then the project's own checks; fails at the end if any failed |
 
