@@ -194,7 +194,10 @@ Every run checks the following:
 
 The lane front, the lane back and parts of the top also have unit
 testbenches in ``tests/unit/``. The lane front's sends one codeblock ahead
-of its push (case "codeblock before its push").
+of its push (case "codeblock before its push"). ``make unit`` builds each of
+them in Verilator and runs it from seeds 1 to 12, outside CI. A run passes
+when it exits cleanly, prints PASS and reports no error. Every run passes
+but two of the lane front's (Known misses).
 
 Project scripts
 ---------------
@@ -319,6 +322,14 @@ considered. None is adopted.
      - 243
      - 97.4%
      - both of the two above
+
+The lane front's unit testbench fails from seeds 7 and 10. Its data and
+write-backs check clean, but the select stage idles inside codeblocks at
+full output ready, 68 cycles from seed 7 and 108 from seed 10, in contexts
+whose Ncb is only 67 to 211 bits with a large E. The cause has not been
+traced in the RTL. A likely one is that each segment of the walk reads its
+buffer word again, so a circular buffer of one or two words needs more than
+one read for most output words.
 
 No run reaches the case in which a codeblock arrives while its context is
 being recalled in the background, so that wait is covered by the protocol

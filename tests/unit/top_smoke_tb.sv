@@ -146,7 +146,7 @@ module top_smoke_tb #(
 
   always @(posedge clk) begin
     if ($test$plusargs("trace_assign") && u_dut.u_scheduler.apply_go && !u_dut.u_scheduler.op_apb
-        && u_dut.u_scheduler.action_q inside {u_dut.u_scheduler.ACT_MISS, u_dut.u_scheduler.ACT_RECALL}) begin
+        && u_dut.u_scheduler.action_q.name() inside {"ACT_MISS", "ACT_RECALL"}) begin
       $display("%t %s context %0d lane %0d", $time, u_dut.u_scheduler.action_q.name(), u_dut.u_scheduler.op_ctx,
                u_dut.u_scheduler.action_lane_q);
     end

@@ -103,8 +103,10 @@ with both revisions routed and compared. Open, each with its figure in
   inputs (run B9), so that setting is not in the flow.
 - For Qm 6 two codeblocks above E = 30,720 follow each other with a gap
   (review finding Q6).
-- The lane's front unit bench starves its select stage in Verilator for
-  seeds 7 and 10, where Ncb is only 67 to 211 bits and E is large.
+- The lane's front unit bench (`make unit`) starves its select stage in
+  Verilator for seeds 7 and 10, where Ncb is only 67 to 211 bits and E is
+  large; the cause has not been traced (Verification, section Known
+  misses).
 
 Revision B needed a taller north strip. With the 7.02 um that the first
 outline left it, its detailed route stopped at 158 and 532 markers over lane
@@ -130,6 +132,7 @@ sign-off command `signoff`, which judges every level and must be on the path.
 | `make vectors`, `make vectors-check` | the reference model's test vectors |
 | `make model` | the two Murphi models of the ownership protocol and the lane pipeline (needs rumur; outside CI) |
 | `make bench` | the twelve testbench runs in Verilator |
+| `make unit` | the unit testbenches of the lane's and the top's parts, each from seeds 1 to 12 (outside CI) |
 | `make synth-lane`, `make synth-top` | synthesis of each level |
 | `make equiv-lane`, `make equiv-top` | equivalence of each synthesized netlist with the RTL |
 | `make equiv-lane-placed` | equivalence of the placed lane, scan chains and repair buffers included, with the RTL |
