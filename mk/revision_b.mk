@@ -17,6 +17,9 @@ top_b = $(MAKE) --no-print-directory TOP_REVISION=B TOP_OUT=$(TOP_B_OUT) TOP_ROU
   TOP_THREADS=$(TOP_B_THREADS) GROUTE_THREADS=$(TOP_B_THREADS) TOP_ROUTE_THREADS=$(TOP_B_THREADS) \
   TOP_ROUTE_CALLS=$(TOP_B_ROUTE_CALLS) TOP_CHAIN_ORDER=$(REVISION_A_OUT)/scan_chains.txt $(1)
 
+# revision B stitches revision A's scan chains, so revision A is placed first
+place-top-b groute-top-b route-top-b gds-top-b: $(REVISION_A_OUT)/place.odb
+
 place-top-b:
 	$(call top_b,place-top)
 groute-top-b:
