@@ -325,11 +325,11 @@ considered. None is adopted.
 
 The lane front's unit testbench fails from seeds 7 and 10. Its data and
 write-backs check clean, but the select stage idles inside codeblocks at
-full output ready, 68 cycles from seed 7 and 108 from seed 10, in contexts
-whose Ncb is only 67 to 211 bits with a large E. The cause has not been
-traced in the RTL. A likely one is that each segment of the walk reads its
-buffer word again, so a circular buffer of one or two words needs more than
-one read for most output words.
+full output ready, 68 cycles from seed 7 and 108 from seed 10, each time in
+one context whose Ncb is 67 or 72 bits, with E above 31,000. Such a
+circular buffer lies in a single buffer word, so every read yields only
+Ncb bits and the reader must read in almost every cycle. The cause has not
+been traced further in the RTL.
 
 No run reaches the case in which a codeblock arrives while its context is
 being recalled in the background, so that wait is covered by the protocol

@@ -104,9 +104,9 @@ with both revisions routed and compared. Open, each with its figure in
 - For Qm 6 two codeblocks above E = 30,720 follow each other with a gap
   (review finding Q6).
 - The lane's front unit bench (`make unit`) starves its select stage in
-  Verilator for seeds 7 and 10, where Ncb is only 67 to 211 bits and E is
-  large; the cause has not been traced (Verification, section Known
-  misses).
+  Verilator for seeds 7 and 10, in contexts whose Ncb is 67 or 72 bits and
+  whose E is large; the cause has not been traced (Verification, section
+  Known misses).
 
 Revision B needed a taller north strip. With the 7.02 um that the first
 outline left it, its detailed route stopped at 158 and 532 markers over lane
