@@ -83,13 +83,13 @@ with both revisions routed and compared. Open, each with its figure in
   Because one run fails, sign-off's mutant, coverage and gate-level checks
   cannot finish, at either level.
 - The top's IR drop, 6.37% and 6.78% (revision A) and 6.47% and 8.43%
-  (revision B) against 1.75%. Sign-off draws each
-  lane's current at the middle of each of its 0.12 um M5 straps and each
-  SRAM's at its centre, and a stack beside the middle of such a strap
-  still leaves about 5% (runs/13_top_grid.rst). Four grids have missed it.
-- One V0.M1.AUX.3 marker a run in each revision of the top. The router reaches a pin at a
-  cell's gate contact between two M2 tracks and runs M1 both ways, so that
-  the M1 encloses the contact. The same pattern sits inside the lane, in all
+  (revision B) against 1.75%. Sign-off draws each lane's current at the
+  middle of each of its 0.12 um M5 straps and each SRAM's at its centre,
+  and a stack beside the middle of such a strap still leaves about 5%
+  (runs/13_top_grid.rst). Four grids have missed it.
+- One V0.M1.AUX.3 marker a run in each revision of the top. The router
+  reaches a pin at a cell's gate contact between two M2 tracks and runs M1
+  both ways, so that the M1 encloses the contact. The same pattern sits inside the lane, in all
   four instances, where neither level's sampled DRC windows read it. A
   scripted reroute was tried and not kept (runs/15_pin_access.rst).
 - The top's clock tree meets hold only with about 27,000 hold buffers, and
