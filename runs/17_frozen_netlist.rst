@@ -77,9 +77,12 @@ first-stage flops in the west column move against it from corner to
 corner: at FF ``u_pt_stage1.q[270]`` is clocked 87 ps after the reference
 (433 ps against 346 ps), so hold repair adds seven buffers, while at SS
 ``u_pt_stage1.q[496]`` is clocked 67 ps before it (666 ps against 734 ps),
-where those buffers cost 290 ps and leave 9 ps of setup slack. A clock
-path to the west column that tracks the mean over the corners is the next
-fix, before the logic setting is tried again.
+where those buffers cost 290 ps and leave 9 ps of setup slack. The input slice's
+flops at the north pins are the same case: at A7's global route, before
+any hold repair, the 40 worst hold endpoints at FF are 21 input slice and
+19 first-stage pass-through flops, at -83 ps. Clock paths to the port
+flops that track the mean over the corners are the next fix, before the
+logic setting is tried again.
 
 The setting was therefore taken out of the flow again (commits 4d85a92 and
 38c1e38), and revision A stays A7 and revision B stays B8. The frozen logic
