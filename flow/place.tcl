@@ -10,6 +10,9 @@ read_sdc $::env(SDC)
 set sdc_messages [utl::teeStringEnd]
 source $platform/setRC.tcl
 source_tool_hook place
+if {[$block getName] eq "dlbp_top"} {
+  source_tool_hook top_logic
+}
 
 hold_pass_through
 global_placement -timing_driven {*}$::env(PLACE_OPTIONS) -density $::env(PLACE_DENSITY)

@@ -11,6 +11,7 @@ foreach corner $::env(CORNERS) {
 }
 
 read_db $::env(ROUTE_DB)
+source_tool_hook top_logic
 set db [ord::get_db]
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]

@@ -11,6 +11,7 @@ foreach corner $::env(CORNERS) {
 }
 
 read_db $::env(PLACE_DB)
+source_tool_hook top_logic
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 read_sdc $::env(SDC)

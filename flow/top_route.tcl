@@ -10,6 +10,7 @@ foreach corner $::env(CORNERS) {
 }
 
 read_db $::env(GROUTE_DB)
+source_tool_hook top_logic
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 set ::clock_tree_built 1

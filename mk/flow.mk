@@ -31,11 +31,13 @@ TOP_REVISION ?= A
 LANE_CORNERS := ss tt ff
 LANE_VIEWS := $(LANE_OUT)/dlbp_lane.lef $(patsubst %,$(LANE_OUT)/dlbp_lane_%.lib,$(LANE_CORNERS))
 
-# the detailed route's hook counts for that stage alone
+# the detailed route's hook counts for that stage alone, and the top's logic
+# hook for the top's stages alone
 LANE_ROUTE_HOOKS := $(wildcard tools/pnr_route.tcl)
+TOP_LOGIC_HOOKS := $(wildcard tools/pnr_top_logic.tcl)
 FLOW_COMMON := flow/kit.tcl flow/plan.py flow/facts.tcl flow/scan.tcl flow/scan_chains.py \
   flow/pass_through.tcl flow/vt_share.tcl flow/place_report.tcl flow/place_checks.tcl \
-  $(filter-out $(LANE_ROUTE_HOOKS),$(wildcard tools/pnr_*.tcl))
+  $(filter-out $(LANE_ROUTE_HOOKS) $(TOP_LOGIC_HOOKS),$(wildcard tools/pnr_*.tcl))
 PLACE_SETTINGS = $(MAX_WIRE_LENGTH) $(SLVT_MAX_PCT)
 
 flow_env = FLOW_DIR=$(CURDIR)/flow TOOLS_DIR=$(CURDIR)/tools PLATFORM_DIR=$(PLATFORM_DIR) \
@@ -152,7 +154,7 @@ $(TOP_OUT)/floorplan.odb: $(TOP_OUT)/floorplan.stamp
 TOP_CHAIN_ORDER ?=
 
 $(TOP_OUT)/place.stamp: FORCE $(TOP_OUT)/floorplan.odb $(TOP_CHAIN_ORDER)
-	$(call stamp,$(TOP_OUT)/floorplan.odb $(TOP_SDC) flow/place.tcl flow/scan_order.py $(FLOW_COMMON) $(TOP_CHAIN_ORDER),$(TOP_DENSITY) $(TOP_CHAINS) $(TOP_PLACE_OPTIONS) $(PLACE_SETTINGS))
+	$(call stamp,$(TOP_OUT)/floorplan.odb $(TOP_SDC) flow/place.tcl flow/scan_order.py $(FLOW_COMMON) $(TOP_LOGIC_HOOKS) $(TOP_CHAIN_ORDER),$(TOP_DENSITY) $(TOP_CHAINS) $(TOP_PLACE_OPTIONS) $(PLACE_SETTINGS))
 
 $(TOP_OUT)/place.odb: $(TOP_OUT)/place.stamp
 	$(call run_stage,$(TOP_OUT),place,SDC=$(abspath $(TOP_SDC)) PLACE_DENSITY=$(TOP_DENSITY) PLACE_OPTIONS='$(TOP_PLACE_OPTIONS)' SCAN_CHAINS='$(TOP_CHAINS)' SCAN_CHAIN_ORDER=$(abspath $(TOP_CHAIN_ORDER)) MAX_WIRE_LENGTH=$(MAX_WIRE_LENGTH) SLVT_MAX_PCT=$(SLVT_MAX_PCT) BLOCK_LEFS=$(abspath $(LANE_OUT)/dlbp_lane.lef) BLOCK_LIBS=$(abspath $(LANE_OUT)/dlbp_lane_ss.lib) THREADS=$(TOP_THREADS),place.odb)

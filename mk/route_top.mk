@@ -23,7 +23,7 @@ TOP_VIEW_CORNERS = $(subst SS,ss,$(subst TT,tt,$(subst FF,ff,$(TOP_ROUTE_CORNERS
 TOP_ROUTE_VIEWS = $(LANE_OUT)/dlbp_lane.lef $(patsubst %,$(LANE_VIEW_DIR)/dlbp_lane_%.lib,$(TOP_VIEW_CORNERS))
 
 $(TOP_ROUTE_OUT)/top_groute.stamp: FORCE $(TOP_OUT)/place.odb $(TOP_ROUTE_VIEWS)
-	$(call stamp,$(TOP_OUT)/place.odb $(TOP_SDC) $(TOP_ROUTE_VIEWS) flow/top_groute.tcl flow/top_nets.tcl flow/top_band.tcl $(FLOW_COMMON) $(TOP_ROUTE_HOOKS),$(TOP_ROUTE_SETTINGS))
+	$(call stamp,$(TOP_OUT)/place.odb $(TOP_SDC) $(TOP_ROUTE_VIEWS) flow/top_groute.tcl flow/top_nets.tcl flow/top_band.tcl $(FLOW_COMMON) $(TOP_ROUTE_HOOKS) $(TOP_LOGIC_HOOKS),$(TOP_ROUTE_SETTINGS))
 
 $(TOP_ROUTE_OUT)/top_groute.odb: $(TOP_ROUTE_OUT)/top_groute.stamp
 	$(call run_stage,$(TOP_ROUTE_OUT),top_groute,PLACE_DB=$(abspath $(TOP_OUT)/place.odb) SDC=$(abspath $(TOP_SDC)) ROUTE_LAYERS=$(TOP_ROUTE_LAYERS) \
@@ -84,7 +84,7 @@ TOP_ROUTE_CALLS ?= $(ROUTE_CALLS)
 TOP_DETAIL_SETTINGS = $(TOP_ROUTE_SETTINGS) $(TOP_HOLD_MARGIN) $(TOP_ROUTE_START_SLACK) $(TOP_ROUTE_START_OVERFLOW) $(ROUTE_END_ITER) $(TOP_ROUTE_CALLS) $(ROUTE_CALL_SECONDS)
 
 $(TOP_ROUTE_OUT)/top_route.stamp: FORCE $(TOP_ROUTE_OUT)/top_groute.odb
-	$(call stamp,$(TOP_ROUTE_OUT)/top_groute.odb $(TOP_SDC) $(TOP_ROUTE_VIEWS) flow/top_route.tcl flow/top_nets.tcl $(FLOW_COMMON) $(TOP_ROUTE_HOOKS) $(LANE_ROUTE_HOOKS),$(TOP_DETAIL_SETTINGS))
+	$(call stamp,$(TOP_ROUTE_OUT)/top_groute.odb $(TOP_SDC) $(TOP_ROUTE_VIEWS) flow/top_route.tcl flow/top_nets.tcl $(FLOW_COMMON) $(TOP_ROUTE_HOOKS) $(LANE_ROUTE_HOOKS) $(TOP_LOGIC_HOOKS),$(TOP_DETAIL_SETTINGS))
 
 $(TOP_ROUTE_OUT)/top_route.odb: $(TOP_ROUTE_OUT)/top_route.stamp
 	$(call run_stage,$(TOP_ROUTE_OUT),top_route,GROUTE_DB=$(abspath $(TOP_ROUTE_OUT)/top_groute.odb) SDC=$(abspath $(TOP_SDC)) \
@@ -128,7 +128,7 @@ TOP_ECO_SETTINGS = $(TOP_DETAIL_SETTINGS) $(TOP_ECO_HOLD_MARGIN) $(TOP_ECO_HOLD_
 # round $(1) reads stage $(2) and writes $(1)
 define top_eco_round
 $$(TOP_ROUTE_OUT)/$(1).stamp: FORCE $$(TOP_ROUTE_OUT)/$(2).odb $$(TOP_ECO_VIEWS)
-	$$(call stamp,$$(TOP_ROUTE_OUT)/$(2).odb $$(TOP_ROUTE_OUT)/$(2).spef $$(TOP_SDC) $$(TOP_ECO_VIEWS) flow/top_eco.tcl flow/top_nets.tcl flow/eco_steps.tcl $$(FLOW_COMMON) $$(TOP_ROUTE_HOOKS) $$(LANE_ROUTE_HOOKS),$$(TOP_ECO_SETTINGS))
+	$$(call stamp,$$(TOP_ROUTE_OUT)/$(2).odb $$(TOP_ROUTE_OUT)/$(2).spef $$(TOP_SDC) $$(TOP_ECO_VIEWS) flow/top_eco.tcl flow/top_nets.tcl flow/eco_steps.tcl $$(FLOW_COMMON) $$(TOP_ROUTE_HOOKS) $$(LANE_ROUTE_HOOKS) $$(TOP_LOGIC_HOOKS),$$(TOP_ECO_SETTINGS))
 
 $$(TOP_ROUTE_OUT)/$(1).odb: $$(TOP_ROUTE_OUT)/$(1).stamp
 	$$(call run_stage,$$(TOP_ROUTE_OUT),top_eco,ECO_NAME=$(1) ROUTE_DB=$$(abspath $$(TOP_ROUTE_OUT)/$(2).odb) ROUTE_SPEF=$$(abspath $$(TOP_ROUTE_OUT)/$(2).spef) \
