@@ -448,6 +448,92 @@ read_sdc $::env(SDC)
 
 repair_timing -setup -skip_last_gasp -setup_margin $::env(SETUP_MARGIN)
 repair_timing -hold -hold_margin $::env(HOLD_MARGIN) -max_buffer_percent $::env(HOLD_BUFFER_PCT)
+
+# Hold repair pads a port input with whole buffers against the fast corner's
+# clock, and at SS each of them costs about 2.5 times its FF delay, so on some
+# pass-through inputs the padding outgrows the setup budget. On a port path
+# short of SETUP_MARGIN at SS, hold buffers come out again, the most SS delay
+# for the least FF delay first, while hold keeps HOLD_MARGIN at every corner.
+set hold_trimmed {}
+set ports_short {}
+foreach path_end [find_timing_paths -path_delay max -corner ss -group_path_count 5000 -endpoint_path_count 1 \
+    -slack_max $::env(SETUP_MARGIN)] {
+  set start [get_full_name [get_property $path_end startpoint]]
+  if {[llength [get_ports -quiet $start]] == 0} {
+    continue
+  }
+  set end_pin [get_property $path_end endpoint]
+  set short [expr {$::env(SETUP_MARGIN) - [get_property $path_end slack]}]
+
+  # each hold buffer's delay on the setup path and on each corner's hold path
+  set buffers [dict create]
+  set corner_slack [dict create]
+  foreach {side corner} {max ss min ss min ff} {
+    if {$side eq "max"} {
+      set timed $path_end
+    } else {
+      set timed [find_timing_paths -path_delay min -corner $corner -to $end_pin]
+      dict set corner_slack $corner [get_property $timed slack]
+    }
+    set before ""
+    foreach point [get_property $timed points] {
+      set pin [get_full_name [get_property $point pin]]
+      set arrival [get_property $point arrival]
+      if {[regexp {^(hold\d+)/Y$} $pin -> name] && $before ne ""} {
+        dict set buffers $name $side$corner [expr {$arrival - $before}]
+      }
+      set before $arrival
+    }
+  }
+
+  set order {}
+  dict for {name delays} $buffers {
+    if {[dict size $delays] == 3 && [dict get $delays minff] > 0} {
+      lappend order [list $name [expr {[dict get $delays maxss] / [dict get $delays minff]}]]
+    }
+  }
+  foreach entry [lsort -real -decreasing -index 1 $order] {
+    if {$short <= 0} {
+      break
+    }
+    set name [lindex $entry 0]
+    set delays [dict get $buffers $name]
+    set ff_left [expr {[dict get $corner_slack ff] - [dict get $delays minff]}]
+    set ss_left [expr {[dict get $corner_slack ss] - [dict get $delays minss]}]
+    if {$ff_left < $::env(HOLD_MARGIN) || $ss_left < $::env(HOLD_MARGIN)} {
+      continue
+    }
+    set inst [$block findInst $name]
+    set input [[$inst findITerm A] getNet]
+    set output [[$inst findITerm Y] getNet]
+    if {[llength [$output getBTerms]] > 0} {
+      continue
+    }
+    foreach iterm [$output getITerms] {
+      if {[$iterm getInst] ne $inst} {
+        $iterm disconnect
+        $iterm connect $input
+      }
+    }
+    odb::dbInst_destroy $inst
+    odb::dbNet_destroy $output
+    if {[$input getWire] ne "NULL"} {
+      odb::dbWire_destroy [$input getWire]
+    }
+    dict set corner_slack ff $ff_left
+    dict set corner_slack ss $ss_left
+    set short [expr {$short - [dict get $delays maxss]}]
+    lappend hold_trimmed $name
+  }
+  if {$short > 0} {
+    lappend ports_short [format "%s %.1f" $start $short]
+  }
+}
+puts "port paths: [llength $hold_trimmed] hold buffers taken out, [llength $ports_short] paths still short of $::env(SETUP_MARGIN) ps"
+foreach line $ports_short {
+  puts "  $line"
+}
+
 limit_slvt_share $::env(SLVT_MAX_PCT)
 global_connect
 
@@ -475,6 +561,8 @@ puts $summary "design_repair_cells_added $design_buffers"
 puts $summary "changed_cells [dict get $repair_route cells]"
 puts $summary "rerouted_nets [dict get $repair_route nets]"
 puts $summary "hold_buffers $hold_buffers"
+puts $summary "port_hold_buffers_removed [llength $hold_trimmed]"
+puts $summary "port_paths_short [llength $ports_short]"
 puts $summary "groute_overflow_tracks [dict get $repair_route overflow]"
 puts $summary "router_violations [dict get $repair_route violations]"
 puts $summary "router_calls [join [dict get $repair_route calls] { }]"
