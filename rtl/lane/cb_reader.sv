@@ -190,22 +190,12 @@ module cb_reader
   assign tail_now  = tail_reserved + (meta_valid[0] ? 5'(request_count) : 5'd0);
   assign occupancy = tail_now - head;
 
-  // The room check is registered, from the tail and head of the next cycle.
-  // At the last word of a codeblock the head is taken one granule on, the
-  // least that it moves, to keep the search for the end flag out of the check.
-  logic [4:0] occupancy_next;
+  // The room check counts the granules of this cycle's own request. A
+  // registered check must leave room for four, and a circular buffer within
+  // one word then needs more than the twelve granules that leaves.
   logic [2:0] granule_bound;
-  logic [4:0] head_after;
 
-  assign occupancy_next = tail_now + (fetch_go ? 5'(granule_bound) : 5'd0) - head_after;
-
-  always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      space_ok <= 1'b0;
-    end else begin
-      space_ok <= occupancy_next <= 5'd12;
-    end
-  end
+  assign space_ok = 6'(occupancy) + 6'(granule_bound) <= 6'd16;
 
   assign fetch_have       = rec_valid[fetch_buffer] && !rec_fetched[fetch_buffer];
   assign fetch_go         = fetch_primed && fetch_have && space_ok;
@@ -808,9 +798,6 @@ module cb_reader
       end
     end
   end
-
-  assign head_after = !v1     ? head :
-                      s1_last ? head_plus[1] : head + {3'd0, pops_normal};
 
   // bank b holds granule head + (b - head) mod 4 in slot (head + 3 - b) / 4
   always_ff @(posedge clk) begin
