@@ -86,7 +86,13 @@ holds 32,768 bits and the two slots work as ping and pong. The select stage
 has priority on the port and needs about one word in four cycles when Ncb
 is large, more at each skip and wrap. It keeps a queue of 16 words of 64
 bits so that a skip or a wrap does not starve it, and the load stage takes
-the remaining cycles. A slot is freed at the reader's last read of it, a few
+the remaining cycles. A queue word is held for about seven cycles from its
+read request until the selected word that uses it, so the select stage keeps
+its full rate while a selected word consumes at most about 2.1 queue words
+and needs at most one read a cycle. Beyond that it idles, which happens only
+for short circular buffers: a filler region that leaves segments of a few
+bits in one buffer word (Zc 6, Ncb 196, F 48 to 55), or one that makes a
+word of output span three reads (Zc 10, Ncb 264, F 136). A slot is freed at the reader's last read of it, a few
 cycles before the codeblock's last selected word.
 
 Read pointer

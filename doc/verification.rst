@@ -196,8 +196,7 @@ The lane front, the lane back and parts of the top also have unit
 testbenches in ``tests/unit/``. The lane front's sends one codeblock ahead
 of its push (case "codeblock before its push"). ``make unit`` builds each of
 them in Verilator and runs it from seeds 1 to 12, outside CI. A run passes
-when it exits cleanly, prints PASS and reports no error. Every run passes
-but two of the lane front's (Known misses).
+when it exits cleanly, prints PASS and reports no error. Every run passes.
 
 Project scripts
 ---------------
@@ -323,13 +322,35 @@ considered. None is adopted.
      - 97.4%
      - both of the two above
 
-The lane front's unit testbench fails from seeds 7 and 10. Its data and
-write-backs check clean, but the select stage idles inside codeblocks at
-full output ready, 68 cycles from seed 7 and 108 from seed 10, each time in
-one context whose Ncb is 67 or 72 bits, with E above 31,000. Such a
-circular buffer lies in a single buffer word, so every read yields only
-Ncb bits and the reader must read in almost every cycle. The cause has not
-been traced further in the RTL.
+The lane front's unit testbench failed from seeds 7 and 10 until commit
+b101655. The select stage idled 68 and 108 cycles inside codeblocks whose
+circular buffer lies in one buffer word (Ncb 67 and 72, E above 31,000),
+with the read port free. The queue's room check was registered and kept four
+of its 16 words free for the next request, while such a buffer uses 1.8 to
+1.9 queue words for each selected word. The check now counts the request of
+its own cycle, and every seed passes.
+
+A sweep of single contexts at full output ready, run on the lane front's
+unit testbench with its case list replaced (outside the tree, Verilator),
+found two kinds of codeblock that still idle. Neither is in any bench run.
+
+.. list-table::
+   :header-rows: 1
+
+   * - case
+     - idle cycles
+     - cause
+   * - filler segments that need more than one read for a selected word,
+       for example Zc 10, Ncb 264, F 136
+     - 251 in 512 words, in all 49 such cases swept
+     - one read a cycle on the single-port buffer, as the plan states
+   * - Zc 6, Ncb 196, F 48 to 55
+     - 110 to 139 in 512 words
+     - 2.2 queue words a selected word, more than 16 words cover in the
+       seven cycles that each is held
+
+Whether a configuration of TS 38.212 gives such short circular buffers was
+not checked.
 
 No run reaches the case in which a codeblock arrives while its context is
 being recalled in the background, so that wait is covered by the protocol
