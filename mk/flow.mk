@@ -121,10 +121,12 @@ $(LANE_OUT)/route.odb: $(LANE_OUT)/route.stamp
 # Repair of the router's markers on the routed lane. Cells within FIX_REACH um
 # of a marker are pushed FIX_SHIFT um away from it, into room made by taking
 # out the fillers within FIX_CLEAR um. Their nets, the marker's own and those
-# with wire within FIX_WINDOW um of it are routed again.
+# with wire within FIX_WINDOW um of it are routed again. V3 spacing markers
+# between the row banks' pins need their neighbours' nets rerouted too: with
+# FIX_WINDOW at 0 and 1 um two of them stayed, with 2 um none.
 FIX_REACH ?= 0.5
 FIX_CLEAR ?= 3.0
-FIX_WINDOW ?= 0
+FIX_WINDOW ?= 2.0
 FIX_SHIFT ?= 0.5
 FIX_SETTINGS = $(FIX_REACH) $(FIX_CLEAR) $(FIX_WINDOW) $(FIX_SHIFT)
 
