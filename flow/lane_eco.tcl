@@ -156,7 +156,10 @@ foreach plan $plans {
     }
     set leaf_net [odb::dbNet_create $block ${name}_split$clock_buffers]
     $leaf_net setSigType [$net getSigType]
-    add_buffer $master [$buffer getName]_split$clock_buffers \
+    # A macro's two clock pins load about 50 fF, so its copy is the strongest
+    # clock buffer. A BUFx4 copy left u_bank2's clock pins at 96.8 ps (run L8).
+    set copy_master [expr {[[$macro getMaster] isBlock] ? [$db findMaster BUFx12f_ASAP7_75t_R] : $master}]
+    add_buffer $copy_master [$buffer getName]_split$clock_buffers \
       [expr {$x - $width / 2}] [expr {$y - $height / 2}] $source $leaf_net
     foreach iterm $sinks {
       reconnect $iterm $leaf_net
