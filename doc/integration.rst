@@ -90,10 +90,10 @@ between revisions:
 * every signed-off limit.
 
 The top is placed and routed again, so its internal timing, its parasitics
-and its timing models change, and each revision has its own. The two final
-netlists differ in buffers, sizes and the cones of logic that the timing
-repair rebuilt. Each passed sign-off's equivalence checks against the RTL
-(runs S8 and S10).
+and its timing models change, and each revision has its own. Both revisions
+keep the synthesized logic through every repair, so their final netlists
+differ only in buffers, sizes and the clock tree, and revision B's sign-off
+holds its logic to revision A's register by register (runs S12 and S13).
 
 Hand-off views
 --------------

@@ -471,3 +471,93 @@ the SRAMs rest on their typical-only views and are estimates.
      - 0 router violations
      - 157,595
      - `Revision B's frozen netlist <17_frozen_netlist.rst>`_
+   * - A9
+     - top, revision A
+     - trial: the logic kept and the port-path hold trim, on the lane of L7; no port path short, the same final layout as A8
+     - +14.2
+     - 0
+     - +15.0 (FF)
+     - 0 tracks at route start
+     - 0 router violations
+     - 157,595
+     - `Reader room check and both revisions keeping their logic <18_reader_room_check.rst>`_
+   * - B10
+     - top, revision B
+     - trial: the same on A9's chains; 18 hold buffers taken out, 55 port paths still short in the first ECO round; stopped there, made obsolete by L8
+     - n/a
+     - n/a
+     - n/a
+     - 0 tracks at route start
+     - not finished
+     - 148,077
+     - `Reader room check and both revisions keeping their logic <18_reader_room_check.rst>`_
+   * - L8
+     - lane, 4 entries
+     - the lane from the reader's new room check to its final layout (marker repair over 2 um, strongest copies for the macros' split clock leaves)
+     - +6.2
+     - 0
+     - +10.2 (FF)
+     - 0 tracks
+     - 0 router violations
+     - 22,650
+     - `Reader room check and both revisions keeping their logic <18_reader_room_check.rst>`_
+   * - S11
+     - lane
+     - whole sign-off of L8 with --record: SIGNOFF OPEN on the partial run alone
+     - +22.1
+     - 0
+     - +9.3
+     - 0 tracks
+     - 0 (deck passed)
+     - 22,650
+     - `Reader room check and both revisions keeping their logic <18_reader_room_check.rst>`_
+   * - A10
+     - top, revision A
+     - the lane of L8, the logic kept and the port-path hold trim, to the final layout
+     - +6.0
+     - 0
+     - +8.2 (FF)
+     - 0 tracks at route start
+     - 0 router violations
+     - 157,595
+     - `Reader room check and both revisions keeping their logic <18_reader_room_check.rst>`_
+   * - B11
+     - top, revision B
+     - the same on A10's chains; frozen check against A10: ports, pin order and logic pass
+     - +14.6
+     - 0
+     - +12.8 (FF)
+     - 0 tracks at route start
+     - 0 router violations
+     - 148,077
+     - `Reader room check and both revisions keeping their logic <18_reader_room_check.rst>`_
+   * - S12
+     - top, revision A
+     - whole sign-off of A10 with --record: SIGNOFF FAIL on port skew (81 port registers over 50 ps) and a DRC row that matched nothing
+     - +1.1
+     - 0
+     - +11.9
+     - 0 tracks at route start
+     - 0 in the drawn windows
+     - 157,595
+     - `Reader room check and both revisions keeping their logic <18_reader_room_check.rst>`_
+   * - A11
+     - top, revision A
+     - trial: port registers' clock leaves hung a level higher in the ECO rounds; 46 port registers over 50 ps in the flow's timer (81 before); not kept
+     - -0.7
+     - -1.0 (last ECO round)
+     - +12.5 (FF)
+     - 0 tracks at route start
+     - 0 router violations
+     - 157,595
+     - `Reader room check and both revisions keeping their logic <18_reader_room_check.rst>`_
+   * - H9
+     - both
+     - flat timing of the hierarchy on A10 and the lane of L8 from S12's netlist and parasitics; skew over all registers 114.1 ps at SS, against 60
+     - +11.4
+     - 0
+     - +9.3 (FF)
+     - n/a
+     - n/a
+     - 157,595
+     - `Reader room check and both revisions keeping their logic <18_reader_room_check.rst>`_

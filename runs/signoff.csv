@@ -1,33 +1,33 @@
 name,figure,value
 dlbp_lane,bench_cycles,28443
 dlbp_lane,bench_peak_bits_per_cycle,256
-dlbp_lane,cell_area_um2,7574.6
+dlbp_lane,cell_area_um2,7672.75
 dlbp_lane,core_area_um2,22003.5
 dlbp_lane,die_area_um2,22649.8
 dlbp_lane,excepted_endpoints,0
 dlbp_lane,exceptions,2
-dlbp_lane,hold_slack_ns,0.009651
+dlbp_lane,hold_slack_ns,0.009314
 dlbp_lane,period_ns,1
-dlbp_lane,power_mw,88.9582
-dlbp_lane,setup_slack_ns,0.01846
-dlbp_lane,synth_cells,31581
-dlbp_lane,timed_endpoints,47014
-dlbp_lane,wire_length_um,356485
+dlbp_lane,power_mw,90.1306
+dlbp_lane,setup_slack_ns,0.022077
+dlbp_lane,synth_cells,31589
+dlbp_lane,timed_endpoints,47010
+dlbp_lane,wire_length_um,356535
 dlbp_top,bench_cycles,28443
 dlbp_top,bench_peak_bits_per_cycle,256
-dlbp_top,cell_area_um2,11661.9
+dlbp_top,cell_area_um2,11694.9
 dlbp_top,core_area_um2,155633
 dlbp_top,die_area_um2,157595
 dlbp_top,excepted_endpoints,324
 dlbp_top,exceptions,8
-dlbp_top,hold_slack_ns,0.013111
+dlbp_top,hold_slack_ns,0.011876
 dlbp_top,max_delays_ns,1
 dlbp_top,period_ns,1
-dlbp_top,power_mw,435.871
-dlbp_top,setup_slack_ns,0.014043
-dlbp_top,synth_cells,38286
-dlbp_top,timed_endpoints,67318
-dlbp_top,wire_length_um,1.4463e+06
+dlbp_top,power_mw,440.436
+dlbp_top,setup_slack_ns,0.001134
+dlbp_top,synth_cells,39154
+dlbp_top,timed_endpoints,67310
+dlbp_top,wire_length_um,1.44667e+06
 dlbp_top-b,bench_cycles,28443
 dlbp_top-b,bench_peak_bits_per_cycle,256
 dlbp_top-b,cell_area_um2,12395.8
