@@ -157,10 +157,93 @@ own driver. It raised 50 leaves in the first round and 20 in the second,
 and brought the registers over 50 ps from 81 to 46 (worst 52.3 ps instead
 of 92.5 ps) in the flow's timer. The earlier clock left 38 pass-through
 inputs short of setup, with 79 hold buffers taken out, and setup ended at
--0.7 ps. The step was not kept. Port registers that sit this far from the
+-0.7 ps. A second trial (A12) ran the same step after the first round's
+split had been routed and timed, with a bound of 40 ps. It raised 10 and
+5 leaves and ended with 161 registers over 50 ps in the flow's timer and
++1.6 ps of hold at FF. Neither step was kept. Port registers that sit this far from the
 rest of the tree need their own branch from a level that the split does not
 load, which is the next change.
 
 Flat timing of the hierarchy on A10 (H9, from S12's netlist and
 parasitics) meets setup (+11.4 ps) and hold (+9.3 ps) and reads a skew of
 114.1 ps over all registers at SS, against 70.6 ps on A7.
+
+Sign-off of revision B
+----------------------
+
+Run S13 is the whole sign-off of B11 against A10 with ``--record``::
+
+    signoff run -j 8 signoff/dlbp_top_b.toml --out build/signoff/top_b_whole --record
+
+It ends SIGNOFF FAIL on its DRC row alone, which, as in S12, matched no
+marker in the 300 windows drawn::
+
+    PASS  frozen       3 of 3 items passed, 659 s
+    FAIL  drc          3 of 4 items passed, 2614 s
+            fail pending/rule/V0.M1.AUX.3: nothing fails under the pending row dlbp_top*b:drc:rule/V0.M1.AUX.3: remove the row
+    PASS  clocks       16 of 16 items passed, 5227 s
+    SIGNOFF FAIL dlbp_top-b (not signed off): 23 passed; failed: drc; open: bench, coverage, mutants, gatesim, ir, levels
+
+Revision B's frozen logic, open since S9, passes. Its port registers lie
+within 42.2 ps of the mean. Setup is +5.1 ps at SS (``pt_in[347]`` to the
+first pass-through stage), hold +13.6 ps, power 447.7 mW, and IR drop 6.88%
+(VDD) and 9.10% (VSS), the last two estimates. Flat timing of the hierarchy
+(H10) meets setup (+4.9 ps) and hold (+2.7 ps at FF) and reads a skew of
+122.8 ps over all registers at SS.
+
+The project's own checks pass on both revisions: ``make check-revisions``
+(lane GDS byte-identical, no west, east or south pin moved, north pins
+moved by -14.04 um in order), the floorplan check, the scan shift of all
+chains of both levels, the reset X check of the RTL and of the final
+netlists with its fault case, and the SLVT share (lane 1.4%, revision A
+5.2%, revision B 8.5%). ``make handoff`` wrote both revisions' sets. A fresh
+clone of commit 82b8b83 passed ``.ci/run`` with an empty HOME in 9 minutes.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure (sign-off)
+     - S8 (A7)
+     - S12 (A10)
+     - S10 (B8)
+     - S13 (B11)
+   * - setup at SS
+     - +14.0 ps
+     - +1.1 ps
+     - +9.0 ps
+     - +5.1 ps
+   * - hold
+     - +13.1 ps
+     - +11.9 ps
+     - +13.9 ps
+     - +13.6 ps
+   * - port registers over 50 ps
+     - 0
+     - 81
+     - 0
+     - 0
+   * - frozen logic against revision A
+     - n/a
+     - n/a
+     - 2,161 changes
+     - 0 changes
+   * - IR drop, VDD and VSS
+     - 6.37%, 6.78%
+     - 6.45%, 6.81%
+     - 6.47%, 8.43%
+     - 6.88%, 9.10%
+   * - power
+     - 435.9 mW
+     - 440.4 mW
+     - 442.0 mW
+     - 447.7 mW
+   * - skew over the hierarchy (H7 to H10)
+     - 70.6 ps
+     - 114.1 ps
+     - 80.8 ps
+     - 122.8 ps
+
+Not run: the deck's V0.M1.AUX.3 rule over the whole GDS of either level,
+and a second synthesis of the top to see that it repeats. The top was
+synthesized with the placed lane's slow view of L8 and came to 39,154
+cells (38,286 with L7's).

@@ -551,6 +551,16 @@ the SRAMs rest on their typical-only views and are estimates.
      - 0 router violations
      - 157,595
      - `Reader room check and both revisions keeping their logic <18_reader_room_check.rst>`_
+   * - A12
+     - top, revision A
+     - trial: the same step after the first round's split, bound 40 ps; 161 port registers over 50 ps in the flow's timer; not kept
+     - +8.5
+     - 0
+     - +1.6 (FF)
+     - 0 tracks at route start
+     - 0 router violations
+     - 157,595
+     - `Reader room check and both revisions keeping their logic <18_reader_room_check.rst>`_
    * - H9
      - both
      - flat timing of the hierarchy on A10 and the lane of L8 from S12's netlist and parasitics; skew over all registers 114.1 ps at SS, against 60
@@ -560,4 +570,24 @@ the SRAMs rest on their typical-only views and are estimates.
      - n/a
      - n/a
      - 157,595
+     - `Reader room check and both revisions keeping their logic <18_reader_room_check.rst>`_
+   * - S13
+     - top, revision B
+     - whole sign-off of B11 with --record, against A10: SIGNOFF FAIL on a DRC row that matched nothing; frozen ports, pin order and logic pass
+     - +5.1
+     - 0
+     - +13.6
+     - 0 tracks at route start
+     - 0 in the drawn windows
+     - 148,077
+     - `Reader room check and both revisions keeping their logic <18_reader_room_check.rst>`_
+   * - H10
+     - both
+     - flat timing of the hierarchy on B11 and the lane of L8 from S13's netlist and parasitics; skew over all registers 122.8 ps at SS, against 60
+     - +4.9
+     - 0
+     - +2.7 (FF)
+     - n/a
+     - n/a
+     - 148,077
      - `Reader room check and both revisions keeping their logic <18_reader_room_check.rst>`_

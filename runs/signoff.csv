@@ -30,16 +30,16 @@ dlbp_top,timed_endpoints,67310
 dlbp_top,wire_length_um,1.44667e+06
 dlbp_top-b,bench_cycles,28443
 dlbp_top-b,bench_peak_bits_per_cycle,256
-dlbp_top-b,cell_area_um2,12395.8
+dlbp_top-b,cell_area_um2,12580.5
 dlbp_top-b,core_area_um2,146146
 dlbp_top-b,die_area_um2,148077
 dlbp_top-b,excepted_endpoints,324
 dlbp_top-b,exceptions,8
-dlbp_top-b,hold_slack_ns,0.013884
+dlbp_top-b,hold_slack_ns,0.013588
 dlbp_top-b,max_delays_ns,1
 dlbp_top-b,period_ns,1
-dlbp_top-b,power_mw,442.042
-dlbp_top-b,setup_slack_ns,0.008987
-dlbp_top-b,synth_cells,38286
-dlbp_top-b,timed_endpoints,67364
-dlbp_top-b,wire_length_um,1.66379e+06
+dlbp_top-b,power_mw,447.724
+dlbp_top-b,setup_slack_ns,0.005134
+dlbp_top-b,synth_cells,39154
+dlbp_top-b,timed_endpoints,67386
+dlbp_top-b,wire_length_um,1.64016e+06

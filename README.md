@@ -10,71 +10,78 @@ and the top (`dlbp_top`) holds the context table, the scheduler, the output
 packer, the APB registers and the two stages of a 512-bit pass-through bus. It
 is built in ASAP7 at 1.000 ns at the slow corner, with 46 SRAM macros.
 
-![The final top of revision A, run A7](runs/16_top_a7_final.png)
+![The final top of revision A, run A10](runs/18_top_a10_final.png)
 
 The top of revision A after detailed routing and its two ECO rounds (run
-A7): the four lanes as blocks under the dense M9 supply straps, with the
+A10): the four lanes as blocks under the dense M9 supply straps, with the
 staging SRAMs in the south strip, the context table in the east column and
 the north strip that revision B cuts down.
 
 ## Targets and results
 
-The RTL is frozen: its function has not changed since commit d7ffbb7, and
-a change to it now needs a reason from a report, a review or a failing test.
-The die outlines that the frozen RTL's cell areas give, for both revisions,
-are in the plan (Floorplan, section Outline at RTL freeze).
+The RTL was frozen at commit d7ffbb7. Its one change since, at commit
+b101655, answers a failing test: the lane front's unit testbench showed the
+select stage idling on circular buffers that fit in one buffer word, and
+the queue's room check now counts the request of its own cycle. A further
+change needs a reason from a report, a review or a failing test. The die
+outlines that the frozen RTL's cell areas give, for both revisions, are in
+the plan (Floorplan, section Outline at RTL freeze).
 
-The figures come from that RTL and from the runs named in the last column,
-whose records are in `runs/`. Timing is at the slow corner with 5% OCV and
-the specification's uncertainty, on sign-off's extracted parasitics. Every
-figure that times through the SRAMs rests on their typical-only views, and
-power and IR drop rest on the SRAMs' stated power, so these are estimates.
-The design is not signed off.
+The figures come from the RTL of commit b101655 and from the runs named in
+the last column, whose records are in `runs/`. Timing is at the slow corner
+with 5% OCV and the specification's uncertainty, on sign-off's extracted
+parasitics. Every figure that times through the SRAMs rests on their
+typical-only views, and power and IR drop rest on the SRAMs' stated power,
+so these are estimates. The design is not signed off.
 
 | target | specification | measured | run |
 |---|---|---|---|
-| clock, functional mode | 1.000 ns at SS, 30 ps setup and 10 ps hold uncertainty | lane +18.5 ps, top +14.0 ps (revision A) and +9.0 ps (revision B) | S4, S8, S10 |
-| hold | no negative slack at any corner | lane +9.7 ps, top +13.1 ps (revision A) and +13.9 ps (revision B) | S4, S8, S10 |
-| flat timing of the hierarchy | setup and hold met | met at every corner and mode (A +18.8 ps and +10.6 ps, B +14.4 ps and +9.6 ps); skew over all registers 70.6 ps (A) and 80.8 ps (B) against the project's 60 ps (open) | H7, H8 |
-| sustained throughput | 256 bits a cycle (`bench_peak_bits_per_cycle`) | 256 | bench run `workload`, S8 |
+| clock, functional mode | 1.000 ns at SS, 30 ps setup and 10 ps hold uncertainty | lane +22.1 ps, top +1.1 ps (revision A) and +5.1 ps (revision B) | S11, S12, S13 |
+| hold | no negative slack at any corner | lane +9.3 ps, top +11.9 ps (revision A) and +13.6 ps (revision B) | S11, S12, S13 |
+| flat timing of the hierarchy | setup and hold met | met at every corner and mode (A +11.4 ps and +9.3 ps, B +4.9 ps and +2.7 ps); skew over all registers 114.1 ps (A) and 122.8 ps (B) against the project's 60 ps (open) | H9, H10 |
+| sustained throughput | 256 bits a cycle (`bench_peak_bits_per_cycle`) | 256 | bench run `workload`, S11, S12 |
 | payload bound with short beats | 98% of the bound in the `partial` run | 155.6 of 249.5 bits a cycle (open) | bench run `partial` |
-| lane size | about 26,000 cells, sign-off ceiling 78,000 | 31,581 synthesized (4 cache entries) | S4 |
-| top size | about 19,000 cells of its own, sign-off ceiling 57,000 | 38,286 synthesized; 78,705 placed with 26,941 hold buffers (A), 84,322 with 28,778 (B) | S8, A7, B8 |
-| partition utilization | 52% | 52.4% after placement | L7 |
-| die outline | about 3:1, from 52% partition utilization | revision A 677.916 x 232.470 um (157,595.1 um2, 2.92:1), revision B 677.916 x 218.430 um (148,077.2 um2, 3.10:1) | A7, B8 |
-| channels between lanes | at most 12 um | 10.6 to 11.1 um | A7, B8 |
-| west and east pins | below 94% of the die height | met (floorplan check) | A7, B8 |
-| SLVT share | at most 32% a level | lane 1.0%, top 4.2% (A) and 8.7% (B) of the final netlists' cells | E2, A7, B8 |
+| lane size | about 26,000 cells, sign-off ceiling 78,000 | 31,589 synthesized (4 cache entries) | S11 |
+| top size | about 19,000 cells of its own, sign-off ceiling 57,000 | 39,154 synthesized; 80,141 placed with 27,974 hold buffers (A), 83,888 with 28,815 (B) | S12, A10, B11 |
+| partition utilization | 52% | 52.5% after placement | L8 |
+| die outline | about 3:1, from 52% partition utilization | revision A 677.916 x 232.470 um (157,595.1 um2, 2.92:1), revision B 677.916 x 218.430 um (148,077.2 um2, 3.10:1) | A10, B11 |
+| channels between lanes | at most 12 um | 10.6 to 11.1 um | A10, B11 |
+| west and east pins | below 94% of the die height | met (floorplan check) | A10, B11 |
+| SLVT share | at most 32% a level | lane 1.4%, top 5.2% (A) and 8.5% (B) of the final netlists' cells | L8, A10, B11 |
 | pass-through latency | exactly two cycles | two cycles in every bench run | bench |
-| power | no limit | lane 88.96 mW, top with its lanes 435.9 mW (A) and 442.0 mW (B) (estimates) | S4, S8, S10 |
-| static IR drop | 0.75% lane, 1.75% top | lane 0.43%; top 6.37% VDD and 6.78% VSS (A), 6.47% and 8.43% (B) (open) | S6, S8, S10 |
-| DRC | the kit's deck, no class beyond a stock block's | lane passed; top one V0.M1.AUX.3 marker in each revision (open), and the same pattern unseen inside the lane | S6, S8, S10 |
-| slew, load, port buffers | Liberty's limits, a buffer at each port | passed at both levels and in both revisions | S6, S8, S10 |
-| clock-pin slew | 60 ps at TT | passed at both levels and in both revisions; port register skew within 50 ps | S6, S8, S10 |
-| routing | no router violation | 0 at both levels and in both revisions | S6, S8, S10 |
-| LVS | sign-off | passed at both levels and in both revisions | S6, S8, S10 |
+| power | no limit | lane 90.1 mW, top with its lanes 440.4 mW (A) and 447.7 mW (B) (estimates) | S11, S12, S13 |
+| static IR drop | 0.75% lane, 1.75% top | lane 0.43%; top 6.45% VDD and 6.81% VSS (A), 6.88% VDD and 9.10% VSS (B) (open) | S11, S12, S13 |
+| DRC | the kit's deck, no class beyond a stock block's | lane passed; top passed in the drawn windows of both revisions; a V0.M1.AUX.3 pattern seen in earlier runs of both levels was not searched for in the whole GDS (open) | S11, S12, S13 |
+| slew, load, port buffers | Liberty's limits, a buffer at each port | passed at both levels and in both revisions | S11, S12, S13 |
+| clock-pin slew | 60 ps at TT | passed at both levels and in both revisions | S11, S12, S13 |
+| port register skew | sign-off: within 50 ps (5% of the period) of the mean at every corner | lane passed; top 69.6 ps at SS with 81 of 1,618 registers over (A, open), 42.2 ps (B) | S11, S12, S13 |
+| routing | no router violation | 0 at both levels and in both revisions | S11, S12, S13 |
+| LVS | sign-off | passed at both levels and in both revisions | S11, S12, S13 |
 | reserved M6 band over the lanes | broadcast and context push without overflow | 55% to 72% of the band's tracks used, no overflow | G3 |
-| outline change (revision B) | north strip 6% of the height, partitions and side pins unchanged | routed clean; `make check-revisions` passes (lane GDS byte-identical, no side pin moved, north pins in order) | B8 |
-| revision B sign-off | the same limits as revision A, and its netlist frozen | SIGNOFF OPEN; ports and north pin order as revision A's, scan chains the same; logic beside 2,161 registers differs where the timing repair rebuilt cones (open) | S10 |
+| outline change (revision B) | north strip 6% of the height, partitions and side pins unchanged | routed clean; `make check-revisions` passes (lane GDS byte-identical, no side pin moved, north pins in order) | B11 |
+| revision B sign-off | the same limits as revision A, and its netlist frozen | SIGNOFF FAIL, only on a DRC row that no marker matched (now the project's own); ports, north pin order and logic as revision A's (0 changes each), scan chains the same | S13 |
 
 ## Status
 
 Both levels and both revisions of the top reach GDS from a clean checkout
 with `make`, with the four lane instances in each top's GDS as byte-for-byte
 copies of the lane's own records. The lane and both revisions of the top
-have been through a whole sign-off in both modes, and each ends SIGNOFF
-OPEN: the lane (S6) on the partial run, revision A (S8,
-runs/16_revision_signoff.rst) and revision B (S10,
-runs/17_frozen_netlist.rst) on the IR drop, one DRC marker, the partial run
-and the lane's own verdict, and revision B also on its frozen logic.
-`make handoff` writes both revisions' sets.
+have been through a whole sign-off in both modes. The lane (S11) ends
+SIGNOFF OPEN on the partial run alone. Revision A (S12) ends SIGNOFF FAIL on
+the port register skew and on a DRC row that no marker matched (the row is
+now the project's own), and is open on the IR drop, the partial run and the
+lane's verdict. Revision B (S13) passes its frozen table (ports, north
+pin order and logic, 0 changes each) and the port skew, ends SIGNOFF FAIL
+only on the same kind of DRC row, and is open on the IR drop, the partial
+run and the lane's verdict. `make handoff` writes both revisions' sets.
 CI runs sign-off's coverage and mutant checks at both levels; both stay
 open while the partial run fails.
 Closed: the trial netlist's placement targets at both levels, the flow to
 GDS with scan, clock trees and routing, the lane's layout checks, flat
 timing of the hierarchy, RTL freeze and the outlines, the outline change
-with both revisions routed and compared. Open, each with its figure in
-`signoff/pending`, the review table or the run records:
+with both revisions routed and compared, and revision B's frozen netlist.
+Open, each with its figure in `signoff/pending`, the review table or the
+run records:
 
 - The `partial` run reaches 155.6 of 249.5 bits a cycle. The in-order
   stream waits on a lane whose two codeblock slots are full while other
@@ -82,44 +89,40 @@ with both revisions routed and compared. Open, each with its figure in
   bound with two slots a lane (Verification, section Known misses).
   Because one run fails, sign-off's mutant, coverage and gate-level checks
   cannot finish, at either level.
-- The top's IR drop, 6.37% and 6.78% (revision A) and 6.47% and 8.43%
+- The port register skew of revision A. The lane's clock tree grew 33 ps with
+  the reader's change, the top's tree, balanced to the lanes, two levels,
+  and the pass-through's first stage in the west column now lies up to
+  70 ps after the mean. A trial that fed those leaves from a level higher
+  halved the count and lost setup (runs/18_reader_room_check.rst).
+- The top's IR drop, 6.45% and 6.81% (revision A) and 6.88% and 9.10%
   (revision B) against 1.75%. Sign-off draws each lane's current at the
   middle of each of its 0.12 um M5 straps and each SRAM's at its centre,
   and a stack beside the middle of such a strap still leaves about 5%
   (runs/13_top_grid.rst). Four grids have missed it.
-- One V0.M1.AUX.3 marker a run in each revision of the top. The router
-  reaches a pin at a cell's gate contact between two M2 tracks and runs M1
-  both ways, so that the M1 encloses the contact. The same pattern sits inside the lane, in all
-  four instances, where neither level's sampled DRC windows read it. A
-  scripted reroute was tried and not kept (runs/15_pin_access.rst).
-- The top's clock tree meets hold only with about 27,000 hold buffers, and
-  the skew over the hierarchy is 70.6 ps (revision A) and 80.8 ps
+- A V0.M1.AUX.3 pattern, one marker a run in the drawn windows of both
+  revisions up to S10 and inside the lane of L7: the router reaches a pin at
+  a cell's gate contact between two M2 tracks and runs M1 both ways, so
+  that the M1 encloses the contact. The present layouts were not searched
+  for it beyond sign-off's windows. A scripted reroute was tried and not
+  kept (runs/15_pin_access.rst).
+- The top's clock tree meets hold only with about 28,000 hold buffers, and
+  the skew over the hierarchy is 114.1 ps (revision A) and 122.8 ps
   (revision B) against the project's 60 ps.
-- Revision B's frozen logic. It keeps revision A's ports, north pin order
-  and scan chains, but the timing repair rebuilds cones of logic in each
-  revision on its own, so the logic beside 2,161 registers differs from
-  revision A's. With both revisions keeping their logic the check passed,
-  but revision B then missed setup by 23.0 ps on hold-padded pass-through
-  inputs (run B9), so that setting is not in the flow.
 - For Qm 6 two codeblocks above E = 30,720 follow each other with a gap
   (review finding Q6).
-- The lane's front unit bench (`make unit`) starves its select stage in
-  Verilator for seeds 7 and 10, in contexts whose Ncb is 67 or 72 bits and
-  whose E is large; the cause has not been traced (Verification, section
-  Known misses).
+- Two kinds of short circular buffer still idle the select stage: filler
+  segments that need more than one read for a selected word, and about
+  2.2 queue words a selected word (Verification, section Known misses).
 
 Revision B needed a taller north strip. With the 7.02 um that the first
 outline left it, its detailed route stopped at 158 and 532 markers over lane
 2's north pin fields (B2, B3). The strip now keeps 20.25 um of rows after
 the cut, so revision A grew by 14.04 um (runs/14_revision_b.rst).
 
-The figures above come from commit d7ffbb7's RTL. The lane's come from the
-flow of commit 3461ac5 (runs S4 and S6). Revision A's come from run A7,
-made with the flow of commit 6914938, and its sign-off S8; the flow of
-commit 168447b builds A7 again byte for byte (run A7r). Revision B's come
-from run B8, made with the flow of commit 168447b, and its sign-off S10.
-Later commits change checks, records and documents, and no layout stage
-reads them.
+The lane's figures come from run L8 and its sign-off S11, revision A's
+from A10 and S12, and revision B's from B11 and S13, all made with the flow
+of commit 82b8b83. Later commits change checks, records and documents, and
+no layout stage reads them.
 
 ## Building
 
