@@ -249,6 +249,7 @@ dict for {name worst} [leaf_slews tt] {
 # The first group stays on the leaf's buffer, which moves to its centre; each
 # other group gets a copy of that buffer on the same source net.
 set leaves_split {}
+set register_copies [dict create]
 set clock_buffers 0
 set leaves_upsized 0
 foreach plan $plans {
@@ -304,10 +305,51 @@ foreach plan $plans {
     }
     puts "  $group of $name on [$source getName] through $split_name"
     incr clock_buffers
+    if {![[$macro getMaster] isBlock]} {
+      dict lappend register_copies [$source getName] $copy
+    }
   }
   lappend leaves_split [format "%s %.1f ps %d sinks %d groups" [$buffer getName] $worst $sinks_before [dict size $groups]]
 }
-puts "leaves split: [llength $leaves_split], clock buffers added: $clock_buffers, leaf buffers upsized: $leaves_upsized"
+
+# The copies of register leaves get a branch of their own: a copy of their
+# source's buffer, fed from the net above it. Hung on the source net itself,
+# three copies doubled its load on A10, and the pass-through's first stage on
+# those leaves was clocked 50 ps after its neighbours at SS.
+set branches_added 0
+dict for {source_name copies} $register_copies {
+  set source [$block findNet $source_name]
+  set driver [net_driver $source]
+  if {$driver eq "" || ![liberty_flag [[$driver getInst] getMaster] is_buffer]} {
+    continue
+  }
+  set parent [$driver getInst]
+  set parent_master [$parent getMaster]
+  set parent_input [[$parent findITerm [signal_mterm $parent_master INPUT]] getNet]
+  set branch_master [[ord::get_db] findMaster $strongest_clock_buffer]
+  set branch_name [$parent getName]_branch$branches_added
+  set branch_net [odb::dbNet_create $block ${source_name}_branch$branches_added]
+  $branch_net setSigType [$source getSigType]
+  if {[$source getNonDefaultRule] ne "NULL"} {
+    $branch_net setNonDefaultRule [$source getNonDefaultRule]
+  }
+  set inputs [lmap copy $copies {$copy findITerm [signal_mterm [$copy getMaster] INPUT]}]
+  lassign [centre_of $inputs] x y
+  set branch [odb::dbInst_create $block $branch_master $branch_name]
+  $branch setLocation [expr {$x - [$branch_master getWidth] / 2}] [expr {$y - [$branch_master getHeight] / 2}]
+  $branch setPlacementStatus PLACED
+  [$branch findITerm [signal_mterm $branch_master INPUT]] connect $parent_input
+  [$branch findITerm [signal_mterm $branch_master OUTPUT]] connect $branch_net
+  foreach iterm $inputs {
+    $iterm disconnect
+    $iterm connect $branch_net
+  }
+  puts "  [llength $copies] copies on $source_name moved to $branch_name on [$parent_input getName]"
+  incr branches_added
+  incr clock_buffers
+}
+fence_clock_buffers
+puts "leaves split: [llength $leaves_split], branches added: $branches_added, clock buffers added: $clock_buffers, leaf buffers upsized: $leaves_upsized"
 foreach line $leaves_split {
   puts "  $line"
 }
@@ -551,6 +593,7 @@ puts $summary [format "start_hold_worst_slack_ps %.1f" $start_hold]
 puts $summary [format "start_tt_clock_slew_ps %.1f %s" $start_clock_slew $start_clock_pin]
 puts $summary "start_tt_clock_pins_over_${limit}_ps $start_clock_over of $clock_pins"
 puts $summary "leaves_split [llength $leaves_split]"
+puts $summary "split_branches $branches_added"
 puts $summary "leaf_buffers_upsized $leaves_upsized"
 puts $summary "clock_buffers_added $clock_buffers"
 puts $summary "port_buffers_added [llength $port_buffers] [lmap line $port_buffers {lindex $line 0}]"

@@ -177,6 +177,7 @@ set cts_options {}
 source_tool_hook top_cts
 clock_tree_synthesis -root_buf BUFx12f_ASAP7_75t_R -buf_list {BUFx4_ASAP7_75t_R BUFx8_ASAP7_75t_R BUFx12f_ASAP7_75t_R} \
   {*}$cts_options
+fence_clock_buffers
 
 # the net at the head of a chain of tree buffers
 proc tree_root {net} {
@@ -327,6 +328,7 @@ read_sdc $::env(SDC)
 # slower. The tree is balanced again on the routes, and setup repaired after it.
 global_route -start_incremental
 source_tool_hook top_tree
+fence_clock_buffers
 global_connect
 detailed_placement
 check_placement

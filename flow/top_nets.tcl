@@ -59,3 +59,50 @@ proc cut_capacity_under_straps {adjustment} {
   puts "M6 capacity cut by $adjustment under $regions M8 straps"
   return $regions
 }
+
+# A buffer of the tree joins no fence by itself, so the legalizer put the
+# pass-through stages' leaves outside their fences, up to 50 um from the
+# registers they clock (run A13). A clock buffer whose loads all belong to one
+# fence joins it at the middle of its loads, and so on up the tree.
+proc fence_clock_buffers {} {
+  global block
+  set buffers {}
+  foreach inst [$block getInsts] {
+    if {![regexp {^(BUF|INV)} [[$inst getMaster] getName]] || [$inst getGroup] ne "NULL"} {
+      continue
+    }
+    set output [lindex [lmap iterm [$inst getITerms] {expr {[$iterm isOutputSignal] ? $iterm : [continue]}}] 0]
+    if {$output ne "" && [$output getNet] ne "NULL" && [[$output getNet] getSigType] eq "CLOCK"} {
+      lappend buffers [list $inst [$output getNet]]
+    }
+  }
+
+  set joined 0
+  set changed 1
+  while {$changed} {
+    set changed 0
+    foreach buffer $buffers {
+      lassign $buffer inst net
+      if {[$inst getGroup] ne "NULL"} {
+        continue
+      }
+      set groups [lsort -unique [lmap iterm [$net getITerms] {
+        expr {[$iterm isInputSignal] ? [[$iterm getInst] getGroup] : [continue]}
+      }]]
+      if {[llength $groups] != 1 || [lindex $groups 0] eq "NULL"} {
+        continue
+      }
+      [lindex $groups 0] addInst $inst
+      set loads [lmap iterm [$net getITerms] {expr {[$iterm isInputSignal] ? [[$iterm getInst] getBBox] : [continue]}}]
+      set x [expr {([tcl::mathop::+ {*}[lmap box $loads {$box xMin}]] + [tcl::mathop::+ {*}[lmap box $loads {$box xMax}]]) / (2 * [llength $loads])}]
+      set y [expr {([tcl::mathop::+ {*}[lmap box $loads {$box yMin}]] + [tcl::mathop::+ {*}[lmap box $loads {$box yMax}]]) / (2 * [llength $loads])}]
+      set master [$inst getMaster]
+      $inst setLocation [expr {$x - [$master getWidth] / 2}] [expr {$y - [$master getHeight] / 2}]
+      $inst setPlacementStatus PLACED
+      incr joined
+      set changed 1
+    }
+  }
+  puts "clock buffers joining fences: $joined"
+  return $joined
+}
