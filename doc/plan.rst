@@ -379,6 +379,12 @@ registers and each lane's ``clk`` pin, and balances them against the lanes'
 insertion delay taken from their timing models. ``pclk`` enters on the east
 edge and reaches only the APB interface.
 
+The pass-through stages are fenced beside their pins. The tree builder and
+the legalizer keep tree buffers out of a fence unless they belong to it, so
+every tree buffer whose loads all lie in one fence is added to that fence and
+placed at the middle of its loads, once the tree is built and again after
+each step that adds tree buffers.
+
 APB crosses into the core by a four-phase request and acknowledge handshake
 with a two-flop synchronizer on each side. Address, write data and read data
 are held in registers that stay stable while the handshake is high, and all
