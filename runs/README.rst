@@ -591,3 +591,73 @@ the SRAMs rest on their typical-only views and are estimates.
      - n/a
      - 148,077
      - `Reader room check and both revisions keeping their logic <18_reader_room_check.rst>`_
+   * - A13
+     - top, revision A
+     - trial: the first ECO round's copies of register leaves on a branch of their own; the other halves' leaves legalized 85 um from their source, first stage up to 762.4 ps in the flow's timer; sign-off stopped after ten minutes, final figures not kept
+     - +11.6 (first ECO round)
+     - 0
+     - +14.0 (FF, first ECO round)
+     - 0 tracks at route start
+     - 0 router violations
+     - 157,595
+     - `Fenced clock leaves <19_fenced_clock_leaves.rst>`_
+   * - A14
+     - top, revision A
+     - tree buffers of fenced registers join the fence (66 at the global route), flow of commit 14bde62, to the final layout
+     - +17.1
+     - 0
+     - +14.9 (FF)
+     - 0 tracks at route start
+     - 0 router violations
+     - 157,595
+     - `Fenced clock leaves <19_fenced_clock_leaves.rst>`_
+   * - B12
+     - top, revision B
+     - the same on A14's scan chains (86 tree buffers joined its fences), to the final layout
+     - +11.6
+     - 0
+     - +14.9 (FF)
+     - 0 tracks at route start
+     - 0 router violations
+     - 148,077
+     - `Fenced clock leaves <19_fenced_clock_leaves.rst>`_
+   * - S14
+     - top, revision A
+     - whole sign-off of A14 with --record: port skew passes (27.8 ps); SIGNOFF FAIL only on the pending port skew row, which matched nothing and was removed
+     - +17.1
+     - 0
+     - +12.8
+     - 0 tracks at route start
+     - 0 in the drawn windows
+     - 157,595
+     - `Fenced clock leaves <19_fenced_clock_leaves.rst>`_
+   * - H11
+     - both
+     - flat timing of the hierarchy on A14 and the lane of L8 from S14's netlist and parasitics; skew over all registers 99.6 ps at SS, against 60
+     - +17.5
+     - 0
+     - +9.3 (FF)
+     - n/a
+     - n/a
+     - 157,595
+     - `Fenced clock leaves <19_fenced_clock_leaves.rst>`_
+   * - S15
+     - top, revision B
+     - whole sign-off of B12 with --record, against A14: SIGNOFF FAIL on one V0.M1.AUX.3 marker in the drawn windows (now pending); frozen ports, pin order and logic pass; port skew 38.7 ps
+     - +6.8
+     - 0
+     - +13.4
+     - 0 tracks at route start
+     - 1 in the drawn windows
+     - 148,077
+     - `Fenced clock leaves <19_fenced_clock_leaves.rst>`_
+   * - H12
+     - both
+     - flat timing of the hierarchy on B12 and the lane of L8 from S15's netlist and parasitics; skew over all registers 96.1 ps at SS, against 60
+     - +9.8
+     - 0
+     - +7.1 (FF)
+     - n/a
+     - n/a
+     - 148,077
+     - `Fenced clock leaves <19_fenced_clock_leaves.rst>`_

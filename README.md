@@ -10,10 +10,10 @@ and the top (`dlbp_top`) holds the context table, the scheduler, the output
 packer, the APB registers and the two stages of a 512-bit pass-through bus. It
 is built in ASAP7 at 1.000 ns at the slow corner, with 46 SRAM macros.
 
-![The final top of revision A, run A10](runs/18_top_a10_final.png)
+![The final top of revision A, run A14](runs/19_top_a14_final.png)
 
 The top of revision A after detailed routing and its two ECO rounds (run
-A10): the four lanes as blocks under the dense M9 supply straps, with the
+A14): the four lanes as blocks under the dense M9 supply straps, with the
 staging SRAMs in the south strip, the context table in the east column and
 the north strip that revision B cuts down.
 
@@ -36,30 +36,30 @@ so these are estimates. The design is not signed off.
 
 | target | specification | measured | run |
 |---|---|---|---|
-| clock, functional mode | 1.000 ns at SS, 30 ps setup and 10 ps hold uncertainty | lane +22.1 ps, top +1.1 ps (revision A) and +5.1 ps (revision B) | S11, S12, S13 |
-| hold | no negative slack at any corner | lane +9.3 ps, top +11.9 ps (revision A) and +13.6 ps (revision B) | S11, S12, S13 |
-| flat timing of the hierarchy | setup and hold met | met at every corner and mode (A +11.4 ps and +9.3 ps, B +4.9 ps and +2.7 ps); skew over all registers 114.1 ps (A) and 122.8 ps (B) against the project's 60 ps (open) | H9, H10 |
-| sustained throughput | 256 bits a cycle (`bench_peak_bits_per_cycle`) | 256 | bench run `workload`, S11, S12 |
+| clock, functional mode | 1.000 ns at SS, 30 ps setup and 10 ps hold uncertainty | lane +22.1 ps, top +17.1 ps (revision A) and +6.8 ps (revision B) | S11, S14, S15 |
+| hold | no negative slack at any corner | lane +9.3 ps, top +12.8 ps (revision A) and +13.4 ps (revision B) | S11, S14, S15 |
+| flat timing of the hierarchy | setup and hold met | met at every corner and mode (A +17.5 ps and +9.3 ps, B +9.8 ps and +7.1 ps); skew over all registers 99.6 ps (A) and 96.1 ps (B) against the project's 60 ps (open) | H11, H12 |
+| sustained throughput | 256 bits a cycle (`bench_peak_bits_per_cycle`) | 256 | bench run `workload`, S11, S14 |
 | payload bound with short beats | 98% of the bound in the `partial` run | 155.6 of 249.5 bits a cycle (open) | bench run `partial` |
 | lane size | about 26,000 cells, sign-off ceiling 78,000 | 31,589 synthesized (4 cache entries) | S11 |
-| top size | about 19,000 cells of its own, sign-off ceiling 57,000 | 39,154 synthesized; 80,141 placed with 27,974 hold buffers (A), 83,888 with 28,815 (B) | S12, A10, B11 |
+| top size | about 19,000 cells of its own, sign-off ceiling 57,000 | 39,154 synthesized; 80,091 placed with 27,215 hold buffers (A), 79,752 with 24,656 (B) | S14, A14, B12 |
 | partition utilization | 52% | 52.5% after placement | L8 |
-| die outline | about 3:1, from 52% partition utilization | revision A 677.916 x 232.470 um (157,595.1 um2, 2.92:1), revision B 677.916 x 218.430 um (148,077.2 um2, 3.10:1) | A10, B11 |
-| channels between lanes | at most 12 um | 10.6 to 11.1 um | A10, B11 |
-| west and east pins | below 94% of the die height | met (floorplan check) | A10, B11 |
-| SLVT share | at most 32% a level | lane 1.4%, top 5.2% (A) and 8.5% (B) of the final netlists' cells | L8, A10, B11 |
+| die outline | about 3:1, from 52% partition utilization | revision A 677.916 x 232.470 um (157,595.1 um2, 2.92:1), revision B 677.916 x 218.430 um (148,077.2 um2, 3.10:1) | A14, B12 |
+| channels between lanes | at most 12 um | 10.6 to 11.1 um | A14, B12 |
+| west and east pins | below 94% of the die height | met (floorplan check) | A14, B12 |
+| SLVT share | at most 32% a level | lane 1.4%, top 5.7% (A) and 10.6% (B) of the final netlists' cells | L8, A14, B12 |
 | pass-through latency | exactly two cycles | two cycles in every bench run | bench |
-| power | no limit | lane 90.1 mW, top with its lanes 440.4 mW (A) and 447.7 mW (B) (estimates) | S11, S12, S13 |
-| static IR drop | 0.75% lane, 1.75% top | lane 0.43%; top 6.45% VDD and 6.81% VSS (A), 6.88% VDD and 9.10% VSS (B) (open) | S11, S12, S13 |
-| DRC | the kit's deck, no class beyond a stock block's | lane passed; top passed in the drawn windows of both revisions; a V0.M1.AUX.3 pattern seen in earlier runs of both levels was not searched for in the whole GDS (open) | S11, S12, S13 |
-| slew, load, port buffers | Liberty's limits, a buffer at each port | passed at both levels and in both revisions | S11, S12, S13 |
-| clock-pin slew | 60 ps at TT | passed at both levels and in both revisions | S11, S12, S13 |
-| port register skew | sign-off: within 50 ps (5% of the period) of the mean at every corner | lane passed; top 69.6 ps at SS with 81 of 1,618 registers over (A, open), 42.2 ps (B) | S11, S12, S13 |
-| routing | no router violation | 0 at both levels and in both revisions | S11, S12, S13 |
-| LVS | sign-off | passed at both levels and in both revisions | S11, S12, S13 |
+| power | no limit | lane 90.1 mW, top with its lanes 440.5 mW (A) and 443.9 mW (B) (estimates) | S11, S14, S15 |
+| static IR drop | 0.75% lane, 1.75% top | lane 0.43%; top 6.45% VDD and 6.53% VSS (A), 6.47% VDD and 8.09% VSS (B) (open) | S11, S14, S15 |
+| DRC | the kit's deck, no class beyond a stock block's | lane passed; revision A passed in the drawn windows; revision B failed on one V0.M1.AUX.3 marker in them (open); over the whole GDS that rule alone finds two places in the lane, repeated in every instance, none of revision A's top and two of revision B's (open) | S11, S14, S15 |
+| slew, load, port buffers | Liberty's limits, a buffer at each port | passed at both levels and in both revisions | S11, S14, S15 |
+| clock-pin slew | 60 ps at TT | passed at both levels and in both revisions | S11, S14, S15 |
+| port register skew | sign-off: within 50 ps (5% of the period) of the mean at every corner | lane passed; top 27.8 ps (A) and 38.7 ps (B) at SS | S11, S14, S15 |
+| routing | no router violation | 0 at both levels and in both revisions | S11, S14, S15 |
+| LVS | sign-off | passed at both levels and in both revisions | S11, S14, S15 |
 | reserved M6 band over the lanes | broadcast and context push without overflow | 55% to 72% of the band's tracks used, no overflow | G3 |
-| outline change (revision B) | north strip 6% of the height, partitions and side pins unchanged | routed clean; `make check-revisions` passes (lane GDS byte-identical, no side pin moved, north pins in order) | B11 |
-| revision B sign-off | the same limits as revision A, and its netlist frozen | SIGNOFF FAIL, only on a DRC row that no marker matched (now the project's own); ports, north pin order and logic as revision A's (0 changes each), scan chains the same | S13 |
+| outline change (revision B) | north strip 6% of the height, partitions and side pins unchanged | routed clean; `make check-revisions` passes (lane GDS byte-identical, no side pin moved, north pins in order) | B12 |
+| revision B sign-off | the same limits as revision A, and its netlist frozen | SIGNOFF FAIL on one V0.M1.AUX.3 marker (now pending); ports, north pin order and logic as revision A's (0 changes each), scan chains the same | S15 |
 
 ## Status
 
@@ -67,19 +67,21 @@ Both levels and both revisions of the top reach GDS from a clean checkout
 with `make`, with the four lane instances in each top's GDS as byte-for-byte
 copies of the lane's own records. The lane and both revisions of the top
 have been through a whole sign-off in both modes. The lane (S11) ends
-SIGNOFF OPEN on the partial run alone. Revision A (S12) ends SIGNOFF FAIL on
-the port register skew and on a DRC row that no marker matched (the row is
-now the project's own), and is open on the IR drop, the partial run and the
-lane's verdict. Revision B (S13) passes its frozen table (ports, north
-pin order and logic, 0 changes each) and the port skew, ends SIGNOFF FAIL
-only on the same kind of DRC row, and is open on the IR drop, the partial
-run and the lane's verdict. `make handoff` writes both revisions' sets.
-CI runs sign-off's coverage and mutant checks at both levels; both stay
-open while the partial run fails.
+SIGNOFF OPEN on the partial run alone. Revision A (S14) passes the port
+register skew that had failed on S12, and ended SIGNOFF FAIL only on the
+pending row of that old miss, which matched nothing and has been removed;
+it is open on the IR drop, the partial run and the lane's verdict.
+Revision B (S15) passes its frozen table (ports, north pin order and logic,
+0 changes each) and the port skew, ends SIGNOFF FAIL on one V0.M1.AUX.3
+marker in the drawn DRC windows, now pending, and is open on the same items
+as revision A. `make handoff` writes both revisions' sets. CI runs
+sign-off's coverage and mutant checks at both levels; both stay open while
+the partial run fails.
 Closed: the trial netlist's placement targets at both levels, the flow to
 GDS with scan, clock trees and routing, the lane's layout checks, flat
 timing of the hierarchy, RTL freeze and the outlines, the outline change
-with both revisions routed and compared, and revision B's frozen netlist.
+with both revisions routed and compared, revision B's frozen netlist, and
+the port register skew of both revisions.
 Open, each with its figure in `signoff/pending`, the review table or the
 run records:
 
@@ -89,25 +91,23 @@ run records:
   bound with two slots a lane (Verification, section Known misses).
   Because one run fails, sign-off's mutant, coverage and gate-level checks
   cannot finish, at either level.
-- The port register skew of revision A. The lane's clock tree grew 33 ps with
-  the reader's change, the top's tree, balanced to the lanes, two levels,
-  and the pass-through's first stage in the west column now lies up to
-  70 ps after the mean. A trial that fed those leaves from a level higher
-  halved the count and lost setup (runs/18_reader_room_check.rst).
-- The top's IR drop, 6.45% and 6.81% (revision A) and 6.88% and 9.10%
+- The top's IR drop, 6.45% and 6.53% (revision A) and 6.47% and 8.09%
   (revision B) against 1.75%. Sign-off draws each lane's current at the
-  middle of each of its 0.12 um M5 straps and each SRAM's at its centre,
-  and a stack beside the middle of such a strap still leaves about 5%
-  (runs/13_top_grid.rst). Four grids have missed it.
-- A V0.M1.AUX.3 pattern, one marker a run in the drawn windows of both
-  revisions up to S10 and inside the lane of L7: the router reaches a pin at
-  a cell's gate contact between two M2 tracks and runs M1 both ways, so
-  that the M1 encloses the contact. The present layouts were not searched
-  for it beyond sign-off's windows. A scripted reroute was tried and not
-  kept (runs/15_pin_access.rst).
-- The top's clock tree meets hold only with about 28,000 hold buffers, and
-  the skew over the hierarchy is 114.1 ps (revision A) and 122.8 ps
-  (revision B) against the project's 60 ps.
+  middle of each of its 0.12 um M5 straps. A probe of the drop outside the
+  tree split the worst point into 13.3 mV of strap, 16.5 mV of via stack
+  and 16.0 mV of M8, M9 and bumps, and no grid variant measured there came
+  within the limit, nor would lane straps at half the pitch
+  (runs/19_fenced_clock_leaves.rst). Four grids have missed it in the flow.
+- The V0.M1.AUX.3 pattern: the router's M1 encloses a gate contact under a
+  stock cell's pin. The deck's rule alone over the whole GDS finds two
+  places in the lane (every instance) and two in revision B's top, one of
+  which sign-off's windows caught in S15. A trial stage that bars one side
+  of such a contact and routes the net again cleared the lane's two places
+  on a copy; it is not yet in the flow (runs/19_fenced_clock_leaves.rst).
+- The top's clock tree meets hold only with about 25,000 to 27,000 hold
+  buffers, and the skew over the hierarchy is 99.6 ps (revision A) and
+  96.1 ps (revision B) against the project's 60 ps; each lane's own
+  registers spread over 65.5 ps.
 - For Qm 6 two codeblocks above E = 30,720 follow each other with a gap
   (review finding Q6).
 - Two kinds of short circular buffer still idle the select stage: filler
@@ -119,10 +119,11 @@ outline left it, its detailed route stopped at 158 and 532 markers over lane
 2's north pin fields (B2, B3). The strip now keeps 20.25 um of rows after
 the cut, so revision A grew by 14.04 um (runs/14_revision_b.rst).
 
-The lane's figures come from run L8 and its sign-off S11, revision A's
-from A10 and S12, and revision B's from B11 and S13, all made with the flow
-of commit 82b8b83. Later commits change checks, records and documents, and
-no layout stage reads them.
+The lane's figures come from run L8 and its sign-off S11, made with the
+flow of commit 82b8b83, and the top's from A14 and S14 (revision A) and B12
+and S15 (revision B), made with the flow of commit 14bde62, which changed
+only the top's stages. Later commits change checks, records and documents,
+and no layout stage reads them.
 
 ## Building
 
