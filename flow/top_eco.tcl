@@ -53,6 +53,27 @@ proc changed_since {before inst} {
 # were routed, and routes again every net that reaches one of them, and every
 # net whose wires a repair took away. The caller began the incremental global
 # route and took out the fill before its edits.
+# a clock buffer on a net of its own, wired like the net given as model,
+# from source to loads, with its lower left corner at left and bottom
+proc clock_copy {master name net_name model source left bottom loads} {
+  global block
+  set net [odb::dbNet_create $block $net_name]
+  $net setSigType [$model getSigType]
+  if {[$model getNonDefaultRule] ne "NULL"} {
+    $net setNonDefaultRule [$model getNonDefaultRule]
+  }
+  set inst [odb::dbInst_create $block $master $name]
+  $inst setLocation $left $bottom
+  $inst setPlacementStatus PLACED
+  [$inst findITerm [signal_mterm $master INPUT]] connect $source
+  [$inst findITerm [signal_mterm $master OUTPUT]] connect $net
+  foreach iterm $loads {
+    $iterm disconnect
+    $iterm connect $net
+  }
+  return $inst
+}
+
 proc route_changes {before step} {
   set block [ord::get_db_block]
   set dbu [$block getDbUnitsPerMicron]
@@ -287,22 +308,10 @@ foreach plan $plans {
       }
     }
     set split_name [$buffer getName]_split$clock_buffers
-    set leaf_net [odb::dbNet_create $block ${name}_split$clock_buffers]
-    $leaf_net setSigType [$net getSigType]
-    if {[$net getNonDefaultRule] ne "NULL"} {
-      $leaf_net setNonDefaultRule [$net getNonDefaultRule]
-    }
     # a memory's two clock pins load 50 fF, so its copy is the strongest buffer
     set copy_master [expr {[[$macro getMaster] isBlock] ? [[ord::get_db] findMaster $strongest_clock_buffer] : $master}]
-    set copy [odb::dbInst_create $block $copy_master $split_name]
-    $copy setLocation [expr {$x - $width / 2}] [expr {$y - $height / 2}]
-    $copy setPlacementStatus PLACED
-    [$copy findITerm [signal_mterm $master INPUT]] connect $source
-    [$copy findITerm [signal_mterm $master OUTPUT]] connect $leaf_net
-    foreach iterm $sinks {
-      $iterm disconnect
-      $iterm connect $leaf_net
-    }
+    set copy [clock_copy $copy_master $split_name ${name}_split$clock_buffers $net $source \
+      [expr {$x - $width / 2}] [expr {$y - $height / 2}] $sinks]
     puts "  $group of $name on [$source getName] through $split_name"
     incr clock_buffers
     if {![[$macro getMaster] isBlock]} {
@@ -328,22 +337,10 @@ dict for {source_name copies} $register_copies {
   set parent_input [[$parent findITerm [signal_mterm $parent_master INPUT]] getNet]
   set branch_master [[ord::get_db] findMaster $strongest_clock_buffer]
   set branch_name [$parent getName]_branch$branches_added
-  set branch_net [odb::dbNet_create $block ${source_name}_branch$branches_added]
-  $branch_net setSigType [$source getSigType]
-  if {[$source getNonDefaultRule] ne "NULL"} {
-    $branch_net setNonDefaultRule [$source getNonDefaultRule]
-  }
   set inputs [lmap copy $copies {$copy findITerm [signal_mterm [$copy getMaster] INPUT]}]
   lassign [centre_of $inputs] x y
-  set branch [odb::dbInst_create $block $branch_master $branch_name]
-  $branch setLocation [expr {$x - [$branch_master getWidth] / 2}] [expr {$y - [$branch_master getHeight] / 2}]
-  $branch setPlacementStatus PLACED
-  [$branch findITerm [signal_mterm $branch_master INPUT]] connect $parent_input
-  [$branch findITerm [signal_mterm $branch_master OUTPUT]] connect $branch_net
-  foreach iterm $inputs {
-    $iterm disconnect
-    $iterm connect $branch_net
-  }
+  clock_copy $branch_master $branch_name ${source_name}_branch$branches_added $source $parent_input \
+    [expr {$x - [$branch_master getWidth] / 2}] [expr {$y - [$branch_master getHeight] / 2}] $inputs
   puts "  [llength $copies] copies on $source_name moved to $branch_name on [$parent_input getName]"
   incr branches_added
   incr clock_buffers
