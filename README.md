@@ -122,8 +122,10 @@ the cut, so revision A grew by 14.04 um (runs/14_revision_b.rst).
 The lane's figures come from run L8 and its sign-off S11, made with the
 flow of commit 82b8b83, and the top's from A14 and S14 (revision A) and B12
 and S15 (revision B), made with the flow of commit 14bde62, which changed
-only the top's stages. Later commits change checks, records and documents,
-and no layout stage reads them.
+only the top's stages. Commit 5ae9849 gathers two copies of the ECO's clock
+buffer code into one procedure; run again on A14's routed database, the
+first ECO round wrote a byte-identical DEF. Other later commits change
+checks, records and documents, and no layout stage reads them.
 
 ## Building
 
