@@ -74,8 +74,10 @@ old miss, which then matched nothing and has been removed::
             fail pending/port_skew/*: nothing fails under the pending row dlbp_top:clocks:port_skew/*: remove the row
     SIGNOFF FAIL dlbp_top (not signed off): 22 passed; failed: clocks; open: bench, coverage, mutants, gatesim, ir, levels
 
-The run was not repeated after the row was removed. With it gone, every
-failing item of S14 is on the pending list.
+Run S16 repeated the whole sign-off of A14 with ``--record`` after the row
+was removed. Every figure is S14's, and it ends SIGNOFF OPEN::
+
+    SIGNOFF OPEN dlbp_top (not signed off): 23 passed; open: bench, coverage, mutants, gatesim, ir, levels
 
 .. list-table::
    :header-rows: 1
@@ -256,7 +258,6 @@ revisions.
 Not run
 -------
 
-The sign-off of A14 was not repeated after the port skew row was removed
-before this record was written. The lane was not rebuilt, so S11 stands for
+The lane was not rebuilt, so S11 stands for
 it. The pin-access repair was run only on a copy of the lane, and no grid
 change for the drop was built in the flow.

@@ -661,3 +661,13 @@ the SRAMs rest on their typical-only views and are estimates.
      - n/a
      - 148,077
      - `Fenced clock leaves <19_fenced_clock_leaves.rst>`_
+   * - S16
+     - top, revision A
+     - whole sign-off of A14 with --record, repeated after the port skew row was removed: SIGNOFF OPEN
+     - +17.1
+     - 0
+     - +12.8
+     - 0 tracks at route start
+     - 0 in the drawn windows
+     - 157,595
+     - `Fenced clock leaves <19_fenced_clock_leaves.rst>`_

@@ -67,10 +67,9 @@ Both levels and both revisions of the top reach GDS from a clean checkout
 with `make`, with the four lane instances in each top's GDS as byte-for-byte
 copies of the lane's own records. The lane and both revisions of the top
 have been through a whole sign-off in both modes. The lane (S11) ends
-SIGNOFF OPEN on the partial run alone. Revision A (S14) passes the port
-register skew that had failed on S12, and ended SIGNOFF FAIL only on the
-pending row of that old miss, which matched nothing and has been removed;
-it is open on the IR drop, the partial run and the lane's verdict.
+SIGNOFF OPEN on the partial run alone. Revision A passes the port register
+skew that had failed on S12, and ends SIGNOFF OPEN (S16), open on the IR
+drop, the partial run and the lane's verdict.
 Revision B (S15) passes its frozen table (ports, north pin order and logic,
 0 changes each) and the port skew, ends SIGNOFF FAIL on one V0.M1.AUX.3
 marker in the drawn DRC windows, now pending, and is open on the same items
