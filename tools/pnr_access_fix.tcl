@@ -1,0 +1,2 @@
+# opens by metal alone, from the router's own wiring check
+set open_nets [check_wiring]
