@@ -3,6 +3,8 @@ source $::env(FLOW_DIR)/scan.tcl
 source $::env(FLOW_DIR)/vt_share.tcl
 source $::env(FLOW_DIR)/top_nets.tcl
 source $::env(FLOW_DIR)/eco_steps.tcl
+source $::env(FLOW_DIR)/pin_contacts.tcl
+source $::env(PIN_CONTACTS)
 
 # lane views, one for each corner of the session
 foreach corner $::env(CORNERS) {
@@ -578,6 +580,28 @@ global_connect
 
 set repair_route [route_changes $before repair]
 
+# Gate contacts that the new routes wall in with M1 (the deck's V0.M1.AUX.3)
+# get an M1 bar on one side while their nets are routed again, so that the
+# router reaches each pin from another side. The bars are not kept.
+set enclosed [enclosed_contacts $pin_contacts]
+set access_route [dict create cells 0 nets 0 overflow 0 violations 0 calls {}]
+if {[llength $enclosed] > 0} {
+  set before [cell_states]
+  remove_fillers
+  global_route -start_incremental
+  set bars {}
+  foreach entry $enclosed {
+    puts "enclosed pin contact: $entry"
+    lappend bars [bar_contact $entry]
+    odb::dbWire_destroy [[$block findNet [lindex $entry 2]] getWire]
+  }
+  set access_route [route_changes $before access]
+  foreach bar $bars {
+    odb::dbObstruction_destroy $bar
+  }
+}
+set still_enclosed [enclosed_contacts $pin_contacts]
+
 set hold_buffers 0
 foreach inst [$block getInsts] {
   if {[string match hold* [$inst getName]]} {
@@ -606,10 +630,18 @@ puts $summary "port_paths_short [llength $ports_short]"
 puts $summary "groute_overflow_tracks [dict get $repair_route overflow]"
 puts $summary "router_violations [dict get $repair_route violations]"
 puts $summary "router_calls [join [dict get $repair_route calls] { }]"
+puts $summary "enclosed_contacts_in [llength $enclosed] [lmap entry $enclosed {join [lrange $entry 0 1] /}]"
+puts $summary "access_router_violations [dict get $access_route violations]"
+puts $summary "access_router_calls [join [dict get $access_route calls] { }]"
+puts $summary "enclosed_contacts_out [llength $still_enclosed] [lmap entry $still_enclosed {join [lrange $entry 0 1] /}]"
 puts $summary [format "slvt_pct %.1f" [slvt_share]]
 puts $summary "cell_count [llength [$block getInsts]]"
 puts $summary "logic_cells_added [expr {[dict size [cell_states]] - $start_cells}]"
 close $summary
+
+if {[llength $still_enclosed] > 0} {
+  utl::error FLW 74 "[llength $still_enclosed] pin contacts stay walled in by M1"
+}
 
 save_stage $::env(ECO_NAME)
 

@@ -30,11 +30,40 @@ $(LANE_FINAL_OUT)/eco.def $(LANE_FINAL_OUT)/eco.v $(LANE_FINAL_OUT)/eco.spef: $(
 
 eco-lane: $(LANE_FINAL_OUT)/eco.odb
 
-$(LANE_FINAL_OUT)/final.stamp: FORCE $(LANE_FINAL_OUT)/eco.odb
-	$(call stamp,$(LANE_FINAL_OUT)/eco.odb $(LANE_FINAL_SDC) flow/lane_final.tcl flow/kit.tcl,$(FINAL_CORNERS))
+# Gate contacts (V0) under the cells' signal pins, from the kit's cell layouts.
+# The router does not see V0, and where its M1 closes in on such a contact
+# from every side the deck flags V0.M1.AUX.3. The table serves both levels.
+PIN_CONTACTS_TABLE := $(BUILD)/flow/pin_contacts.tcl
+KIT_CELL_LEFS = $(foreach vt,R L SL,$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef)
+KIT_CELL_GDS = $(foreach vt,R L SL,$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(vt)_220121a.gds)
+
+$(PIN_CONTACTS_TABLE).stamp: FORCE
+	$(call stamp,flow/pin_contacts.py $(KIT_CELL_LEFS) $(KIT_CELL_GDS),)
+
+$(PIN_CONTACTS_TABLE): $(PIN_CONTACTS_TABLE).stamp
+	$(PYTHON_EXE) flow/pin_contacts.py $(foreach lef,$(KIT_CELL_LEFS),--lef $(lef)) \
+	  $(foreach gds,$(KIT_CELL_GDS),--gds $(gds)) --out $@.new
+	mv $@.new $@
+
+# Each such contact gets an M1 bar on one side while its net is routed again.
+$(LANE_FINAL_OUT)/access_fix.stamp: FORCE $(LANE_FINAL_OUT)/eco.odb $(PIN_CONTACTS_TABLE)
+	$(call stamp,$(LANE_FINAL_OUT)/eco.odb $(PIN_CONTACTS_TABLE) $(LANE_FINAL_SDC) flow/access_fix.tcl flow/pin_contacts.tcl \
+	  flow/eco_steps.tcl flow/kit.tcl $(LANE_ROUTE_HOOKS) $(LANE_ACCESS_HOOKS),$(ROUTE_SETTINGS) $(ROUTE_END_ITER) $(ROUTE_CALLS) \
+	  $(ROUTE_CALL_SECONDS) $(ECO_CORNERS))
+
+$(LANE_FINAL_OUT)/access_fix.odb: $(LANE_FINAL_OUT)/access_fix.stamp
+	$(call run_stage,$(LANE_FINAL_OUT),access_fix,$(route_env) CORNERS='$(ECO_CORNERS)' LAYOUT_DB=$(abspath $(LANE_FINAL_OUT)/eco.odb) \
+	  PIN_CONTACTS=$(abspath $(PIN_CONTACTS_TABLE)) ROUTE_END_ITER=$(ROUTE_END_ITER) ROUTE_CALLS=$(ROUTE_CALLS) \
+	  ROUTE_CALL_SECONDS=$(ROUTE_CALL_SECONDS) THREADS=$(ECO_THREADS),access_fix.odb access_fix.def)
+$(LANE_FINAL_OUT)/access_fix.def $(LANE_FINAL_OUT)/access_fix.v: $(LANE_FINAL_OUT)/access_fix.odb
+
+access-fix-lane: $(LANE_FINAL_OUT)/access_fix.odb
+
+$(LANE_FINAL_OUT)/final.stamp: FORCE $(LANE_FINAL_OUT)/access_fix.odb
+	$(call stamp,$(LANE_FINAL_OUT)/access_fix.odb $(LANE_FINAL_SDC) flow/lane_final.tcl flow/kit.tcl,$(FINAL_CORNERS))
 
 $(LANE_FINAL_OUT)/final.odb: $(LANE_FINAL_OUT)/final.stamp
-	$(call run_stage,$(LANE_FINAL_OUT),lane_final,SDC=$(abspath $(LANE_FINAL_SDC)) CORNERS='$(FINAL_CORNERS)' LAYOUT_DB=$(abspath $(LANE_FINAL_OUT)/eco.odb),final.odb final.def,lane_final)
+	$(call run_stage,$(LANE_FINAL_OUT),lane_final,SDC=$(abspath $(LANE_FINAL_SDC)) CORNERS='$(FINAL_CORNERS)' LAYOUT_DB=$(abspath $(LANE_FINAL_OUT)/access_fix.odb),final.odb final.def,lane_final)
 $(LANE_FINAL_OUT)/final.def $(LANE_FINAL_OUT)/final.v $(LANE_FINAL_OUT)/final_lvs.v $(LANE_FINAL_OUT)/final.spef: $(LANE_FINAL_OUT)/final.odb
 
 final-lane: $(LANE_FINAL_OUT)/final.odb
@@ -78,4 +107,4 @@ $(LANE_FINAL_VIEWS)/dlbp_lane_ff.lib: $(LANE_FINAL_OUT)/final.odb flow/lane_fina
 
 lane-final-views: $(LANE_FINAL_VIEW_FILES)
 
-.PHONY: eco-lane final-lane gds-lane lane-final-views
+.PHONY: eco-lane access-fix-lane final-lane gds-lane lane-final-views

@@ -31,13 +31,15 @@ TOP_REVISION ?= A
 LANE_CORNERS := ss tt ff
 LANE_VIEWS := $(LANE_OUT)/dlbp_lane.lef $(patsubst %,$(LANE_OUT)/dlbp_lane_%.lib,$(LANE_CORNERS))
 
-# the detailed route's hook counts for that stage alone, and the top's logic
-# hook for the top's stages alone
+# the detailed route's hook counts for that stage alone, the pin-contact
+# repair's for that repair alone, and the top's logic hook for the top's
+# stages alone
 LANE_ROUTE_HOOKS := $(wildcard tools/pnr_route.tcl)
+LANE_ACCESS_HOOKS := $(wildcard tools/pnr_access_fix.tcl)
 TOP_LOGIC_HOOKS := $(wildcard tools/pnr_top_logic.tcl)
 FLOW_COMMON := flow/kit.tcl flow/plan.py flow/facts.tcl flow/scan.tcl flow/scan_chains.py \
   flow/pass_through.tcl flow/vt_share.tcl flow/place_report.tcl flow/place_checks.tcl \
-  $(filter-out $(LANE_ROUTE_HOOKS) $(TOP_LOGIC_HOOKS),$(wildcard tools/pnr_*.tcl))
+  $(filter-out $(LANE_ROUTE_HOOKS) $(LANE_ACCESS_HOOKS) $(TOP_LOGIC_HOOKS),$(wildcard tools/pnr_*.tcl))
 PLACE_SETTINGS = $(MAX_WIRE_LENGTH) $(SLVT_MAX_PCT)
 
 flow_env = FLOW_DIR=$(CURDIR)/flow TOOLS_DIR=$(CURDIR)/tools PLATFORM_DIR=$(PLATFORM_DIR) \

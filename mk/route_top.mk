@@ -127,8 +127,8 @@ TOP_ECO_SETTINGS = $(TOP_DETAIL_SETTINGS) $(TOP_ECO_HOLD_MARGIN) $(TOP_ECO_HOLD_
 
 # round $(1) reads stage $(2) and writes $(1)
 define top_eco_round
-$$(TOP_ROUTE_OUT)/$(1).stamp: FORCE $$(TOP_ROUTE_OUT)/$(2).odb $$(TOP_ECO_VIEWS)
-	$$(call stamp,$$(TOP_ROUTE_OUT)/$(2).odb $$(TOP_ROUTE_OUT)/$(2).spef $$(TOP_SDC) $$(TOP_ECO_VIEWS) flow/top_eco.tcl flow/top_nets.tcl flow/eco_steps.tcl $$(FLOW_COMMON) $$(TOP_ROUTE_HOOKS) $$(LANE_ROUTE_HOOKS) $$(TOP_LOGIC_HOOKS),$$(TOP_ECO_SETTINGS))
+$$(TOP_ROUTE_OUT)/$(1).stamp: FORCE $$(TOP_ROUTE_OUT)/$(2).odb $$(TOP_ECO_VIEWS) $$(PIN_CONTACTS_TABLE)
+	$$(call stamp,$$(TOP_ROUTE_OUT)/$(2).odb $$(TOP_ROUTE_OUT)/$(2).spef $$(TOP_SDC) $$(TOP_ECO_VIEWS) $$(PIN_CONTACTS_TABLE) flow/top_eco.tcl flow/top_nets.tcl flow/eco_steps.tcl flow/pin_contacts.tcl $$(FLOW_COMMON) $$(TOP_ROUTE_HOOKS) $$(LANE_ROUTE_HOOKS) $$(TOP_LOGIC_HOOKS),$$(TOP_ECO_SETTINGS))
 
 $$(TOP_ROUTE_OUT)/$(1).odb: $$(TOP_ROUTE_OUT)/$(1).stamp
 	$$(call run_stage,$$(TOP_ROUTE_OUT),top_eco,ECO_NAME=$(1) ROUTE_DB=$$(abspath $$(TOP_ROUTE_OUT)/$(2).odb) ROUTE_SPEF=$$(abspath $$(TOP_ROUTE_OUT)/$(2).spef) \
@@ -138,7 +138,7 @@ $$(TOP_ROUTE_OUT)/$(1).odb: $$(TOP_ROUTE_OUT)/$(1).stamp
 	  SLEW_LIMIT=$$(TOP_ECO_SLEW_LIMIT) SLEW_MARGIN=$$(TOP_ECO_SLEW_MARGIN) CAP_MARGIN=$$(TOP_ECO_CAP_MARGIN) MAX_WIRE_LENGTH=$$(MAX_WIRE_LENGTH) \
 	  CLOCK_SPLIT_SLEW=$$(CLOCK_SPLIT_SLEW) CLOCK_SLEW_LIMIT=$$(CLOCK_SLEW_LIMIT) PORT_BUFFER=$$(PORT_BUFFER) \
 	  SLVT_MAX_PCT=$$(SLVT_MAX_PCT) ROUTE_END_ITER=$$(ROUTE_END_ITER) ROUTE_CALLS=$$(TOP_ROUTE_CALLS) ROUTE_CALL_SECONDS=$$(ROUTE_CALL_SECONDS) \
-	  BLOCK_LEFS=$$(abspath $$(LANE_OUT)/dlbp_lane.lef) LANE_VIEWS=$$(abspath $$(LANE_VIEW_DIR)) \
+	  BLOCK_LEFS=$$(abspath $$(LANE_OUT)/dlbp_lane.lef) LANE_VIEWS=$$(abspath $$(LANE_VIEW_DIR)) PIN_CONTACTS=$$(abspath $$(PIN_CONTACTS_TABLE)) \
 	  GROUTE_THREADS=$$(GROUTE_THREADS) THREADS=$$(TOP_ROUTE_THREADS),$(1).odb,$(1))
 endef
 
