@@ -8,92 +8,16 @@ read_sdc $::env(SDC)
 source $platform/setRC.tcl
 
 # clock tree
-# The tree builder would put the memories on a macro tree of their own and
-# clock them well ahead of the registers, so their clock pins leave the net
-# for the build and join the nearest leaf net of the register tree after it.
+# The memories' clock pins stay on the clock net. Under the skew limit
+# (CTS_MAX_SKEW) the builder gives each memory a leaf of its own within the
+# registers' arrivals. Hung on the nearest register leaves after the build,
+# they made those leaves the lane's latest, and the ECO's split of them
+# loaded the branches above.
 set_wire_rc -clock -layer M5
-set memory_clock_pins {}
-foreach inst [$block getInsts] {
-  if {![[$inst getMaster] isBlock]} {
-    continue
-  }
-  foreach iterm [$inst getITerms] {
-    if {[regexp {clk$} [[$iterm getMTerm] getName]] && [$iterm getNet] ne "NULL"} {
-      lappend memory_clock_pins $iterm [[$iterm getNet] getName]
-      $iterm disconnect
-    }
-  }
-}
-
 set cts_options {}
 source_tool_hook cts
 clock_tree_synthesis -root_buf BUFx12f_ASAP7_75t_R -buf_list {BUFx4_ASAP7_75t_R BUFx8_ASAP7_75t_R BUFx12f_ASAP7_75t_R} \
   {*}$cts_options
-
-# net that a clock net's buffers hang from
-proc tree_root {net} {
-  while 1 {
-    set driver ""
-    foreach iterm [$net getITerms] {
-      if {[$iterm isOutputSignal]} {
-        set driver [$iterm getInst]
-      }
-    }
-    if {$driver eq "" || ![string match BUF* [[$driver getMaster] getName]]} {
-      return [$net getName]
-    }
-    set net [[$driver findITerm A] getNet]
-  }
-}
-
-# leaf nets of the register tree: driven by a buffer, with register clock pins,
-# and no clock gate between them and the root
-proc leaf_nets {root} {
-  set leaves {}
-  foreach net [[ord::get_db_block] getNets] {
-    if {[$net getSigType] ne "CLOCK"} {
-      continue
-    }
-    set driver ""
-    set registers 0
-    foreach iterm [$net getITerms] {
-      if {[$iterm isOutputSignal]} {
-        set driver [$iterm getInst]
-      } elseif {[is_flop [[$iterm getInst] getMaster]] && [[$iterm getMTerm] getName] eq "CLK"} {
-        incr registers
-      }
-    }
-    if {$driver ne "" && $registers > 0 && [string match BUF* [[$driver getMaster] getName]]
-        && [tree_root $net] eq $root} {
-      lappend leaves [list $net {*}[$driver getLocation]]
-    }
-  }
-  return $leaves
-}
-
-set leaves_of [dict create]
-foreach {iterm root} $memory_clock_pins {
-  if {![dict exists $leaves_of $root]} {
-    dict set leaves_of $root [leaf_nets $root]
-  }
-  set leaves [dict get $leaves_of $root]
-  if {[llength $leaves] == 0} {
-    utl::error FLW 20 "no leaf net of the $root tree for [[$iterm getInst] getName]"
-  }
-  lassign [$iterm getAvgXY] found x y
-  set best ""
-  set best_distance 0
-  foreach leaf $leaves {
-    lassign $leaf net leaf_x leaf_y
-    set distance [expr {abs($leaf_x - $x) + abs($leaf_y - $y)}]
-    if {$best eq "" || $distance < $best_distance} {
-      set best $net
-      set best_distance $distance
-    }
-  }
-  $iterm connect $best
-  puts "[[$iterm getInst] getName]/[[$iterm getMTerm] getName] on [$best getName], [format %.1f [expr {$best_distance / 1000.0}]] um from its driver"
-}
 
 # The port budgets count from the register nearest the mean clock arrival,
 # which the constraints pick when they are read. They are read again whenever
