@@ -379,6 +379,14 @@ registers and each lane's ``clk`` pin, and balances them against the lanes'
 insertion delay taken from their timing models. ``pclk`` enters on the east
 edge and reaches only the APB interface.
 
+Inside a lane the tree is built with a skew limit of 30 ps, and the
+memories' clock pins are sinks of the tree like the registers' clock pins,
+so that each memory gets a leaf of its own within the registers' arrivals.
+A memory hung on a register leaf after the build loads that leaf like about
+100 registers and makes it the lane's latest. The top's six SRAMs still
+leave the clock net for the build and join the nearest register leaf after
+it.
+
 The pass-through stages are fenced beside their pins. The tree builder and
 the legalizer keep tree buffers out of a fence unless they belong to it, so
 every tree buffer whose loads all lie in one fence is added to that fence and
