@@ -671,3 +671,133 @@ the SRAMs rest on their typical-only views and are estimates.
      - 0 in the drawn windows
      - 157,595
      - `Fenced clock leaves <19_fenced_clock_leaves.rst>`_
+   * - L9
+     - lane, 4 entries
+     - L8 with the new pin-contact stage between the ECO and the final layout: 2 enclosed contacts barred and their nets rerouted, final layout as L8
+     - +6.2
+     - 0
+     - +10.2 (FF)
+     - 0 tracks
+     - 0 router violations; V0.M1.AUX.3 over the whole GDS 2 to 0
+     - 22,650
+     - `Enclosed gate contacts and the lane's memory leaves <20_contacts_and_lane_tree.rst>`_
+   * - S17
+     - lane
+     - whole sign-off of L9 with --record: SIGNOFF OPEN on the partial run alone, S11's figures
+     - +22.1
+     - 0
+     - +9.3
+     - 0 tracks
+     - 0 (deck passed)
+     - 22,650
+     - `Enclosed gate contacts and the lane's memory leaves <20_contacts_and_lane_tree.rst>`_
+   * - A15
+     - top, revision A
+     - the lane of L9 and the pin-contact step in both ECO rounds (none found), to the final layout; not signed off
+     - +11.0
+     - 0
+     - +15.1 (FF)
+     - 0 tracks at route start
+     - 0 router violations; V0.M1.AUX.3 over the whole GDS 0
+     - 157,595
+     - `Enclosed gate contacts and the lane's memory leaves <20_contacts_and_lane_tree.rst>`_
+   * - B13
+     - top, revision B
+     - the same on A15's scan chains; the first ECO round barred one contact (_47128_/B) and rerouted its net; not signed off
+     - +11.9
+     - 0
+     - +14.0 (FF)
+     - 0 tracks at route start
+     - 0 router violations; V0.M1.AUX.3 over the whole GDS 0
+     - 148,077
+     - `Enclosed gate contacts and the lane's memory leaves <20_contacts_and_lane_tree.rst>`_
+   * - L10
+     - lane, 4 entries
+     - the memories' clock pins kept as sinks of the tree, from the global route to the final layout; register arrivals over 30.5 ps at SS in the ECO's timer, no leaf split, no enclosed contact
+     - +50.6
+     - 0
+     - +10.0 (FF)
+     - 0 tracks
+     - 0 router violations; V0.M1.AUX.3 over the whole GDS 0
+     - 22,650
+     - `Enclosed gate contacts and the lane's memory leaves <20_contacts_and_lane_tree.rst>`_
+   * - S18
+     - lane
+     - whole sign-off of L10 with --record: SIGNOFF OPEN on the partial run alone
+     - +56.9
+     - 0
+     - +9.1
+     - 0 tracks
+     - 0 (deck passed)
+     - 22,650
+     - `Enclosed gate contacts and the lane's memory leaves <20_contacts_and_lane_tree.rst>`_
+   * - A16
+     - top, revision A
+     - the lane of L10, flow unchanged, to the final layout
+     - +13.8
+     - 0
+     - +14.9 (FF)
+     - 0 tracks at route start
+     - 0 router violations; V0.M1.AUX.3 over the whole GDS 0
+     - 157,595
+     - `Enclosed gate contacts and the lane's memory leaves <20_contacts_and_lane_tree.rst>`_
+   * - B14
+     - top, revision B
+     - the same on A16's scan chains, to the final layout
+     - +15.3
+     - 0
+     - +15.1 (FF)
+     - 0 tracks at route start
+     - 0 router violations; V0.M1.AUX.3 over the whole GDS 0
+     - 148,077
+     - `Enclosed gate contacts and the lane's memory leaves <20_contacts_and_lane_tree.rst>`_
+   * - S19
+     - top, revision A
+     - whole sign-off of A16 with --record: SIGNOFF OPEN (bench, coverage, mutants, gatesim, ir, levels); port skew 41.4 ps
+     - +12.6
+     - 0
+     - +11.5
+     - 0 tracks at route start
+     - 0 in the drawn windows
+     - 157,595
+     - `Enclosed gate contacts and the lane's memory leaves <20_contacts_and_lane_tree.rst>`_
+   * - A17
+     - top, revision A
+     - trial outside the tree: the top's tree on extraction-rule estimates with the SRAMs kept as sinks; 21 tracks of overflow on M6 at the global route, the first ECO round stopped on an M6 short and an open left by the pin-contact step
+     - +33.8 (route)
+     - 0
+     - -43.3 (route)
+     - 21 tracks
+     - 2 after the first ECO round
+     - 157,595
+     - `Enclosed gate contacts and the lane's memory leaves <20_contacts_and_lane_tree.rst>`_
+   * - S20
+     - top, revision B
+     - whole sign-off of B14 with --record, against A16: SIGNOFF OPEN (bench, coverage, mutants, gatesim, ir, levels); frozen ports, pin order and logic pass; no DRC marker in the drawn windows; port skew 40.9 ps
+     - +13.4
+     - 0
+     - +12.8
+     - 0 tracks at route start
+     - 0 in the drawn windows
+     - 148,077
+     - `Enclosed gate contacts and the lane's memory leaves <20_contacts_and_lane_tree.rst>`_
+   * - H13
+     - both
+     - flat timing of the hierarchy on A16 and the lane of L10 from S19's and S18's netlists and parasitics; lane registers over 30.8 ps, all registers over 73.4 ps at SS, against 60
+     - +6.1
+     - 0
+     - +4.1 (FF)
+     - n/a
+     - n/a
+     - 157,595
+     - `Enclosed gate contacts and the lane's memory leaves <20_contacts_and_lane_tree.rst>`_
+   * - H14
+     - both
+     - flat timing of the hierarchy on B14 and the lane of L10 from S20's and S18's netlists and parasitics: top port paths miss setup and hold against a lane register's clock; all registers over 107.5 ps at SS
+     - -12.2
+     - -103.8
+     - -6.7 (FF)
+     - n/a
+     - n/a
+     - 148,077
+     - `Enclosed gate contacts and the lane's memory leaves <20_contacts_and_lane_tree.rst>`_
