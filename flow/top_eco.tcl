@@ -4,6 +4,7 @@ source $::env(FLOW_DIR)/vt_share.tcl
 source $::env(FLOW_DIR)/top_nets.tcl
 source $::env(FLOW_DIR)/eco_steps.tcl
 source $::env(FLOW_DIR)/pin_contacts.tcl
+source $::env(FLOW_DIR)/clock_trim.tcl
 source $::env(PIN_CONTACTS)
 
 # lane views, one for each corner of the session
@@ -415,6 +416,38 @@ if {$clock_buffers > 0 || [llength $port_buffers] > 0} {
   global_route -start_incremental
 }
 
+# The tree builder balanced the top's registers and the lanes on estimated
+# wires, and once routed they spread over 70 to 95 ps at SS (A16, B14), the
+# lanes of revision B 30 to 60 ps after the top's own. Early branches of the
+# top get delay buffers until every register lies within CLOCK_TRIM_WINDOW ps
+# of the latest, and each lane's pin moves towards the window's middle. Each
+# round is routed and extracted before the next one measures.
+set trim_figures {}
+set trim_route_violations 0
+for {set round 1} {$round <= $::env(CLOCK_TRIM_ROUNDS) + 1} {incr round} {
+  if {$round > $::env(CLOCK_TRIM_ROUNDS)} {
+    lappend trim_figures [lindex [measure_clock_tree $round] 0]
+    break
+  }
+  lassign [trim_clock_tree $round] figures edits
+  lappend trim_figures $figures
+  puts "clock trim: $figures; $edits edits"
+  if {$edits == 0} {
+    break
+  }
+  fence_clock_buffers
+  global_connect
+  set trim_route [route_changes $before trim$round]
+  incr trim_route_violations [dict get $trim_route violations]
+  extract_and_time $::env(STAGE_DIR)/$::env(ECO_NAME)_trim.spef
+  set before [cell_states]
+  remove_fillers
+  global_route -start_incremental
+}
+if {$trim_route_violations > 0} {
+  utl::error FLW 76 "the clock trim's routes left $trim_route_violations router violations"
+}
+
 # Slew and load repair. The timer gives a net under case analysis no ramp
 # from its driver, so the long scan enable nets read a tenth of what sign-off
 # reads; scan_en and test_mode are freed for this repair alone. Freed, they
@@ -619,6 +652,9 @@ puts $summary "leaf_buffers_upsized $leaves_upsized"
 puts $summary "clock_buffers_added $clock_buffers"
 puts $summary "port_buffers_added [llength $port_buffers] [lmap line $port_buffers {lindex $line 0}]"
 puts $summary "split_router_calls [join [dict get $split_route calls] { }]"
+foreach figures $trim_figures {
+  puts $summary "clock_trim $figures"
+}
 puts $summary "long_nets_cut [llength $long_nets]"
 puts $summary "slew_and_load_nets_repaired [dict size $open_nets]"
 puts $summary "design_repair_cells_added $design_buffers"
