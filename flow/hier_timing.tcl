@@ -167,6 +167,7 @@ foreach clock [lsort [lmap clock [all_clocks] {get_full_name $clock}]] {
     figure ${key}_registers [llength $sinks] %d
     figure ${key}_latency_min_ps $early
     figure ${key}_latency_max_ps $late
+    figure ${key}_latency_mean_ps [expr {[tcl::mathop::+ {*}[lmap sink $sinks {lindex $sink 0}]] / [llength $sinks]}]
     figure ${key}_skew_ps [expr {$late - $early}]
     puts $clock_report [format "%-14s %6d registers  min %6.1f ps at %s" $key [llength $sinks] $early $early_pin]
     puts $clock_report [format "%-14s %6s            max %6.1f ps at %s" "" "" $late $late_pin]
