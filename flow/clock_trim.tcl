@@ -142,9 +142,10 @@ proc lane_view_latency {} {
 }
 
 # The registers' late arrivals at SS against the window below the latest,
-# and each lane's, taken at its pin's arrival plus the view's latest latency.
-# On A16 that put each lane within 5 ps of where flat timing of the
-# hierarchy placed its registers' mean against the top's registers (H13).
+# and each lane's, taken at its pin's arrival plus the view's latest latency
+# plus CLOCK_TRIM_LANE_OFFSET. Without the offset, flat timing of the
+# hierarchy placed each lane's registers 9 to 10 ps later against the top's
+# than this measure did (trial A18).
 proc measure_clock_tree {round} {
   set window $::env(CLOCK_TRIM_WINDOW)
   set tree [core_clock_tree]
@@ -156,25 +157,25 @@ proc measure_clock_tree {round} {
   set low [expr {$high - $window}]
   set earliest [tcl::mathfunc::min {*}$arrivals]
   set early_count [llength [lmap arrival $arrivals {expr {$arrival < $low ? $arrival : [continue]}}]]
-  set figures [format "round %d: %d registers %.1f to %.1f ps, %d before %.1f ps" $round [llength $arrivals] \
-    $earliest $high $early_count $low]
-  set internal [lane_view_latency]
+  set mean [expr {[tcl::mathop::+ {*}$arrivals] / [llength $arrivals]}]
+  set figures [format "round %d: %d registers %.1f to %.1f ps, mean %.1f ps, %d before %.1f ps" $round \
+    [llength $arrivals] $earliest $high $mean $early_count $low]
+  set internal [expr {[lane_view_latency] + $::env(CLOCK_TRIM_LANE_OFFSET)}]
   set lanes {}
   foreach iterm [dict get $tree lanes] {
     set arrival [expr {[get_property [sink_pin $iterm] arrival_max_rise] + $internal}]
     append figures [format ", %s %.1f ps" [[$iterm getInst] getName] $arrival]
     lappend lanes [list $iterm $arrival]
   }
-  list $figures $tree $low $high $lanes
+  list $figures $tree $low $high $mean $lanes
 }
 
 # One round of the trim: delays the early branches of the top and moves each
-# lane's clock pin towards the window's middle. Returns the figures before
-# the edits and the number of edits.
+# lane's clock pin towards the top's mean, where the ports' budgets start.
+# Returns the figures before the edits and the number of edits.
 proc trim_clock_tree {round} {
   set step $::env(CLOCK_TRIM_STEP)
-  lassign [measure_clock_tree $round] figures tree low high lanes
-  set middle [expr {($low + $high) / 2.0}]
+  lassign [measure_clock_tree $round] figures tree low high mean lanes
 
   set edits 0
   foreach plan [plan_delays $tree [dict get $tree root] $low $high $step] {
@@ -193,7 +194,7 @@ proc trim_clock_tree {round} {
       continue
     }
     set leaf_input [[$leaf getInst] findITerm [signal_mterm [[$leaf getInst] getMaster] INPUT]]
-    set offset [expr {$middle - $arrival}]
+    set offset [expr {$mean - $arrival}]
     if {abs($offset) < $step / 2.0} {
       continue
     }

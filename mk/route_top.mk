@@ -122,18 +122,20 @@ TOP_ECO_SLEW_LIMIT ?= 320
 # with this margin, ps.
 TOP_ECO_SETUP_MARGIN ?= 10
 # The trim delays the top's early clock branches by whole BUFx2 stages until
-# its registers lie within TOP_CLOCK_TRIM_WINDOW ps of the latest, and centres
-# the lanes there. A stage ahead of a lane's leaf moved the lane by 24 to 26 ps
-# (late, SS) in trial A18, hence the step. The window leaves room for the
-# lanes' own 31 ps and the step's half under the hierarchy's 60 ps bound.
+# its registers lie within TOP_CLOCK_TRIM_WINDOW ps of the latest, and moves
+# each lane to the top's mean. A stage ahead of a lane's leaf moved the lane by
+# 24 to 26 ps (late, SS) in trial A18, hence the step. The window leaves room
+# for the lanes' own 31 ps under the hierarchy's 60 ps bound. The lane's offset
+# is how much later flat timing placed the lanes than the trim's measure (A18).
 TOP_CLOCK_TRIM_ROUNDS ?= 4
 TOP_CLOCK_TRIM_WINDOW ?= 40
 TOP_CLOCK_TRIM_STEP ?= 25
 TOP_CLOCK_TRIM_BUFFER ?= BUFx2_ASAP7_75t_R
+TOP_CLOCK_TRIM_LANE_OFFSET ?= 10
 TOP_ECO_VIEWS = $(LANE_OUT)/dlbp_lane.lef $(patsubst %,$(LANE_VIEW_DIR)/dlbp_lane_%.lib,$(subst SS,ss,$(subst TT,tt,$(subst FF,ff,$(TOP_ECO_CORNERS)))))
 TOP_ECO_SETTINGS = $(TOP_DETAIL_SETTINGS) $(TOP_ECO_HOLD_MARGIN) $(TOP_ECO_HOLD_BUFFER_PCT) $(TOP_ECO_START_OVERFLOW) \
   $(TOP_ECO_CORNERS) $(TOP_ECO_SLEW_LIMIT) $(TOP_ECO_SLEW_MARGIN) $(TOP_ECO_CAP_MARGIN) $(MAX_WIRE_LENGTH) $(CLOCK_SPLIT_SLEW) $(CLOCK_SLEW_LIMIT) $(PORT_BUFFER) $(TOP_ECO_SETUP_MARGIN) \
-  $(TOP_CLOCK_TRIM_ROUNDS) $(TOP_CLOCK_TRIM_WINDOW) $(TOP_CLOCK_TRIM_STEP) $(TOP_CLOCK_TRIM_BUFFER)
+  $(TOP_CLOCK_TRIM_ROUNDS) $(TOP_CLOCK_TRIM_WINDOW) $(TOP_CLOCK_TRIM_STEP) $(TOP_CLOCK_TRIM_BUFFER) $(TOP_CLOCK_TRIM_LANE_OFFSET)
 
 # round $(1) reads stage $(2) and writes $(1)
 define top_eco_round
@@ -148,7 +150,7 @@ $$(TOP_ROUTE_OUT)/$(1).odb: $$(TOP_ROUTE_OUT)/$(1).stamp
 	  SLEW_LIMIT=$$(TOP_ECO_SLEW_LIMIT) SLEW_MARGIN=$$(TOP_ECO_SLEW_MARGIN) CAP_MARGIN=$$(TOP_ECO_CAP_MARGIN) MAX_WIRE_LENGTH=$$(MAX_WIRE_LENGTH) \
 	  CLOCK_SPLIT_SLEW=$$(CLOCK_SPLIT_SLEW) CLOCK_SLEW_LIMIT=$$(CLOCK_SLEW_LIMIT) PORT_BUFFER=$$(PORT_BUFFER) \
 	  CLOCK_TRIM_ROUNDS=$$(TOP_CLOCK_TRIM_ROUNDS) CLOCK_TRIM_WINDOW=$$(TOP_CLOCK_TRIM_WINDOW) CLOCK_TRIM_STEP=$$(TOP_CLOCK_TRIM_STEP) \
-	  CLOCK_TRIM_BUFFER=$$(TOP_CLOCK_TRIM_BUFFER) \
+	  CLOCK_TRIM_BUFFER=$$(TOP_CLOCK_TRIM_BUFFER) CLOCK_TRIM_LANE_OFFSET=$$(TOP_CLOCK_TRIM_LANE_OFFSET) \
 	  SLVT_MAX_PCT=$$(SLVT_MAX_PCT) ROUTE_END_ITER=$$(ROUTE_END_ITER) ROUTE_CALLS=$$(TOP_ROUTE_CALLS) ROUTE_CALL_SECONDS=$$(ROUTE_CALL_SECONDS) \
 	  BLOCK_LEFS=$$(abspath $$(LANE_OUT)/dlbp_lane.lef) LANE_VIEWS=$$(abspath $$(LANE_VIEW_DIR)) PIN_CONTACTS=$$(abspath $$(PIN_CONTACTS_TABLE)) \
 	  GROUTE_THREADS=$$(GROUTE_THREADS) THREADS=$$(TOP_ROUTE_THREADS),$(1).odb,$(1))
