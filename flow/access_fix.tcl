@@ -27,18 +27,45 @@ if {[llength $enclosed] == 0} {
   exit
 }
 
-# bars on one side of each, the nets routed again, the bars taken away
-global_route -start_incremental -allow_congestion
-set bars {}
+# Bars on one side of each, the nets routed again, the bars taken away. A
+# contact that is walled in again, or whose pin the router leaves unreached,
+# is barred on its next side in another pass.
+set bars_placed 0
+set passes 0
+set sides_left [dict create]
 set touched [dict create]
-foreach entry $enclosed {
-  lappend bars [bar_contact $entry]
-  set net_name [lindex $entry 2]
-  dict set touched $net_name [$block findNet $net_name]
-}
-lassign [settle_and_route {} touched $::env(STAGE_DIR)/access_fix_drc.rpt] overflow counts
-foreach bar $bars {
-  odb::dbObstruction_destroy $bar
+set pending $enclosed
+while {[llength $pending] > 0} {
+  incr passes
+  global_route -start_incremental -allow_congestion
+  set bars {}
+  set pass_nets [dict create]
+  foreach entry $pending {
+    set key [join [lrange $entry 0 1] /]
+    if {![dict exists $sides_left $key]} {
+      dict set sides_left $key [contact_sides $entry]
+    }
+    set sides [dict get $sides_left $key]
+    if {[llength $sides] == 0} {
+      utl::error FLW 109 "pin contact $key stays walled in or unreached with each side barred in turn"
+    }
+    dict set sides_left $key [lrange $sides 1 end]
+    lappend bars [bar_contact $entry [lindex $sides 0]]
+    incr bars_placed
+    set net_name [lindex $entry 2]
+    dict set touched $net_name [$block findNet $net_name]
+    dict set pass_nets $net_name [$block findNet $net_name]
+  }
+  lassign [settle_and_route {} pass_nets $::env(STAGE_DIR)/access_fix_drc.rpt] overflow counts
+  foreach bar $bars {
+    odb::dbObstruction_destroy $bar
+  }
+  unset -nocomplain open_net_names
+  source_tool_hook access_fix
+  if {![info exists open_net_names]} {
+    utl::error FLW 110 "no list of open nets after the repair"
+  }
+  set pending [contacts_left $pending $pin_contacts $open_net_names]
 }
 
 set left [enclosed_contacts $pin_contacts]
@@ -57,11 +84,15 @@ if {$violations eq ""} {
   utl::error FLW 103 "the check of the lane printed no violation count"
 }
 set antenna_violations [check_antennas -report_file $::env(STAGE_DIR)/access_fix_antenna.rpt]
-set open_nets ""
+unset -nocomplain open_nets
 source_tool_hook access_fix
+if {![info exists open_nets]} {
+  utl::error FLW 107 "no count of open nets"
+}
 
 set summary [open $::env(STAGE_DIR)/access_fix_summary.txt a]
-puts $summary "contacts_barred [llength $bars]"
+puts $summary "contacts_barred $bars_placed"
+puts $summary "passes $passes"
 puts $summary "nets_rerouted [dict size $touched]"
 puts $summary "overflow_tracks $overflow"
 puts $summary "router_calls [join $counts { }]"
@@ -75,9 +106,6 @@ if {$violations > 0} {
 }
 if {[llength $left] > 0} {
   utl::error FLW 105 "[llength $left] pin contacts stay walled in by M1"
-}
-if {$open_nets eq ""} {
-  utl::error FLW 107 "no count of open nets"
 }
 if {$open_nets > 0} {
   utl::error FLW 108 "$open_nets nets are open after the repair"

@@ -168,33 +168,53 @@ proc enclosed_contacts {contacts} {
   return $found
 }
 
-# A routing obstruction on M1 beside a contact, on the side where the router's
-# M1 covers least of it, one wire wide and one wire width past each end. With
-# it in place the router leaves the pin in the other directions only.
-proc bar_contact {entry} {
+# The sides of a contact where the router's M1 runs beside it, least covered
+# first. A bar on one of them leaves the router the other directions.
+proc contact_sides {entry} {
+  lassign $entry name pin net_name x1 y1 x2 y2
+  set routed [net_m1_boxes [[ord::get_db_block] findNet $net_name]]
+  set ranked {}
+  foreach side {left right bottom top} {
+    set covered 0
+    foreach interval [side_cover [list $x1 $y1 $x2 $y2] $side $routed] {
+      incr covered [expr {[lindex $interval 1] - [lindex $interval 0]}]
+    }
+    if {$covered > 0} {
+      lappend ranked [list $side $covered]
+    }
+  }
+  if {[llength $ranked] == 0} {
+    utl::error FLW 101 "no router M1 found beside the contact of $name/$pin"
+  }
+  lmap entry [lsort -integer -index 1 $ranked] {lindex $entry 0}
+}
+
+# A routing obstruction on M1 on one side of a contact, one wire wide and one
+# wire width past each end.
+proc bar_contact {entry side} {
   lassign $entry name pin net_name x1 y1 x2 y2
   set block [ord::get_db_block]
   set m1 [[ord::get_db_tech] findLayer M1]
   set width [$m1 getWidth]
-  set routed [net_m1_boxes [$block findNet $net_name]]
-  set contact [list $x1 $y1 $x2 $y2]
-  set best ""
-  foreach side {left right bottom top} {
-    set covered 0
-    foreach interval [side_cover $contact $side $routed] {
-      incr covered [expr {[lindex $interval 1] - [lindex $interval 0]}]
-    }
-    if {$covered > 0 && ($best eq "" || $covered < [lindex $best 1])} {
-      set best [list $side $covered]
-    }
-  }
-  switch -- [lindex $best 0] {
+  switch -- $side {
     left   {set bar [list [expr {$x1 - $width}] [expr {$y1 - $width}] $x1 [expr {$y2 + $width}]]}
     right  {set bar [list $x2 [expr {$y1 - $width}] [expr {$x2 + $width}] [expr {$y2 + $width}]]}
     bottom {set bar [list [expr {$x1 - $width}] [expr {$y1 - $width}] [expr {$x2 + $width}] $y1]}
     top    {set bar [list [expr {$x1 - $width}] $y2 [expr {$x2 + $width}] [expr {$y2 + $width}]]}
-    default {utl::error FLW 101 "no router M1 found beside the contact of $name/$pin"}
   }
-  puts "$name/$pin on $net_name: M1 barred on the [lindex $best 0] at $bar"
+  puts "$name/$pin on $net_name: M1 barred on the $side at $bar"
   odb::dbObstruction_create $block $m1 {*}$bar
+}
+
+# Contacts of the list that are walled in again, or whose nets the router
+# left open, from the wiring check's open net names.
+proc contacts_left {entries contacts open_names} {
+  set enclosed [lmap entry [enclosed_contacts $contacts] {join [lrange $entry 0 1] /}]
+  set left {}
+  foreach entry $entries {
+    if {[join [lrange $entry 0 1] /] in $enclosed || [lindex $entry 2] in $open_names} {
+      lappend left $entry
+    }
+  }
+  return $left
 }

@@ -615,23 +615,47 @@ set repair_route [route_changes $before repair]
 
 # Gate contacts that the new routes wall in with M1 (the deck's V0.M1.AUX.3)
 # get an M1 bar on one side while their nets are routed again, so that the
-# router reaches each pin from another side. The bars are not kept.
+# router reaches each pin from another side. A contact that is walled in
+# again, or whose pin the router then leaves unreached, is barred on its next
+# side in another pass. The bars are not kept.
 set enclosed [enclosed_contacts $pin_contacts]
 set access_route [dict create cells 0 nets 0 overflow 0 violations 0 calls {}]
-if {[llength $enclosed] > 0} {
+set access_passes 0
+set sides_left [dict create]
+set pending $enclosed
+while {[llength $pending] > 0} {
+  incr access_passes
   set before [cell_states]
   remove_fillers
   global_route -start_incremental
   set bars {}
-  foreach entry $enclosed {
-    puts "enclosed pin contact: $entry"
-    lappend bars [bar_contact $entry]
-    odb::dbWire_destroy [[$block findNet [lindex $entry 2]] getWire]
+  foreach entry $pending {
+    set key [join [lrange $entry 0 1] /]
+    if {![dict exists $sides_left $key]} {
+      dict set sides_left $key [contact_sides $entry]
+    }
+    set sides [dict get $sides_left $key]
+    if {[llength $sides] == 0} {
+      utl::error FLW 77 "pin contact $key stays walled in or unreached with each side barred in turn"
+    }
+    dict set sides_left $key [lrange $sides 1 end]
+    puts "enclosed pin contact, pass $access_passes: $entry"
+    lappend bars [bar_contact $entry [lindex $sides 0]]
+    set wire [[$block findNet [lindex $entry 2]] getWire]
+    if {$wire ne "NULL"} {
+      odb::dbWire_destroy $wire
+    }
   }
-  set access_route [route_changes $before access]
+  set access_route [route_changes $before access$access_passes]
   foreach bar $bars {
     odb::dbObstruction_destroy $bar
   }
+  unset -nocomplain open_net_names
+  source_tool_hook access_fix
+  if {![info exists open_net_names]} {
+    utl::error FLW 78 "no list of open nets after the pin-contact repair"
+  }
+  set pending [contacts_left $pending $pin_contacts $open_net_names]
 }
 set still_enclosed [enclosed_contacts $pin_contacts]
 
@@ -669,6 +693,7 @@ puts $summary "router_calls [join [dict get $repair_route calls] { }]"
 puts $summary "enclosed_contacts_in [llength $enclosed] [lmap entry $enclosed {join [lrange $entry 0 1] /}]"
 puts $summary "access_router_violations [dict get $access_route violations]"
 puts $summary "access_router_calls [join [dict get $access_route calls] { }]"
+puts $summary "access_passes $access_passes"
 puts $summary "enclosed_contacts_out [llength $still_enclosed] [lmap entry $still_enclosed {join [lrange $entry 0 1] /}]"
 puts $summary [format "slvt_pct %.1f" [slvt_share]]
 puts $summary "cell_count [llength [$block getInsts]]"

@@ -32,8 +32,8 @@ LANE_CORNERS := ss tt ff
 LANE_VIEWS := $(LANE_OUT)/dlbp_lane.lef $(patsubst %,$(LANE_OUT)/dlbp_lane_%.lib,$(LANE_CORNERS))
 
 # the detailed route's hook counts for that stage alone, the pin-contact
-# repair's for that repair alone, and the top's logic hook for the top's
-# stages alone
+# repair's for the lane's repair and the top's ECO rounds, and the top's
+# logic hook for the top's stages alone
 LANE_ROUTE_HOOKS := $(wildcard tools/pnr_route.tcl)
 LANE_ACCESS_HOOKS := $(wildcard tools/pnr_access_fix.tcl)
 TOP_LOGIC_HOOKS := $(wildcard tools/pnr_top_logic.tcl)

@@ -140,7 +140,7 @@ TOP_ECO_SETTINGS = $(TOP_DETAIL_SETTINGS) $(TOP_ECO_HOLD_MARGIN) $(TOP_ECO_HOLD_
 # round $(1) reads stage $(2) and writes $(1)
 define top_eco_round
 $$(TOP_ROUTE_OUT)/$(1).stamp: FORCE $$(TOP_ROUTE_OUT)/$(2).odb $$(TOP_ECO_VIEWS) $$(PIN_CONTACTS_TABLE)
-	$$(call stamp,$$(TOP_ROUTE_OUT)/$(2).odb $$(TOP_ROUTE_OUT)/$(2).spef $$(TOP_SDC) $$(TOP_ECO_VIEWS) $$(PIN_CONTACTS_TABLE) flow/top_eco.tcl flow/clock_trim.tcl flow/top_nets.tcl flow/eco_steps.tcl flow/pin_contacts.tcl $$(FLOW_COMMON) $$(TOP_ROUTE_HOOKS) $$(LANE_ROUTE_HOOKS) $$(TOP_LOGIC_HOOKS),$$(TOP_ECO_SETTINGS))
+	$$(call stamp,$$(TOP_ROUTE_OUT)/$(2).odb $$(TOP_ROUTE_OUT)/$(2).spef $$(TOP_SDC) $$(TOP_ECO_VIEWS) $$(PIN_CONTACTS_TABLE) flow/top_eco.tcl flow/clock_trim.tcl flow/top_nets.tcl flow/eco_steps.tcl flow/pin_contacts.tcl $$(FLOW_COMMON) $$(TOP_ROUTE_HOOKS) $$(LANE_ROUTE_HOOKS) $$(LANE_ACCESS_HOOKS) $$(TOP_LOGIC_HOOKS),$$(TOP_ECO_SETTINGS))
 
 $$(TOP_ROUTE_OUT)/$(1).odb: $$(TOP_ROUTE_OUT)/$(1).stamp
 	$$(call run_stage,$$(TOP_ROUTE_OUT),top_eco,ECO_NAME=$(1) ROUTE_DB=$$(abspath $$(TOP_ROUTE_OUT)/$(2).odb) ROUTE_SPEF=$$(abspath $$(TOP_ROUTE_OUT)/$(2).spef) \
