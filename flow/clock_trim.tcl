@@ -145,7 +145,7 @@ proc lane_view_latency {} {
 # and each lane's, taken at its pin's arrival plus the view's latest latency
 # plus CLOCK_TRIM_LANE_OFFSET. Without the offset, flat timing of the
 # hierarchy placed each lane's registers 9 to 10 ps later against the top's
-# than this measure did (trial A18).
+# than this measure did (A19, H15).
 proc measure_clock_tree {round} {
   set window $::env(CLOCK_TRIM_WINDOW)
   set tree [core_clock_tree]

@@ -126,7 +126,7 @@ TOP_ECO_SETUP_MARGIN ?= 10
 # each lane to the top's mean. A stage ahead of a lane's leaf moved the lane by
 # 24 to 26 ps (late, SS) in trial A18, hence the step. The window leaves room
 # for the lanes' own 31 ps under the hierarchy's 60 ps bound. The lane's offset
-# is how much later flat timing placed the lanes than the trim's measure (A18).
+# is how much later flat timing placed the lanes than the trim's measure (H15).
 TOP_CLOCK_TRIM_ROUNDS ?= 4
 TOP_CLOCK_TRIM_WINDOW ?= 40
 TOP_CLOCK_TRIM_STEP ?= 25
