@@ -82,6 +82,8 @@ proc subtree_span {tree name} {
 # Walks down from a net and plans a delay on the first branch whose registers
 # can all move into the window [low, high] by whole delay buffers, with no
 # lane below it. A branch that cannot move as one is split into its children.
+# A stage can delay more than the step, so the latest register must stay
+# under the window's top by the step times CLOCK_TRIM_STEP_SPREAD.
 proc plan_delays {tree name low high step} {
   set plans {}
   foreach child [dict get $tree children $name] {
@@ -91,7 +93,7 @@ proc plan_delays {tree name low high step} {
       continue
     }
     set buffers [expr {int(ceil(($low - $early) / $step))}]
-    while {$buffers > 0 && $late + $buffers * $step > $high} {
+    while {$buffers > 0 && $late + $buffers * $step * $::env(CLOCK_TRIM_STEP_SPREAD) > $high} {
       incr buffers -1
     }
     if {!$lane && $buffers > 0 && $early + $buffers * $step >= $low - $step / 2.0} {
@@ -109,6 +111,26 @@ proc insert_delay {iterm buffers master_name tag} {
   set master [[ord::get_db] findMaster $master_name]
   set source [$iterm getNet]
   lassign [iterm_centre $iterm] x y
+
+  # A buffer in the row under a lane's edge, beside the leaf that drives the
+  # lane's clock pin, was left with its input unreached (A20), so the chain
+  # starts CLOCK_TRIM_BLOCK_MARGIN um outside every lane.
+  set margin [expr {round($::env(CLOCK_TRIM_BLOCK_MARGIN) * [$block getDbUnitsPerMicron])}]
+  foreach inst [$block getInsts] {
+    if {![[$inst getMaster] isBlock]} {
+      continue
+    }
+    set box [$inst getBBox]
+    set x1 [expr {[$box xMin] - $margin}]
+    set y1 [expr {[$box yMin] - $margin}]
+    set x2 [expr {[$box xMax] + $margin}]
+    set y2 [expr {[$box yMax] + $margin}]
+    if {$x > $x1 && $x < $x2 && $y > $y1 && $y < $y2} {
+      set moves [list [list [expr {$x - $x1}] $x1 $y] [list [expr {$x2 - $x}] $x2 $y] \
+        [list [expr {$y - $y1}] $x $y1] [list [expr {$y2 - $y}] $x $y2]]
+      lassign [lindex [lsort -integer -index 0 $moves] 0] distance x y
+    }
+  }
   set input_name [signal_mterm $master INPUT]
   set output_name [signal_mterm $master OUTPUT]
   for {set index 0} {$index < $buffers} {incr index} {
@@ -155,6 +177,9 @@ proc measure_clock_tree {round} {
   }
   set high [tcl::mathfunc::max {*}$arrivals]
   set low [expr {$high - $window}]
+  if {[info exists ::clock_trim_window]} {
+    set low [lindex $::clock_trim_window 0]
+  }
   set earliest [tcl::mathfunc::min {*}$arrivals]
   set early_count [llength [lmap arrival $arrivals {expr {$arrival < $low ? $arrival : [continue]}}]]
   set mean [expr {[tcl::mathop::+ {*}$arrivals] / [llength $arrivals]}]
@@ -172,10 +197,16 @@ proc measure_clock_tree {round} {
 
 # One round of the trim: delays the early branches of the top and moves each
 # lane's clock pin towards the top's mean, where the ports' budgets start.
-# Returns the figures before the edits and the number of edits.
+# The window stays where the first round put it, so that a stage that came
+# out longer than planned cannot move it up. Returns the figures before the
+# edits and the number of edits.
 proc trim_clock_tree {round} {
   set step $::env(CLOCK_TRIM_STEP)
   lassign [measure_clock_tree $round] figures tree low high mean lanes
+  if {![info exists ::clock_trim_window]} {
+    set ::clock_trim_window [list $low $high]
+  }
+  lassign $::clock_trim_window low high
 
   set edits 0
   foreach plan [plan_delays $tree [dict get $tree root] $low $high $step] {
@@ -206,35 +237,11 @@ proc trim_clock_tree {round} {
       continue
     }
 
-    # a late lane's leaf buffer skips the buffer that feeds it
-    set feeder [net_driver [$leaf_input getNet]]
-    if {$feeder eq "" || ![liberty_flag [[$feeder getInst] getMaster] is_buffer]} {
-      puts "  clock trim $round: $lane is late by [format %.1f [expr {-$offset}]] ps with no buffer to skip"
-      continue
-    }
-    set feeder_input [[$feeder getInst] findITerm [signal_mterm [[$feeder getInst] getMaster] INPUT]]
-    set gain [expr {[get_property [sink_pin $feeder] arrival_max_rise] - [get_property [sink_pin $feeder_input] arrival_max_rise]}]
-    $leaf_input disconnect
-    $leaf_input connect [$feeder_input getNet]
-    if {[[$feeder_input getNet] getWire] ne "NULL"} {
-      odb::dbWire_destroy [[$feeder_input getNet] getWire]
-    }
-    set buffers [expr {max(0, int(round(($gain + $offset) / $step)))}]
-    if {$buffers > 0} {
-      insert_delay $leaf_input $buffers $::env(CLOCK_TRIM_BUFFER) r${round}_$edits
-    }
-    puts [format "  clock trim %d: %s %.1f ps late, its leaf skips %s (%.1f ps) with %d delay buffers" $round $lane \
-      [expr {-$offset}] [[$feeder getInst] getName] $gain $buffers]
-    incr edits
-
-    # the skipped buffer goes when nothing else hangs on it
-    set feeder_net [$feeder getNet]
-    if {[llength [clock_sinks $feeder_net]] == 0} {
-      set feeder_inst [$feeder getInst]
-      $feeder_input disconnect
-      odb::dbInst_destroy $feeder_inst
-      odb::dbNet_destroy $feeder_net
-    }
+    # A late lane stays. Skipping the buffer that feeds its leaf hung the
+    # leaf on a net 170 um away in B17, in a round after which the top's
+    # latest register came 41 ps later. The top's delayed branches move its
+    # mean towards the lane instead.
+    puts [format "  clock trim %d: %s %.1f ps late, left" $round $lane [expr {-$offset}]]
   }
   list $figures $edits
 }

@@ -420,7 +420,7 @@ if {$clock_buffers > 0 || [llength $port_buffers] > 0} {
 # wires, and once routed they spread over 70 to 95 ps at SS (A16, B14), the
 # lanes of revision B 30 to 60 ps after the top's own. Early branches of the
 # top get delay buffers until every register lies within CLOCK_TRIM_WINDOW ps
-# of the latest, and each lane's pin moves towards the window's middle. Each
+# of the latest, and each early lane gets delay buffers towards their mean. Each
 # round is routed and extracted before the next one measures.
 set trim_figures {}
 set trim_route_violations 0
