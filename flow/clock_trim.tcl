@@ -135,6 +135,9 @@ proc insert_delay {iterm buffers master_name tag} {
   set output_name [signal_mterm $master OUTPUT]
   for {set index 0} {$index < $buffers} {incr index} {
     set inst [odb::dbInst_create $block $master clock_delay_${tag}_$index]
+    if {$inst eq "NULL"} {
+      utl::error FLW 79 "cannot create clock_delay_${tag}_$index"
+    }
     $inst setLocation [expr {$x - [$master getWidth] / 2}] [expr {$y - [$master getHeight] / 2}]
     $inst setPlacementStatus PLACED
     set net [odb::dbNet_create $block clock_delay_${tag}_${index}_net]
@@ -211,7 +214,7 @@ proc trim_clock_tree {round} {
   set edits 0
   foreach plan [plan_delays $tree [dict get $tree root] $low $high $step] {
     lassign $plan iterm buffers label
-    insert_delay $iterm $buffers $::env(CLOCK_TRIM_BUFFER) r${round}_$edits
+    insert_delay $iterm $buffers $::env(CLOCK_TRIM_BUFFER) $::env(ECO_NAME)_r${round}_$edits
     puts "  clock trim $round: $buffers delay buffers ahead of $label"
     incr edits
   }
@@ -231,7 +234,7 @@ proc trim_clock_tree {round} {
     }
     if {$offset > 0} {
       set buffers [expr {int(round($offset / $step))}]
-      insert_delay $leaf_input $buffers $::env(CLOCK_TRIM_BUFFER) r${round}_$edits
+      insert_delay $leaf_input $buffers $::env(CLOCK_TRIM_BUFFER) $::env(ECO_NAME)_r${round}_$edits
       puts [format "  clock trim %d: %s %.1f ps early, %d delay buffers ahead of its leaf" $round $lane $offset $buffers]
       incr edits
       continue
