@@ -482,9 +482,9 @@ puts "long nets: [llength $long_nets] over $::env(MAX_WIRE_LENGTH) um from their
 # in a first trial on run T2, and 902 nets and 452 tracks with the lanes' pin
 # nets kept out.
 set_max_transition [expr {$::env(SLEW_LIMIT) * (100 - $::env(SLEW_MARGIN)) / 100.0}] [current_design]
-set open_nets [dict create]
+set repair_nets [dict create]
 foreach name $long_nets {
-  dict set open_nets $name 1
+  dict set repair_nets $name 1
 }
 set slew_pins 0
 foreach corner [string tolower $::env(CORNERS)] {
@@ -499,7 +499,7 @@ foreach corner [string tolower $::env(CORNERS)] {
       set nets [get_nets -of_objects [get_ports $name]]
     }
     foreach net $nets {
-      dict set open_nets [get_full_name $net] 1
+      dict set repair_nets [get_full_name $net] 1
     }
     incr slew_pins
   }
@@ -507,11 +507,11 @@ foreach corner [string tolower $::env(CORNERS)] {
 set_max_transition 1e6 [current_design]
 set kept_nets {}
 foreach net [$block getNets] {
-  if {![$net isSpecial] && [$net getSigType] eq "SIGNAL" && ![dict exists $open_nets [$net getName]]} {
+  if {![$net isSpecial] && [$net getSigType] eq "SIGNAL" && ![dict exists $repair_nets [$net getName]]} {
     lappend kept_nets [$net getName]
   }
 }
-puts "slew and load: $slew_pins pin checks over the limits less the margins; [dict size $open_nets] nets open to the repair"
+puts "slew and load: $slew_pins pin checks over the limits less the margins; [dict size $repair_nets] nets open to the repair"
 set kept_nets [get_nets $kept_nets]
 set_dont_touch $kept_nets
 set cells_before_design [llength [$block getInsts]]
@@ -680,7 +680,7 @@ foreach figures $trim_figures {
   puts $summary "clock_trim $figures"
 }
 puts $summary "long_nets_cut [llength $long_nets]"
-puts $summary "slew_and_load_nets_repaired [dict size $open_nets]"
+puts $summary "slew_and_load_nets_repaired [dict size $repair_nets]"
 puts $summary "design_repair_cells_added $design_buffers"
 puts $summary "changed_cells [dict get $repair_route cells]"
 puts $summary "rerouted_nets [dict get $repair_route nets]"
