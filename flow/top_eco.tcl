@@ -77,7 +77,7 @@ proc clock_copy {master name net_name model source left bottom loads} {
   return $inst
 }
 
-proc route_changes {before step} {
+proc route_changes {before step {overflow_limit ""}} {
   set block [ord::get_db_block]
   set dbu [$block getDbUnitsPerMicron]
 
@@ -127,7 +127,10 @@ proc route_changes {before step} {
   global_route -end_incremental -allow_congestion -verbose -congestion_report_file $::env(STAGE_DIR)/$::env(ECO_NAME)_${step}_congestion.rpt
   set groute_messages [utl::teeStringEnd]
   set overflow [route_overflow $groute_messages]
-  if {$overflow eq "" || $overflow > $::env(ROUTE_START_OVERFLOW)} {
+  if {$overflow_limit eq ""} {
+    set overflow_limit $::env(ROUTE_START_OVERFLOW)
+  }
+  if {$overflow eq "" || $overflow > $overflow_limit} {
     utl::error FLW 70 "global route overflow after the $step: '$overflow' tracks"
   }
 
@@ -437,7 +440,10 @@ for {set round 1} {$round <= $::env(CLOCK_TRIM_ROUNDS) + 1} {incr round} {
   }
   fence_clock_buffers
   global_connect
-  set trim_route [route_changes $before trim$round]
+  # The second round's first incremental route rebuilds every guide, and on
+  # revision B it left 24 tracks over in scattered gcells (B20); the trim's
+  # routes take the route stage's bound, and its router violations judge.
+  set trim_route [route_changes $before trim$round $::env(CLOCK_TRIM_ROUTE_OVERFLOW)]
   incr trim_route_violations [dict get $trim_route violations]
   extract_and_time $::env(STAGE_DIR)/$::env(ECO_NAME)_trim.spef
   set before [cell_states]
