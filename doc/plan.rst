@@ -379,6 +379,17 @@ registers and each lane's ``clk`` pin, and balances them against the lanes'
 insertion delay taken from their timing models. ``pclk`` enters on the east
 edge and reaches only the APB interface.
 
+The tree is balanced on estimated wires, and once routed the top's
+registers spread over 70 to 95 ps at SS. Each ECO round on the routed top
+therefore trims the tree. Every branch whose registers all fit into a 40 ps
+window below the latest register gets whole delay buffers at its root, and
+each lane that is early against the mean arrival of the top's registers,
+where the port budgets start, gets delay buffers ahead of its leaf. A late
+lane is left, and the top's delayed branches move the mean towards it. The
+lane's registers are counted at the pin's arrival plus the latest latency
+in its view, plus 10 ps that flat timing of the hierarchy showed the view's
+figure to fall short by.
+
 Inside a lane the tree is built with a skew limit of 30 ps, and the
 memories' clock pins are sinks of the tree like the registers' clock pins,
 so that each memory gets a leaf of its own within the registers' arrivals.
