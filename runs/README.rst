@@ -801,3 +801,153 @@ the SRAMs rest on their typical-only views and are estimates.
      - n/a
      - 148,077
      - `Enclosed gate contacts and the lane's memory leaves <20_contacts_and_lane_tree.rst>`_
+   * - A18
+     - top, revision A
+     - trial outside the tree: the first ECO round with the trim (34 ps planned a stage, lanes to the window's middle) on A16's routed top; top registers 681.3 to 737.0 ps (late, SS) from 664.1 to 737.0
+     - +11.0
+     - 0
+     - +15.0 (FF)
+     - 0 tracks
+     - 0 router violations
+     - 157,595
+     - `Trimming the top's clock tree on the routed layout <21_clock_trim.rst>`_
+   * - B15
+     - top, revision B
+     - the same trial on B14's routed top; top registers 708.3 to 764.0 ps from 667.9 to 764.0
+     - +11.7
+     - 0
+     - +14.9 (FF)
+     - 0 tracks
+     - 0 router violations
+     - 148,077
+     - `Trimming the top's clock tree on the routed layout <21_clock_trim.rst>`_
+   * - A19
+     - top, revision A
+     - the trim in the flow (25 ps a stage, lanes to the window's middle), to the final layout
+     - +10.6
+     - 0
+     - +15.0 (FF)
+     - 0 tracks
+     - 0 router violations
+     - 157,595
+     - `Trimming the top's clock tree on the routed layout <21_clock_trim.rst>`_
+   * - H15
+     - both
+     - flat timing of A19 and the lane of L10 on the flow's parasitics, func at SS and FF: top registers over 46.6 ps, lanes 4 to 24 ps after the top's mean, skew 63.1 ps
+     - -2.9
+     - -7.9
+     - -1.9 (FF)
+     - n/a
+     - n/a
+     - 157,595
+     - `Trimming the top's clock tree on the routed layout <21_clock_trim.rst>`_
+   * - A20
+     - top, revision A
+     - lanes to the top's mean; stopped in the third trim round on an open at a delay buffer under lane 0's edge
+     - n/a
+     - n/a
+     - n/a
+     - 0 tracks
+     - 1 open
+     - 157,595
+     - `Trimming the top's clock tree on the routed layout <21_clock_trim.rst>`_
+   * - B17
+     - top, revision B
+     - the same; a skipped lane leaf and long stages took the latest register from 764.0 to 814.3 ps; stopped
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - 148,077
+     - `Trimming the top's clock tree on the routed layout <21_clock_trim.rst>`_
+   * - A21
+     - top, revision A
+     - window fixed, stages outside the lanes; the second ECO round stopped on a delay buffer's name (B18 stopped with it)
+     - n/a
+     - n/a
+     - n/a
+     - 0 tracks
+     - 0 router violations
+     - 157,595
+     - `Trimming the top's clock tree on the routed layout <21_clock_trim.rst>`_
+   * - B19
+     - top, revision B
+     - the first ECO round repaired a walled-in contact and stopped on a variable that the access hook overwrote
+     - n/a
+     - n/a
+     - n/a
+     - 0 tracks
+     - 0 router violations
+     - 148,077
+     - `Trimming the top's clock tree on the routed layout <21_clock_trim.rst>`_
+   * - B20
+     - top, revision B
+     - the second ECO round stopped on 24 tracks of global route overflow after its first trim
+     - +17.5 (first round)
+     - 0
+     - +12.4 (FF)
+     - 24 tracks
+     - n/a
+     - 148,077
+     - `Trimming the top's clock tree on the routed layout <21_clock_trim.rst>`_
+   * - A22
+     - top, revision A
+     - the trim in both ECO rounds, to the final layout; 60 delay buffers; top registers 685.8 to 737.1 ps (late, SS), 30,016 hold buffers
+     - +20.8
+     - 0
+     - +15.1 (FF)
+     - 0 tracks at route start
+     - 0 router violations
+     - 157,595
+     - `Trimming the top's clock tree on the routed layout <21_clock_trim.rst>`_
+   * - B21
+     - top, revision B
+     - the same on A16's scan chains; 153 delay buffers; top registers 712.7 to 765.8 ps (late, SS), 28,377 hold buffers
+     - +7.8
+     - 0
+     - +12.5 (FF)
+     - 0 tracks at route start
+     - 0 router violations
+     - 148,077
+     - `Trimming the top's clock tree on the routed layout <21_clock_trim.rst>`_
+   * - S21
+     - top, revision A
+     - whole sign-off of A22 with --record: SIGNOFF OPEN (bench, coverage, mutants, gatesim, ir, levels); port skew 27.5 ps, clock skew 53.0 ps
+     - +19.3
+     - 0
+     - +14.2
+     - 0 tracks at route start
+     - 0 in the drawn windows
+     - 157,595
+     - `Trimming the top's clock tree on the routed layout <21_clock_trim.rst>`_
+   * - H16
+     - both
+     - flat timing of the hierarchy on A22 and the lane of L10 from S21's and S18's netlists and parasitics: met at every corner and mode; all registers over 54.1 ps at SS, against 60
+     - +10.9
+     - 0
+     - +9.1 (FF)
+     - n/a
+     - n/a
+     - 157,595
+     - `Trimming the top's clock tree on the routed layout <21_clock_trim.rst>`_
+   * - S22
+     - top, revision B
+     - whole sign-off of B21 with --record, against A22: SIGNOFF OPEN (bench, coverage, mutants, gatesim, ir, levels); frozen ports, pin order and logic pass; port skew 22.2 ps, clock skew 54.2 ps
+     - +7.5
+     - 0
+     - +11.6
+     - 0 tracks at route start
+     - 0 in the drawn windows
+     - 148,077
+     - `Trimming the top's clock tree on the routed layout <21_clock_trim.rst>`_
+   * - H17
+     - both
+     - flat timing of the hierarchy on B21 and the lane of L10 from S22's and S18's netlists and parasitics: setup and hold met at every corner and mode; all registers over 63.0 ps at SS, against 60, with lane 0 22 ps after the top's mean
+     - +0.1
+     - 0
+     - +5.4 (FF)
+     - n/a
+     - n/a
+     - 148,077
+     - `Trimming the top's clock tree on the routed layout <21_clock_trim.rst>`_

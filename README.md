@@ -10,10 +10,10 @@ and the top (`dlbp_top`) holds the context table, the scheduler, the output
 packer, the APB registers and the two stages of a 512-bit pass-through bus. It
 is built in ASAP7 at 1.000 ns at the slow corner, with 46 SRAM macros.
 
-![The final top of revision A, run A16](runs/20_top_a16_final.png)
+![The final top of revision A, run A22](runs/21_top_a22_final.png)
 
 The top of revision A after detailed routing and its two ECO rounds (run
-A16): the four lanes as blocks under the dense M9 supply straps, with the
+A22): the four lanes as blocks under the dense M9 supply straps, with the
 staging SRAMs in the south strip, the context table in the east column and
 the north strip that revision B cuts down.
 
@@ -36,30 +36,30 @@ so these are estimates. The design is not signed off.
 
 | target | specification | measured | run |
 |---|---|---|---|
-| clock, functional mode | 1.000 ns at SS, 30 ps setup and 10 ps hold uncertainty | lane +56.9 ps, top +12.6 ps (revision A) and +13.4 ps (revision B) | S18, S19, S20 |
-| hold | no negative slack at any corner | lane +9.1 ps, top +11.5 ps (revision A) and +12.8 ps (revision B) | S18, S19, S20 |
-| flat timing of the hierarchy | setup and hold met | revision A met at every corner and mode (+6.1 ps and +4.1 ps); revision B misses setup by 12.2 ps and hold by 6.7 ps on top port paths (open); skew over all registers 73.4 ps (A) and 107.5 ps (B) against the project's 60 ps (open) | H13, H14 |
-| sustained throughput | 256 bits a cycle (`bench_peak_bits_per_cycle`) | 256 | bench run `workload`, S18, S19 |
+| clock, functional mode | 1.000 ns at SS, 30 ps setup and 10 ps hold uncertainty | lane +56.9 ps, top +19.3 ps (revision A) and +7.5 ps (revision B) | S18, S21, S22 |
+| hold | no negative slack at any corner | lane +9.1 ps, top +14.2 ps (revision A) and +11.6 ps (revision B) | S18, S21, S22 |
+| flat timing of the hierarchy | setup and hold met | met at every corner and mode in both revisions: +10.9 ps and +9.1 ps (A), +0.1 ps and +5.4 ps (B); skew over all registers 54.1 ps (A) and 63.0 ps (B) against the project's 60 ps (B open) | H16, H17 |
+| sustained throughput | 256 bits a cycle (`bench_peak_bits_per_cycle`) | 256 | bench run `workload`, S18, S21 |
 | payload bound with short beats | 98% of the bound in the `partial` run | 155.6 of 249.5 bits a cycle (open) | bench run `partial` |
 | lane size | about 26,000 cells, sign-off ceiling 78,000 | 31,589 synthesized (4 cache entries) | S18 |
-| top size | about 19,000 cells of its own, sign-off ceiling 57,000 | 39,154 synthesized; 80,816 placed with 28,743 hold buffers (A), 80,385 with 26,892 (B) | S19, A16, B14 |
+| top size | about 19,000 cells of its own, sign-off ceiling 57,000 | 39,154 synthesized; 82,149 placed with 30,016 hold buffers (A), 82,157 with 28,377 (B) | S21, A22, B21 |
 | partition utilization | 52% | 52.5% after placement | L8 |
-| die outline | about 3:1, from 52% partition utilization | revision A 677.916 x 232.470 um (157,595.1 um2, 2.92:1), revision B 677.916 x 218.430 um (148,077.2 um2, 3.10:1) | A16, B14 |
-| channels between lanes | at most 12 um | 10.6 to 11.1 um | A16, B14 |
-| west and east pins | below 94% of the die height | met (floorplan check) | A16, B14 |
-| SLVT share | at most 32% a level | lane 1.7%, top 4.3% (A) and 7.3% (B) of the final netlists' cells | L10, A16, B14 |
+| die outline | about 3:1, from 52% partition utilization | revision A 677.916 x 232.470 um (157,595.1 um2, 2.92:1), revision B 677.916 x 218.430 um (148,077.2 um2, 3.10:1) | A22, B21 |
+| channels between lanes | at most 12 um | 10.6 to 11.1 um | A22, B21 |
+| west and east pins | below 94% of the die height | met (floorplan check) | A22, B21 |
+| SLVT share | at most 32% a level | lane 1.7%, top 4.2% (A) and 7.1% (B) of the final netlists' cells | L10, A22, B21 |
 | pass-through latency | exactly two cycles | two cycles in every bench run | bench |
-| power | no limit | lane 89.5 mW, top with its lanes 439.3 mW (A) and 437.3 mW (B) (estimates) | S18, S19, S20 |
-| static IR drop | 0.75% lane, 1.75% top | lane 0.43%; top 6.41% VDD and 6.94% VSS (A), 6.42% VDD and 6.87% VSS (B) (open) | S18, S19, S20 |
-| DRC | the kit's deck, no class beyond a stock block's | passed in the drawn windows at both levels and in both revisions; the V0.M1.AUX.3 rule alone over each whole GDS finds no marker | S18, S19, S20, L10, A16, B14 |
-| slew, load, port buffers | Liberty's limits, a buffer at each port | passed at both levels and in both revisions | S18, S19, S20 |
-| clock-pin slew | 60 ps at TT | passed at both levels and in both revisions | S18, S19, S20 |
-| port register skew | sign-off: within 50 ps (5% of the period) of the mean at every corner | lane passed; top 41.4 ps (A) and 40.9 ps (B) at SS | S18, S19, S20 |
-| routing | no router violation | 0 at both levels and in both revisions | S18, S19, S20 |
-| LVS | sign-off | passed at both levels and in both revisions | S18, S19, S20 |
+| power | no limit | lane 89.5 mW, top with its lanes 439.3 mW (A) and 437.1 mW (B) (estimates) | S18, S21, S22 |
+| static IR drop | 0.75% lane, 1.75% top | lane 0.43%; top 6.41% VDD and 6.93% VSS (A), 6.42% VDD and 6.86% VSS (B) (open) | S18, S21, S22 |
+| DRC | the kit's deck, no class beyond a stock block's | passed in the drawn windows at both levels and in both revisions; the V0.M1.AUX.3 rule alone over each whole GDS finds no marker | S18, S21, S22, L10, A22, B21 |
+| slew, load, port buffers | Liberty's limits, a buffer at each port | passed at both levels and in both revisions | S18, S21, S22 |
+| clock-pin slew | 60 ps at TT | passed at both levels and in both revisions | S18, S21, S22 |
+| port register skew | sign-off: within 50 ps (5% of the period) of the mean at every corner | lane passed; top 27.5 ps (A) and 22.2 ps (B) at SS | S18, S21, S22 |
+| routing | no router violation | 0 at both levels and in both revisions | S18, S21, S22 |
+| LVS | sign-off | passed at both levels and in both revisions | S18, S21, S22 |
 | reserved M6 band over the lanes | broadcast and context push without overflow | 55% to 72% of the band's tracks used, no overflow | G3 |
-| outline change (revision B) | north strip 6% of the height, partitions and side pins unchanged | routed clean; `make check-revisions` passes (lane GDS byte-identical, no side pin moved, north pins in order) | B14 |
-| revision B sign-off | the same limits as revision A, and its netlist frozen | SIGNOFF OPEN on the same items as revision A; ports, north pin order and logic as revision A's (0 changes each), scan chains the same | S20 |
+| outline change (revision B) | north strip 6% of the height, partitions and side pins unchanged | routed clean; `make check-revisions` passes (lane GDS byte-identical, no side pin moved, north pins in order) | B21 |
+| revision B sign-off | the same limits as revision A, and its netlist frozen | SIGNOFF OPEN on the same items as revision A; ports, north pin order and logic as revision A's (0 changes each), scan chains the same | S22 |
 
 ## Status
 
@@ -68,18 +68,23 @@ with `make`, with the four lane instances in each top's GDS as byte-for-byte
 copies of the lane's own records. The lane and both revisions of the top
 have been through a whole sign-off in both modes, and each ends SIGNOFF
 OPEN, with no check failed. The lane (S18) is open on the partial run
-alone. Revision A (S19) and revision B (S20) are open on the IR drop, the
+alone. Revision A (S21) and revision B (S22) are open on the IR drop, the
 partial run and the lane's verdict. Revision B passes its frozen table
 (ports, north pin order and logic, 0 changes each). `make handoff` writes
 both revisions' sets. CI runs sign-off's coverage and mutant checks at both
 levels; both stay open while the partial run fails.
 Closed: the trial netlist's placement targets at both levels, the flow to
 GDS with scan, clock trees and routing, the lane's layout checks, flat
-timing of revision A's hierarchy, RTL freeze and the outlines, the outline change
-with both revisions routed and compared, revision B's frozen netlist, the
-port register skew of both revisions, and the V0.M1.AUX.3 pattern (a gate
-contact that the router's M1 encloses under a stock cell's pin), which a
-flow step now finds and reroutes (runs/20_contacts_and_lane_tree.rst).
+timing of both revisions' hierarchies (setup and hold at every corner and
+mode) and revision A's skew over the hierarchy, RTL freeze and the
+outlines, the outline change with both revisions routed and compared,
+revision B's frozen netlist, the port register skew of both revisions, and
+the V0.M1.AUX.3 pattern (a gate contact that the router's M1 encloses under
+a stock cell's pin), which a flow step finds and reroutes, now with another
+side barred when the router leaves the pin unreached. The top's clock tree
+is trimmed on the routed layout in each ECO round, which took the top's
+own registers from 68.9 to 52.9 ps (A) and from 94.5 to 54.2 ps (B) in
+flat timing (runs/21_clock_trim.rst).
 Open, each with its figure in `signoff/pending`, the review table or the
 run records:
 
@@ -89,29 +94,19 @@ run records:
   bound with two slots a lane (Verification, section Known misses).
   Because one run fails, sign-off's mutant, coverage and gate-level checks
   cannot finish, at either level.
-- The top's IR drop, 6.41% and 6.94% (revision A) and 6.42% and 6.87%
+- The top's IR drop, 6.41% and 6.93% (revision A) and 6.42% and 6.86%
   (revision B) against 1.75%. Sign-off draws each lane's current at the
   middle of each of its 0.12 um M5 straps. A probe of the drop outside the
   tree split the worst point into 13.3 mV of strap, 16.5 mV of via stack
   and 16.0 mV of M8, M9 and bumps, and no grid variant measured there came
   within the limit, nor would lane straps at half the pitch
   (runs/19_fenced_clock_leaves.rst). Four grids have missed it in the flow.
-- Flat timing of revision B's hierarchy misses setup by 12.2 ps at SS and
-  hold by 6.7 ps at FF, on paths between the top's ports and its
-  registers. Flat, the ports' delays start from a lane register's clock,
-  and B14's lane registers sit about 50 ps after the top's own; the top's
-  sign-off (S20) passes the same ports against the top's registers.
-  Revision A meets both (H13). Revision B met both on the lane of L8 (H12).
-- The skew over the hierarchy is 73.4 ps (revision A) and 107.5 ps
-  (revision B) against the project's 60 ps. Each lane's registers now
-  spread over 30.8 ps, but the top's own over 68.9 ps (revision A) and
-  94.5 ps (revision B). A trial of the top's tree on extraction-rule
-  estimates (A17) overflowed M6 and was not taken. The top's tree meets
-  hold only with about 27,000 to 29,000 hold buffers.
-- The pin-contact step bars one side of an enclosed contact and does not
-  try another when the router then cannot reach the pin. Its own check
-  misses that, and only the extraction that follows stops on the open
-  (trial A17). No run of the flow has met it.
+- The skew over revision B's hierarchy is 63.0 ps against the project's
+  60 ps (H17). Lane 0's registers sit 22 ps after the top's mean, because
+  the trim only delays, and a late lane waits for the top's delayed
+  branches, which stopped short. Revision B's setup margin in flat timing
+  is +0.1 ps. The top's tree meets hold only with about 28,000 to 30,000
+  hold buffers.
 - For Qm 6 two codeblocks above E = 30,720 follow each other with a gap
   (review finding Q6).
 - Two kinds of short circular buffer still idle the select stage: filler
@@ -123,10 +118,13 @@ outline left it, its detailed route stopped at 158 and 532 markers over lane
 2's north pin fields (B2, B3). The strip now keeps 20.25 um of rows after
 the cut, so revision A grew by 14.04 um (runs/14_revision_b.rst).
 
-The lane's figures come from run L10 and its sign-off S18, and the top's
-from A16 and S19 (revision A) and B14 and S20 (revision B), all made with
-the flow of commit 54be13f. Later commits change checks, records and
-documents, and no layout stage reads them.
+The lane's figures come from run L10 and its sign-off S18, made with the
+flow of commit 54be13f, whose lane stages wrote the same databases again at
+commit 0407d65, and the top's from A22 and S21 (revision A) and
+B21 and S22 (revision B), made with the flow of commit 0407d65. A22 was
+built by commit edb9fa8, and its ECO rounds run again at 0407d65 wrote the
+same database. Later commits change records and documents, and no layout
+stage reads them.
 
 ## Building
 
