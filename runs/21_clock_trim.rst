@@ -6,7 +6,7 @@ Flat timing of revision B's hierarchy had failed on the top's port paths
 60 ps bound (H13, H14). Both come from the top's clock tree. It is balanced
 on estimated wires, and once routed the top's own registers spread over
 68.9 ps (A16) and 94.5 ps (B14) at SS. In B14 the lanes also sat 14 to 41
-ps after the top's mean. Flat, the ports' budgets start from the register
+ps after the top's mean, in the trim's measure below. Flat, the ports' budgets start from the register
 nearest the mean of all 59,265 registers, which is a lane register, so in
 B14 every port budget moved by that much.
 
@@ -44,7 +44,8 @@ The settings came from runs that were stopped or judged outside the tree:
        setup +11.0 ps and hold +15.0 ps; a stage ahead of a lane's leaf
        moved it 24 to 26 ps
    * - A19
-     - the same in the flow, 25 ps a stage, to the final layout
+     - the same in the flow, 25 ps a stage, to the final layout; B16, its
+       revision B, was stopped in its first ECO round for the next change
      - flat timing on the flow's parasitics (H15): the top's registers over
        46.6 ps, but the lanes 4 to 24 ps after the top's mean, setup -2.9 ps
        at SS and hold -1.9 ps at FF on port paths, skew 63.1 ps
