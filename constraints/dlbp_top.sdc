@@ -104,8 +104,9 @@ set_false_path -hold -from [get_ports {rst_n presetn}]
 
 # clock crossings
 # clk and pclk are asynchronous; the APB request and acknowledge cross through
-# two-flop synchronizers and the address, write and read data registers are held
-# stable while the request is high, so a bound of one core cycle is enough
+# two-flop synchronizers, the address and write data are held while the request
+# is high, and the read answer, which has no reset, from the acknowledge to the
+# end of the next transfer, so a bound of one core cycle is enough
 set_max_delay 1000 -ignore_clock_latency -from [get_clocks clk] -to [get_clocks pclk]
 set_max_delay 1000 -ignore_clock_latency -from [get_clocks pclk] -to [get_clocks clk]
 set_false_path -hold -from [get_clocks clk] -to [get_clocks pclk]

@@ -115,4 +115,4 @@ reason = "direction, address and write data are loaded only while the request is
 [[crossing]]
 scheme = "qualified"
 from = ["u_apb_core.xfer_rdata", "u_apb_core.xfer_error"]
-reason = "read data and error are set before the acknowledge rises and held while it is high; the APB side takes them when the synchronized acknowledge is seen"
+reason = "read data and error are set before the acknowledge rises and held until the next transfer ends; they have no reset, so a core reset that clears the acknowledge leaves them as they were while the APB side can still take them when the synchronized acknowledge is seen"

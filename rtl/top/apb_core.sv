@@ -170,7 +170,6 @@ module apb_core (
       state      <= ST_WAIT_LOW;
       aborted    <= 1'b0;
       xfer_ack   <= 1'b0;
-      xfer_error <= 1'b0;
       cmd_valid  <= 1'b0;
       owned_req  <= 1'b0;
     end else begin
@@ -232,7 +231,6 @@ module apb_core (
       endcase
       // an aborted transfer finishes its work and gives no answer
       if (finish) begin
-        xfer_error <= finish_error;
         if (aborted || !req_s) begin
           state <= ST_IDLE;
         end else begin
@@ -243,22 +241,21 @@ module apb_core (
     end
   end
 
-  // answer, held while the acknowledge is high
+  // answer, held from the end of one transfer to the end of the next. It
+  // has no reset, because the APB side can still take it for up to two pclk
+  // edges after a core reset has cleared the acknowledge.
   logic answer_clk;
 
   clock_gate u_cg_answer (
     .clk       (clk),
-    .enable    (!rst_n || finish),
+    .enable    (finish),
     .scan_en   (scan_en),
     .gated_clk (answer_clk)
   );
 
   always_ff @(posedge answer_clk) begin
-    if (!rst_n) begin
-      xfer_rdata <= '0;
-    end else begin
-      xfer_rdata <= finish_data;
-    end
+    xfer_rdata <= finish_data;
+    xfer_error <= finish_error;
   end
 
   // every way a transfer can end
@@ -411,7 +408,7 @@ module apb_core (
           if (field_ncb > zc_times_66 || field_ncb < 15'd64) begin
             check_ok <= 1'b0;
           end
-          if (field_filler != '0 && (15'(zc_times_20) < field_filler + 15'd64 || 16'(zc_times_20) + 16'd64 > 16'(field_ncb))) begin
+          if (field_filler != '0 && (16'(zc_times_20) < 16'(field_filler) + 16'd64 || 16'(zc_times_20) + 16'd64 > 16'(field_ncb))) begin
             check_ok <= 1'b0;
           end
         end

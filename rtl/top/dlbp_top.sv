@@ -53,6 +53,8 @@ module dlbp_top #(
   logic         req_valid;
   logic [7:0]   req_ctx;
   logic         req_pop;
+  logic [4:0]   waiting_valid;
+  logic [4:0][7:0] waiting_ctx;
   logic         decision_valid;
   logic         decision_drop;
   logic [1:0]   decision_lane;
@@ -226,7 +228,9 @@ module dlbp_top #(
     .beat_pop      (beat_pop),
     .req_valid     (req_valid),
     .req_ctx       (req_ctx),
-    .req_pop       (req_pop)
+    .req_pop       (req_pop),
+    .waiting_valid (waiting_valid),
+    .waiting_ctx   (waiting_ctx)
   );
 
   distributor u_distributor (
@@ -261,6 +265,8 @@ module dlbp_top #(
     .req_valid      (req_valid),
     .req_ctx        (req_ctx),
     .req_pop        (req_pop),
+    .waiting_valid  (waiting_valid),
+    .waiting_ctx    (waiting_ctx),
     .decision_valid      (decision_valid),
     .decision_drop       (decision_drop),
     .decision_lane       (decision_lane),

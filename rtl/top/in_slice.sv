@@ -21,7 +21,10 @@ module in_slice #(
 
   output logic         req_valid,
   output logic [7:0]   req_ctx,
-  input  logic         req_pop
+  input  logic         req_pop,
+
+  output logic [REQ_DEPTH:0]      waiting_valid,
+  output logic [REQ_DEPTH:0][7:0] waiting_ctx
 );
 
   localparam int PW  = $clog2(DEPTH);
@@ -152,5 +155,16 @@ module in_slice #(
   assign beat_last  = entry_last[rd_ptr];
   assign req_valid  = (req_count != '0);
   assign req_ctx    = req_entry[0];
+
+  // every codeblock taken and not yet placed, the one in the pin registers
+  // last, for the scheduler's ownership
+  always_comb begin
+    for (int i = 0; i < REQ_DEPTH; i++) begin
+      waiting_valid[i] = (RPW+1)'(i) < req_count;
+      waiting_ctx[i]   = req_entry[i];
+    end
+    waiting_valid[REQ_DEPTH] = pin_first;
+    waiting_ctx[REQ_DEPTH]   = pin_id;
+  end
 
 endmodule

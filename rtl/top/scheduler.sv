@@ -1,7 +1,8 @@
 module scheduler
   import dlbp_pkg::*;
 #(
-  parameter int ENTRIES = 8
+  parameter int ENTRIES = 8,
+  parameter int WAITING = 5
 ) (
   input  logic             clk,
   input  logic             rst_n,
@@ -11,6 +12,8 @@ module scheduler
   input  logic             req_valid,
   input  logic [7:0]       req_ctx,
   output logic             req_pop,
+  input  logic [WAITING-1:0]      waiting_valid,
+  input  logic [WAITING-1:0][7:0] waiting_ctx,
 
   output logic             decision_valid,
   output logic             decision_drop,
@@ -60,6 +63,8 @@ module scheduler
 );
 
   localparam int TAGS = LANES * ENTRIES;
+  localparam int SCAN_LAST = WAITING + TAGS + 3;
+  localparam int SCAN_W = $clog2(SCAN_LAST + 1);
 
   localparam logic [1:0] TABLE_PUSH  = 2'd0;
   localparam logic [1:0] TABLE_WRITE = 2'd1;
@@ -208,7 +213,7 @@ module scheduler
 
   // owned scan
   logic             scan_active;
-  logic [5:0]       scan_index;
+  logic [SCAN_W-1:0] scan_index;
   logic [2:0]       scan_word;
   logic             scan_entry_valid;
   logic [7:0]       scan_entry_ctx;
@@ -529,6 +534,33 @@ module scheduler
     end
   end
 
+  // codeblocks taken at the port but not yet placed, copied from the input
+  // slice. Their context counts as owned, and a write or disarm is refused
+  // at its apply, because the armed bit and the entry are read only when the
+  // codeblock is placed.
+  logic [WAITING-1:0]      waiting_valid_q;
+  logic [WAITING-1:0][7:0] waiting_ctx_q;
+  logic                    waiting_hit;
+  logic                    late_refuse;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      waiting_valid_q <= '0;
+    end else begin
+      waiting_valid_q <= waiting_valid;
+    end
+    waiting_ctx_q <= waiting_ctx;
+  end
+
+  always_comb begin
+    waiting_hit = 1'b0;
+    for (int w = 0; w < WAITING; w++) begin
+      waiting_hit = waiting_hit || (waiting_valid_q[w] && waiting_ctx_q[w] == op_ctx);
+    end
+  end
+
+  assign late_refuse = op_apb && (action_q == ACT_WRITE || action_q == ACT_DISARM) && waiting_hit;
+
   // decide
   always_comb begin
     action      = ACT_WAIT;
@@ -649,7 +681,7 @@ module scheduler
       drop_event  <= 1'b0;
     end else begin
       cmd_ack     <= apply_go && op_apb;
-      cmd_refused <= apply_go && op_apb && (action_q == ACT_REFUSE);
+      cmd_refused <= apply_go && op_apb && (action_q == ACT_REFUSE || late_refuse);
       drop_event  <= apply_go && !op_apb && (action_q == ACT_DROP);
     end
   end
@@ -705,7 +737,7 @@ module scheduler
       table_req_ctx  <= '0;
       table_req_lane <= '0;
       table_req_slot <= '0;
-    end else if (apply_go && (action_q == ACT_MISS || action_q == ACT_WRITE || action_q == ACT_READ)) begin
+    end else if (apply_go && (action_q == ACT_MISS || (action_q == ACT_WRITE && !late_refuse) || action_q == ACT_READ)) begin
       table_busy     <= 1'b1;
       table_req_op   <= (action_q == ACT_MISS) ? TABLE_PUSH : (action_q == ACT_WRITE) ? TABLE_WRITE : TABLE_READ;
       table_req_ctx  <= op_ctx;
@@ -869,7 +901,7 @@ module scheduler
       arm_late_change <= arm_change;
       arm_late_value  <= arm_value;
       arm_late_ctx    <= arm_ctx;
-      arm_change <= apply_go && (action_q == ACT_WRITE || action_q == ACT_DISARM
+      arm_change <= apply_go && (((action_q == ACT_WRITE || action_q == ACT_DISARM) && !late_refuse)
                                  || (action_q == ACT_HIT && action_last_q));
       arm_value  <= (action_q == ACT_WRITE);
       arm_ctx    <= op_ctx;
@@ -890,18 +922,27 @@ module scheduler
     end
   end
 
-  // owned bits, one 32-bit word gathered over the tags and evictions
+  // owned bits, one 32-bit word gathered over the waiting codeblocks, the
+  // tags and the evictions. The scan follows the way a context moves, from
+  // the pin registers along the queue towards its head, then to a tag and to
+  // an eviction, so a context that stays owned is never passed by.
   always_comb begin
     scan_entry_valid = 1'b0;
     scan_entry_ctx   = '0;
+    for (int w = 0; w < WAITING; w++) begin
+      if (scan_index == SCAN_W'(w)) begin
+        scan_entry_valid = waiting_valid_q[WAITING-1-w];
+        scan_entry_ctx   = waiting_ctx_q[WAITING-1-w];
+      end
+    end
     for (int t = 0; t < TAGS; t++) begin
-      if (scan_index == 6'(t)) begin
+      if (scan_index == SCAN_W'(WAITING + t)) begin
         scan_entry_valid = tag_valid[t];
         scan_entry_ctx   = tag_ctx[t];
       end
     end
     for (int l = 0; l < 4; l++) begin
-      if (scan_index == 6'(TAGS + l)) begin
+      if (scan_index == SCAN_W'(WAITING + TAGS + l)) begin
         scan_entry_valid = evict_valid[l];
         scan_entry_ctx   = evict_ctx[l];
       end
@@ -922,7 +963,7 @@ module scheduler
           scan_index  <= '0;
           scan_word   <= owned_word;
         end
-      end else if (scan_index == 6'(TAGS + 3)) begin
+      end else if (scan_index == SCAN_W'(SCAN_LAST)) begin
         scan_active <= 1'b0;
         owned_ack   <= 1'b1;
       end else begin
