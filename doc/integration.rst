@@ -40,8 +40,18 @@ Port timing
 
 The budgets that the neighbours may use are the input and output delays of
 the plan's table of port budgets, with every port driven by a BUFx2 and
-loaded with 4 fF. The delivered SDC holds the same figures. The two stream
-handshakes and ``apb_pready`` come straight from flops.
+loaded with 4 fF. The delivered constraints hold the same figures, in one
+file for each mode (``LEVEL_func.sdc`` and ``LEVEL_shift.sdc``), and the
+file chosen selects the mode: ``func`` holds ``scan_en`` and ``test_mode``
+at 0 with ``clk`` at 1.000 ns, and ``shift`` holds both at 1 with every clock
+at 10.0 ns. Every budget of a clock counts from that clock's arrival at one
+register of the level, given with ``-reference_pin`` and named in the file's
+first lines. It is the register nearest the mean arrival at SS on the final
+layout's parasitics, so it stands for the balanced port registers, and its
+name is local to the level, which must be the current design or instance
+when the file is read. The files use plain SDC commands and read in any
+timer. The two stream handshakes and ``apb_pready`` come straight from
+flops.
 
 Pins
 ----
@@ -126,8 +136,9 @@ file                contents
 ``LEVEL.v``         final netlist without fill and tap cells
 ``LEVEL.spef``      parasitics of the final layout, which serve every corner
                     because the kit has one set of extraction rules
-``LEVEL.sdc``       the level's constraints for both modes, ``func`` and
-                    ``shift``
+``LEVEL_func.sdc``  the level's constraints in the ``func`` mode, with the port
+                    budgets' reference register named (see Port timing)
+``LEVEL_shift.sdc`` the same in the ``shift`` mode
 ``LEVEL_pins.csv``  pin map
 =================== ==========================================================
 

@@ -41,6 +41,35 @@ $(TOP_HANDOFF_VIEWS)/dlbp_top_$(1).lib $(if $(filter ss,$(1)),$(TOP_HANDOFF_VIEW
 	  BLOCK_LEFS=$$(abspath $$(LANE_OUT)/dlbp_lane.lef) BLOCK_LIBS=$$(abspath $$(LANE_VIEW_DIR)/dlbp_lane_$(1).lib),dlbp_top_$(1).lib $(if $(filter ss,$(1)),dlbp_top.lef),top_final_views_$(2))
 endef
 
+# constraints of mode $(1), with each port budget's reference register named
+HANDOFF_MODES := func shift
+
+define lane_handoff_sdc
+$(LANE_HANDOFF_VIEWS)/sdc_$(1).stamp: FORCE
+	$$(call handoff_need,$$(LANE_HANDOFF_DB),make final-lane first)
+	$$(call stamp,$$(LANE_HANDOFF_DB) $$(LANE_FINAL_SDC) flow/handoff_sdc.tcl flow/kit.tcl,$(1) $$(PLATFORM_DIR))
+
+$(LANE_HANDOFF_VIEWS)/dlbp_lane_$(1).sdc: $(LANE_HANDOFF_VIEWS)/sdc_$(1).stamp
+	$$(call run_stage,$$(LANE_HANDOFF_VIEWS),handoff_sdc,SDC=$$(abspath $$(LANE_FINAL_SDC)) SDC_NAME=$$(LANE_FINAL_SDC) MODE=$(1) \
+	  FINAL_DB=$$(abspath $$(LANE_FINAL_OUT)/final.odb) FINAL_SPEF=$$(abspath $$(LANE_FINAL_OUT)/final.spef),dlbp_lane_$(1).sdc,handoff_sdc_$(1))
+endef
+
+define top_handoff_sdc
+$(TOP_HANDOFF_VIEWS)/sdc_$(1).stamp: FORCE
+	$$(call handoff_need,$$(TOP_HANDOFF_DB),make final-top first)
+	$$(call handoff_need,$$(LANE_OUT)/dlbp_lane.lef $$(LANE_VIEW_DIR)/dlbp_lane_ss.lib,make lane-final-views first)
+	$$(call stamp,$$(TOP_HANDOFF_DB) $$(TOP_SDC) $$(LANE_OUT)/dlbp_lane.lef $$(LANE_VIEW_DIR)/dlbp_lane_ss.lib \
+	  flow/handoff_sdc.tcl flow/kit.tcl,$(1) $$(PLATFORM_DIR))
+
+$(TOP_HANDOFF_VIEWS)/dlbp_top_$(1).sdc: $(TOP_HANDOFF_VIEWS)/sdc_$(1).stamp
+	$$(call run_stage,$$(TOP_HANDOFF_VIEWS),handoff_sdc,SDC=$$(abspath $$(TOP_SDC)) SDC_NAME=$$(TOP_SDC) MODE=$(1) \
+	  FINAL_DB=$$(abspath $$(TOP_OUT)/final.odb) FINAL_SPEF=$$(abspath $$(TOP_OUT)/final.spef) \
+	  BLOCK_LEFS=$$(abspath $$(LANE_OUT)/dlbp_lane.lef) BLOCK_LIBS=$$(abspath $$(LANE_VIEW_DIR)/dlbp_lane_ss.lib),dlbp_top_$(1).sdc,handoff_sdc_$(1))
+endef
+
+$(foreach mode,$(HANDOFF_MODES),$(eval $(call lane_handoff_sdc,$(mode))))
+$(foreach mode,$(HANDOFF_MODES),$(eval $(call top_handoff_sdc,$(mode))))
+
 $(eval $(call lane_handoff_view,ss,SS))
 $(eval $(call lane_handoff_view,tt,TT))
 $(eval $(call lane_handoff_view,ff,FF))
@@ -48,8 +77,10 @@ $(eval $(call top_handoff_view,ss,SS))
 $(eval $(call top_handoff_view,tt,TT))
 $(eval $(call top_handoff_view,ff,FF))
 
-LANE_HANDOFF_VIEW_FILES := $(LANE_HANDOFF_VIEWS)/dlbp_lane.lef $(foreach corner,$(HANDOFF_CORNERS),$(LANE_HANDOFF_VIEWS)/dlbp_lane_$(corner).lib)
-TOP_HANDOFF_VIEW_FILES := $(TOP_HANDOFF_VIEWS)/dlbp_top.lef $(foreach corner,$(HANDOFF_CORNERS),$(TOP_HANDOFF_VIEWS)/dlbp_top_$(corner).lib)
+LANE_HANDOFF_VIEW_FILES := $(LANE_HANDOFF_VIEWS)/dlbp_lane.lef $(foreach corner,$(HANDOFF_CORNERS),$(LANE_HANDOFF_VIEWS)/dlbp_lane_$(corner).lib) \
+  $(foreach mode,$(HANDOFF_MODES),$(LANE_HANDOFF_VIEWS)/dlbp_lane_$(mode).sdc)
+TOP_HANDOFF_VIEW_FILES := $(TOP_HANDOFF_VIEWS)/dlbp_top.lef $(foreach corner,$(HANDOFF_CORNERS),$(TOP_HANDOFF_VIEWS)/dlbp_top_$(corner).lib) \
+  $(foreach mode,$(HANDOFF_MODES),$(TOP_HANDOFF_VIEWS)/dlbp_top_$(mode).sdc)
 
 handoff-views-lane: $(LANE_HANDOFF_VIEW_FILES)
 handoff-views-top: $(TOP_HANDOFF_VIEW_FILES)
@@ -61,10 +92,12 @@ TOP_HANDOFF_GDS ?= $(TOP_OUT)/final.gds
 
 LANE_HANDOFF_SET = dlbp_lane.gds=$(LANE_HANDOFF_GDS) dlbp_lane.lef=$(LANE_HANDOFF_VIEWS)/dlbp_lane.lef \
   $(foreach corner,$(HANDOFF_CORNERS),dlbp_lane_$(corner).lib=$(LANE_HANDOFF_VIEWS)/dlbp_lane_$(corner).lib) \
-  dlbp_lane.v=$(LANE_FINAL_OUT)/final.v dlbp_lane.spef=$(LANE_FINAL_OUT)/final.spef dlbp_lane.sdc=$(LANE_FINAL_SDC)
+  dlbp_lane.v=$(LANE_FINAL_OUT)/final.v dlbp_lane.spef=$(LANE_FINAL_OUT)/final.spef \
+  $(foreach mode,$(HANDOFF_MODES),dlbp_lane_$(mode).sdc=$(LANE_HANDOFF_VIEWS)/dlbp_lane_$(mode).sdc)
 TOP_HANDOFF_SET = dlbp_top.gds=$(TOP_HANDOFF_GDS) dlbp_top.lef=$(TOP_HANDOFF_VIEWS)/dlbp_top.lef \
   $(foreach corner,$(HANDOFF_CORNERS),dlbp_top_$(corner).lib=$(TOP_HANDOFF_VIEWS)/dlbp_top_$(corner).lib) \
-  dlbp_top.v=$(TOP_OUT)/final.v dlbp_top.spef=$(TOP_OUT)/final.spef dlbp_top.sdc=$(TOP_SDC)
+  dlbp_top.v=$(TOP_OUT)/final.v dlbp_top.spef=$(TOP_OUT)/final.spef \
+  $(foreach mode,$(HANDOFF_MODES),dlbp_top_$(mode).sdc=$(TOP_HANDOFF_VIEWS)/dlbp_top_$(mode).sdc)
 
 # set $(2) of level $(3) into folder $(1), with the pin map of DEF $(4)
 define handoff_collect
