@@ -176,7 +176,8 @@ COMMAND       7:0    none     context number
 COMMAND       9:8    none     operation: 1 write and arm, 2 read into staging, 3 disarm
 COMMAND       31:10  none     ignored
 ARMEDn        31:0   0        bit i is the armed bit of context 32n + i
-OWNEDn        31:0   0        bit i is set while a lane owns context 32n + i
+OWNEDn        31:0   0        bit i is set while context 32n + i is owned (see Shared
+                              resources)
 DROPPED       31:0   0        see Errors
 LENGTH_ERRORS 31:0   0        see Errors
 REFUSED       31:0   0        COMMAND writes completed with PSLVERR
@@ -309,10 +310,12 @@ skip or one wrap.
 
 The armed bit of a context is set by a COMMAND write and cleared by a disarm,
 by a core reset, and when the codeword's last codeblock (r = C - 1) is
-assigned to a lane. The distributor checks it at the first beat of each
-codeblock. A codeblock sent after the last one of its codeword, before
-software has written the context again, is therefore dropped and counted, and
-cannot reach a lane.
+assigned to a lane. The scheduler reads it when it places a codeblock. A
+write or disarm is refused from the codeblock's first beat on (see Shared
+resources), so the bit read is the one of the first beat, unless the
+codeword's last codeblock was assigned in between. A codeblock sent after the
+last one of its codeword, before software has written the context again, is
+therefore dropped and counted, and cannot reach a lane.
 
 Shared resources
 ----------------
@@ -327,12 +330,17 @@ below. An order not listed here is free.
    * - requests
      - outcome
    * - COMMAND write or disarm against an owned context
-     - Refused (see Errors). Ownership lasts from the assignment until the
-       lane's write-back has reached the table and the context's last beat
-       has left the engine.
-   * - COMMAND and a codeblock assignment of the same context in one cycle
-     - The assignment goes first, so the context is owned and the write or
-       disarm is refused.
+     - Refused (see Errors). A context is owned from the second cycle after
+       the one in which the first beat of one of its codeblocks is taken
+       (``s_axis_tvalid`` and ``s_axis_tready`` high), also while that
+       codeblock waits for a lane, until the lane's write-back has reached
+       the table and the context's last beat has left the engine. A refused
+       write can be repeated once the context is released.
+   * - COMMAND write or disarm and the first beat of a codeblock of the same
+       context, less than two cycles apart
+     - Free in order. A command that takes effect first applies to the
+       codeblock, which is then placed with the new entry or dropped after
+       a disarm. Otherwise the command is refused.
    * - codeblock for a context that a COMMAND write is writing, or whose
        entry is being written back
      - The armed bit is checked first, and a codeblock of an unarmed context
@@ -380,10 +388,16 @@ behind it is in reset.
        The directory, armed bits, lanes, packer, counters, STAGE registers
        and TIME are cleared. Beats taken before that are lost with the
        core's state, and a codeword in progress on the mapper stream ends
-       without ``m_axis_tlast``. An APB transfer in progress, or started
-       while the APB side sees the core in reset, completes with PSLVERR and
-       no effect. The context table keeps its contents, but every context is
-       unarmed. The pass-through is not affected.
+       without ``m_axis_tlast``. An APB transfer in progress completes with
+       PSLVERR and no effect, unless the core had answered it before its
+       reset began and the APB side takes that answer before it sees the
+       reset (at the second ``pclk`` edge after the core's reset begins, the
+       third if its synchronizer resolves late). Such a transfer completes
+       with the core's answer, whole, and its effect took place before the
+       reset. A transfer started while the APB side sees the core in reset
+       completes with PSLVERR and no effect. The context table keeps its
+       contents, but every context is unarmed. The pass-through is not
+       affected.
      - 80 ns (8 ``pclk`` cycles), both clocks running
    * - presetn
      - Clears the APB interface and drops ``apb_pready``. A transfer in

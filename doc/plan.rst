@@ -173,8 +173,12 @@ assigns the codeblock, so the fetch normally completes while the codeblock
 loads.
 
 A context is owned by at most one lane, from its assignment until its
-write-back has reached the table and its last beat has drained. The
-directory keeps, for every context, its owner, the codeblocks in flight
+write-back has reached the table and its last beat has drained. For APB
+commands it counts as owned earlier, from the cycle after the input slice
+has taken the first beat of one of its codeblocks: the slice shows the
+scheduler every codeblock that it holds and that is not yet placed, and a
+write or disarm of such a context is refused, because the codeblock reads
+the armed bit and the entry only when it is placed. The directory keeps, for every context, its owner, the codeblocks in flight
 (assigned and not drained), the codeblocks still to be assigned, and a flag
 for a write-back in progress. It also keeps a copy of every lane's tags with
 their use order, and alone decides what a lane evicts.
