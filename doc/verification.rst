@@ -165,20 +165,34 @@ Every run checks the following:
        an APB transfer, at the minimum length of the interface
        specification, from a random start state
        (``+verilator+rand+reset+2`` with a seed). After each reset the
-       contexts are written again and the case is sent again.
+       contexts are written again and the case is sent again. Last, reads
+       of ID and of an unmapped word, each cut by ``rst_n`` falling at every
+       0.5 ns from 9.9 ns before to 70 ns after the edge that samples the
+       setup phase, the two seeds 0.25 ns apart (also ``+test=cuts``).
      - No ``s_axis`` or ``m_axis`` handshake at the fourth ``clk`` edge after
        ``rst_n`` falls or later, until the core has left reset.
        ``apb_pready`` stays low while ``presetn`` is low. Transfers cut by
        ``rst_n`` end with PSLVERR and no effect. A beat and an APB transfer
        offered in the first cycle after each reset ends complete as the
        interface specification says. Output is bit-exact after each reset.
+       A cut read of ID ends with PSLVERR or with 0x444C4250, and a cut
+       unmapped read with PSLVERR.
    * - errors
      - Case ``errors``: an unarmed context, codeblocks with too few and too
        many beats (beyond 128 too), each invalid parameter, operation 0, a
        write and a disarm of an owned context, an unmapped address, a write
-       to a read-only register.
+       to a read-only register. Then case ``fillers``, fillers from 32,704
+       to 32,767 with Zc 4, 64 and 384 beside the accepted edges of the
+       filler rule, and case ``waiting``: every cache entry busy under a
+       stopped mapper stream, one codeblock of a context taken at the port
+       and waiting for a lane, and 200 cycles later a write of a new entry
+       (C 1 and C 2) or a disarm of that context (also ``+test=fillers`` and
+       ``+test=waiting``).
      - Counters and refusals. The codeblocks with a wrong beat count keep
-       their framing.
+       their framing. The filler entries are refused and their codeblocks
+       dropped. The waiting codeblock's OWNED bit reads 1, the write or
+       disarm is refused, and the codeblock leaves with the entry that was
+       armed when its first beat was taken, with DROPPED unchanged.
    * - partial
      - Case ``partial``: mixed E not a multiple of 256, two E groups, junk
        above the last valid input bit, and a context of Qm 8 and E 10,000
@@ -194,7 +208,11 @@ Every run checks the following:
 
 The lane front, the lane back and parts of the top also have unit
 testbenches in ``tests/unit/``. The lane front's sends one codeblock ahead
-of its push (case "codeblock before its push"). ``make unit`` builds each of
+of its push (case "codeblock before its push"). The top's ownership bench
+(``top_owned_tb``) builds the top with 16 cache entries and a model of the
+lanes, and reads OWNED while three contexts of two codeblocks each leave
+under a mapper stream ready in 30% of cycles, then disarms one, which must be
+refused. ``make unit`` builds each of
 them in Verilator and runs it from seeds 1 to 12, outside CI. A run passes
 when it exits cleanly, prints PASS and reports no error. Every run passes.
 

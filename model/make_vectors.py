@@ -35,13 +35,15 @@ class Case:
                        c_init=int(self.rng.integers(0, 1 << 31)), cell=cell,
                        d0=FAR_DEADLINE + len(self.contexts) * 4096 if d0 is None else d0, step=step)
 
-    def command(self, ctx, op, context=None, quiet=False, hold=False):
+    def command(self, ctx, op, context=None, quiet=False, hold=False, stop=False, waiting=False, drain=False,
+                owned=None):
         value = encode(context) if context is not None else 0
-        accepted = self.engine.command(ctx, op, value, owned=hold)
+        owned = hold or waiting if owned is None else owned
+        accepted = self.engine.command(ctx, op, value, owned=owned)
         if op == WRITE and accepted:
             self.contexts[ctx] = context
         self.commands.append(dict(ctx=ctx, op=op, value=value, refuse=not accepted, quiet=quiet, hold=hold,
-                                  at=len(self.blocks)))
+                                  stop=stop, waiting=waiting, drain=drain, at=len(self.blocks)))
         return accepted
 
     def write(self, ctx, context, refuse=False, **flags):
@@ -107,6 +109,7 @@ class Case:
         for command in self.commands:
             records.append(command["value"] | command["ctx"] << 256 | command["op"] << 264
                            | command["refuse"] << 266 | command["quiet"] << 267 | command["hold"] << 268
+                           | command["stop"] << 269 | command["waiting"] << 270 | command["drain"] << 271
                            | command["at"] << 272)
         write_hex(folder / "commands.hex", records, 288)
 
@@ -274,7 +277,51 @@ def errors():
     return case
 
 
-CASES = [workload, qm, switches, continuity, rowbank, deadlines, partial, eviction, reuse, errors]
+def fillers():
+    case = Case("fillers")
+    # fillers near the top of their 15-bit field, where F + 64 no longer fits in it
+    refused = [(64, 4224, 32767), (64, 4224, 32704), (64, 4224, 32710), (64, 4224, 32740),
+               (4, 264, 32767), (4, 264, 32704), (384, 25344, 32767), (384, 25344, 32704),
+               (64, 4224, 1217), (64, 1343, 100)]
+    accepted = [(64, 4224, 1216), (64, 1344, 100)]
+    for ctx, (zc, ncb, filler) in enumerate(refused, start=100):
+        case.write(ctx, case.context(zc, 2, 1000, 2, filler=filler, ncb=ncb), refuse=True)
+    for ctx, (zc, ncb, filler) in enumerate(accepted, start=120):
+        case.write(ctx, case.context(zc, 2, 1000, 2, filler=filler, ncb=ncb))
+    for ctx in range(100, 100 + len(refused)):
+        case.send(ctx)
+    case.interleave(range(120, 120 + len(accepted)))
+    return case
+
+
+def waiting():
+    case = Case("waiting")
+    # one codeblock of each of sixteen contexts fills every cache entry of every
+    # lane while the mapper stream is held, so the next codeblock waits at the
+    # top for a lane
+    others = range(16)
+    for other in others:
+        case.write(other, case.context(8, 2, 16000, 3))
+    later = case.context(8, 4, 2000, 1)
+    for ctx, c, op in [(20, 1, WRITE), (21, 2, WRITE), (22, 2, DISARM)]:
+        case.write(ctx, case.context(8, 2, 4000, c), stop=True)
+        for other in others:
+            case.send(other)
+        case.send(ctx)
+        if op == WRITE:
+            case.write(ctx, later, refuse=True, waiting=True)
+        else:
+            assert not case.command(ctx, DISARM, waiting=True)
+        if c > 1:
+            if op == WRITE:
+                case.write(ctx, later, refuse=True, drain=True, owned=True)
+            case.send(ctx)
+        case.write(ctx, later, quiet=True)
+    return case
+
+
+CASES = [workload, qm, switches, continuity, rowbank, deadlines, partial, eviction, reuse, errors, fillers,
+         waiting]
 
 
 def main():

@@ -394,6 +394,9 @@ module dlbp_tb;
   function automatic bit command_refuse(int c); return commands[c][266];                   endfunction
   function automatic bit command_quiet(int c);  return commands[c][267];                   endfunction
   function automatic bit command_hold(int c);   return commands[c][268];                   endfunction
+  function automatic bit command_stop(int c);   return commands[c][269];                   endfunction
+  function automatic bit command_waiting(int c); return commands[c][270];                  endfunction
+  function automatic bit command_drain(int c);  return commands[c][271];                   endfunction
   function automatic int command_at(int c);     return int'(commands[c][287:272]);         endfunction
 
   // entry fields by name, for messages
@@ -543,6 +546,12 @@ module dlbp_tb;
   int          ready_percent = 100;
   int          stall_left = 0;
 
+  // a stop command holds the mapper stream until the next waiting command
+  localparam int HELD_LIMIT = 30000;
+
+  bit          mapper_held = 1'b0;
+  longint      held_from = 0;
+
   always @(posedge clk) begin
     logic next;
     case (ready_mode)
@@ -561,7 +570,12 @@ module dlbp_tb;
       end
       default: next = !deadline_hold(cycle + 1);
     endcase
-    m_axis_tready_drive <= next;
+    if (mapper_held && cycle - held_from > HELD_LIMIT) begin
+      report_error($sformatf("case %s: mapper stream held for %0d cycles and no waiting command came", case_name,
+                             HELD_LIMIT));
+      mapper_held = 1'b0;
+    end
+    m_axis_tready_drive <= next && !mapper_held;
   end
 
   // encoder stream driver
@@ -571,6 +585,7 @@ module dlbp_tb;
   bit     stream_abort = 1'b0;
   longint last_input_cycle = -1;
   longint beats_sent = 0;
+  longint block_offer_cycle = -1;
 
   // apb master
 
@@ -770,6 +785,7 @@ module dlbp_tb;
 
     task automatic send_block(int b, output bit aborted);
       expect_block(b);
+      block_offer_cycle = cycle;
       send_block_beats(b, 0, block_in_beats(b), aborted);
     endtask
 
@@ -972,6 +988,23 @@ module dlbp_tb;
       end
     endtask
 
+    // the codeblock sent last is taken at the port and then waits inside the engine
+    task automatic expect_waiting(int c);
+      int          context_id;
+      logic [31:0] word;
+      context_id = command_ctx(c);
+      if (last_input_cycle - block_offer_cycle > 50) begin
+        report_error($sformatf("case %s: codeblock %0d took %0d cycles to be taken, so it does not wait inside the engine",
+                               case_name, command_at(c) - 1, last_input_cycle - block_offer_cycle));
+      end
+      repeat (200) @(posedge clk);
+      apb_read(owned_address(context_id), word);
+      if (word[context_id % 32] !== 1'b1) begin
+        report_error($sformatf("case %s: OWNED bit of context %0d reads %0b while its codeblock %0d waits", case_name,
+                               context_id, word[context_id % 32], command_at(c) - 1));
+      end
+    endtask
+
     // commands issued before codeblock `at`; a hold command splits the codeblock
     task automatic commands_before(int at, output bit held);
       bit aborted;
@@ -983,6 +1016,8 @@ module dlbp_tb;
           wait_outputs(20000);
           wait_owned(command_ctx(next_command), 1'b0);
         end
+        if (command_drain(next_command)) wait_outputs(20000);
+        if (command_waiting(next_command)) expect_waiting(next_command);
         if (command_hold(next_command) && !split && at < block_count) begin
           expect_block(at);
           send_block_beats(at, 0, block_in_beats(at) - 1, aborted);
@@ -990,6 +1025,11 @@ module dlbp_tb;
           split = 1'b1;
         end
         context_command(next_command);
+        if (command_waiting(next_command)) mapper_held = 1'b0;
+        if (command_stop(next_command)) begin
+          held_from = cycle;
+          mapper_held = 1'b1;
+        end
         next_command++;
       end
       if (split && !stream_abort) send_block_beats(at, block_in_beats(at) - 1, 1, aborted);
@@ -1311,6 +1351,57 @@ module dlbp_tb;
       end
     endtask
 
+    // rst_n falls a given time after the pclk edge that samples a read's setup phase, or
+    // before it in the setup phase itself
+    task automatic read_cut(logic [11:0] address, real delay, output bit slverr);
+      logic [31:0] value;
+      bit          completed;
+      apb_setup_pclk = -1;
+      fork
+        apb_transfer(1'b0, address, '0, value, slverr, completed);
+        begin
+          wait (apb_setup_pclk >= 0);
+          if (delay < 0.0) begin
+            #(pclk_period_ns + delay);
+          end else begin
+            @(posedge pclk);
+            #(delay);
+          end
+          rst_n = 1'b0;
+          #(core_reset_minimum());
+          rst_n = 1'b1;
+        end
+      join
+      if (!completed) begin
+        report_error($sformatf("read of 0x%03h with rst_n falling %0.2f ns after its setup edge did not complete",
+                               address, delay));
+      end else if (!slverr && (address != REG_ID || value !== ID_VALUE)) begin
+        report_error($sformatf("read of 0x%03h with rst_n falling %0.2f ns after its setup edge completed without PSLVERR after %0d pclk cycles, PRDATA %08h",
+                               address, delay, apb_done_pclk - apb_setup_pclk, value));
+      end
+      repeat (6) @(posedge pclk);
+    endtask
+
+    // reads of ID and of an unmapped word, each cut by rst_n at every 0.5 ns of the transfer;
+    // runs of odd and even seeds are half a step apart
+    task automatic test_read_cuts();
+      real start;
+      int  answered [2];
+      bit  slverr;
+      start = 0.25 * real'(seed % 2) - 9.9;
+      answered = '{0, 0};
+      for (int step = 0; step <= 160; step++) begin
+        read_cut(REG_ID, start + 0.5 * step, slverr);
+        answered[0] += int'(!slverr);
+        read_cut(12'h00C, start + 0.5 * step, slverr);
+        answered[1] += int'(!slverr);
+      end
+      $display("read cuts from %0.2f ns in steps of 0.5 ns: %0d of 161 reads of ID and %0d of 161 unmapped reads without PSLVERR",
+               start, answered[0], answered[1]);
+      apb_after_core_reset();
+      apb_check(REG_ID, ID_VALUE, "ID after the read cuts");
+    endtask
+
     task automatic run_at_full_rate(string name);
       gap_percent = 0;
       ready_mode = READY_ALWAYS;
@@ -1611,8 +1702,18 @@ module dlbp_tb;
         bench.test_case("rowbank", 0, READY_RANDOM, 90);
       end
       "reuse":       bench.test_reuse();
-      "resets":      bench.test_resets();
-      "errors":      bench.test_errors();
+      "resets": begin
+        bench.test_resets();
+        bench.test_read_cuts();
+      end
+      "cuts":        bench.test_read_cuts();
+      "errors": begin
+        bench.test_errors();
+        bench.test_case("fillers", 10, READY_RANDOM, 80);
+        bench.test_case("waiting", 0, READY_ALWAYS, 100);
+      end
+      "fillers":     bench.test_case("fillers", 10, READY_RANDOM, 80);
+      "waiting":     bench.test_case("waiting", 0, READY_ALWAYS, 100);
       "partial":     bench.test_partial();
       "passthrough": bench.test_passthrough();
       default:       report_error($sformatf("unknown test %s", test_name));

@@ -62,6 +62,8 @@ class EntryTest(unittest.TestCase):
             with self.subTest(reason=reason):
                 self.assertIn(reason, refusals(worked_context(**change)))
         self.assertIn("filler", refusals(worked_context(zc=4, ncb=264, k0=0, filler=20, e0=12)))
+        for filler in (32704, 32767):
+            self.assertIn("filler", refusals(worked_context(zc=64, ncb=4224, k0=0, filler=filler, e0=1200)))
         self.assertIn("ncb", refusals(worked_context(zc=16, ncb=63, k0=0, filler=0, e0=12)))
         self.assertIn("e0", refusals(worked_context(e0=0)))
         self.assertIn("e0", refusals(worked_context(e0=32772)))

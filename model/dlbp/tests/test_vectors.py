@@ -94,6 +94,12 @@ class VectorTest(unittest.TestCase):
     def test_errors(self):
         self.check_case("errors")
 
+    def test_fillers(self):
+        self.check_case("fillers")
+
+    def test_waiting(self):
+        self.check_case("waiting")
+
 
 if __name__ == "__main__":
     unittest.main()
