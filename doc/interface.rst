@@ -15,9 +15,9 @@ Ports
 Every port except the APB group and ``presetn`` is timed on ``clk``. Inputs
 are sampled at the rising edge.
 
-============== ===== ===== ==========================================================
+============== ===== ===== ==============================================================
 port           dir   width meaning
-============== ===== ===== ==========================================================
+============== ===== ===== ==============================================================
 clk            in    1     core clock, 1.000 ns
 rst_n          in    1     core reset, active low, asynchronous to both clocks
 s_axis_tdata   in    256   encoder stream data
@@ -33,21 +33,21 @@ m_axis_tid     out   8     context number
 m_axis_tuser   out   9     valid bits of the beat, 1 to 256
 pt_in          in    512   pass-through input
 pt_out         out   512   pass-through output
-pclk           in    1     APB clock, 10.0 ns, asynchronous to ``clk``
+pclk           in    1     APB clock, 10.0 ns or slower, asynchronous to ``clk``
 presetn        in    1     APB reset, active low
 apb_psel       in    1
 apb_penable    in    1
 apb_pwrite     in    1
 apb_paddr      in    12    byte address, bits 1:0 ignored
 apb_pwdata     in    32
-apb_prdata     out   32    0 except in a read that completes without error
+apb_prdata     out   32    0 except in the cycle in which a read completes without error
 apb_pready     out   1     from a flop
 apb_pslverr    out   1     valid when ``apb_pready`` is high
 scan_en        in    1     0 in functional mode
 test_mode      in    1     0 in functional mode
 scan_in        in    40    scan chain inputs
 scan_out       out   40    scan chain outputs, tied low before chain stitching
-============== ===== ===== ==========================================================
+============== ===== ===== ==============================================================
 
 Encoder stream
 --------------
@@ -68,8 +68,7 @@ order in which they arrive.
 ``s_axis_tready`` can be low in any cycle. It is low while the distributor
 waits for a lane slot, while the codeblock's context is being written back or
 written by an APB command (see Shared resources), and from the first cycle of
-a core reset until the core has left it. The beats of a codeblock that is
-dropped (see Errors) are taken at the normal rate and discarded.
+a core reset until the core has left it.
 
 Mapper stream
 -------------
@@ -168,8 +167,9 @@ ID            31:0   constant 0x444C4250
 STATUS        0      0        a COMMAND is running (reads 0 in normal use, because the
                               COMMAND transfer itself waits for the end of the command)
 STATUS        31:1   0        zero
-TIME          31:0   0        counts every ``clk`` cycle from the first cycle after the
-                              core reset ends, wraps at 2^32
+TIME          31:0   0        counts every ``clk`` cycle from 0 in the cycle after the
+                              third ``clk`` edge after ``rst_n`` rises (the fourth if the
+                              synchronizer resolves late), wraps at 2^32
 STAGEn        31:0   0        entry bits 32n + 31 to 32n, written by software and by
                               COMMAND operation 2
 COMMAND       7:0    none     context number
@@ -259,7 +259,12 @@ is taken (``m_axis_tvalid`` and ``m_axis_tready`` high). It is late when
 (T - deadline) mod 2^32 lies between 1 and 2^31 - 1, and each late codeblock
 adds one to MISSESn of its cell. Among the lanes' ready beats the packer
 sends the one of the earliest deadline, compared the same way, and the lower
-lane number on a tie.
+lane number on a tie. A lane's next codeblock is offered to this choice only
+from the fourth cycle after the last beat of its previous codeblock was
+chosen, and a beat of another lane with a later deadline can go first
+meanwhile. While the mapper stream is stalled, two beats are already chosen
+(the one on the bus and one behind it), and the choice applies to the beats
+after them.
 
 Software must choose d0 and step so that the deadline of every codeblock is
 no later than the deadline of the OFDM symbol that holds the codeblock's
@@ -276,16 +281,18 @@ Errors
    * - condition
      - outcome
    * - codeblock for a context that is not armed
-     - All its beats are taken and discarded at once, and DROPPED counts
-       one. This includes a codeblock that arrives after the codeword's last
-       one has been assigned, also while that context is still being
-       written back.
+     - The codeblock waits for no lane slot. Its beats are taken at one a
+       cycle, apart from the wait for the scheduler's decision that every
+       codeblock has, and discarded. DROPPED counts one. This includes a
+       codeblock that arrives after the codeword's last one has been
+       assigned, also while that context is still being written back.
    * - wrong beat count (the beats up to ``s_axis_tlast`` differ from
        ceil(66 Zc/256))
      - The codeblock keeps its place: r and the scrambler state advance as
        usual, and its E bits leave in ceil(E/256) beats with unspecified
        data. The entry's error flag is set and LENGTH_ERRORS counts one.
-       Beats beyond 128 are discarded.
+       Beats beyond 128 are discarded. A dropped codeblock counts in
+       DROPPED alone, whatever its beat count.
    * - COMMAND with operation 0, a write with invalid parameters, or a write
        or disarm of an owned context
      - PSLVERR, no effect, and REFUSED counts one.
@@ -317,6 +324,11 @@ codeword's last codeblock was assigned in between. A codeblock sent after the
 last one of its codeword, before software has written the context again, is
 therefore dropped and counted, and cannot reach a lane.
 
+A context whose codeword stops before its last codeblock can stay owned for
+any length of time, and its writes and disarms are refused meanwhile. A
+codeword must therefore be sent whole before its context is written or
+disarmed again. A core reset frees every context.
+
 Shared resources
 ----------------
 
@@ -334,8 +346,10 @@ below. An order not listed here is free.
        the one in which the first beat of one of its codeblocks is taken
        (``s_axis_tvalid`` and ``s_axis_tready`` high), also while that
        codeblock waits for a lane, until the lane's write-back has reached
-       the table and the context's last beat has left the engine. A refused
-       write can be repeated once the context is released.
+       the table and the context's last beat has been chosen for the output,
+       which is at most two beats before that beat leaves. The beats already
+       chosen still leave first and in order. A refused write can be
+       repeated once the context is released.
    * - COMMAND write or disarm and the first beat of a codeblock of the same
        context, less than two cycles apart
      - Free in order. A command that takes effect first applies to the
@@ -398,25 +412,26 @@ behind it is in reset.
        completes with PSLVERR and no effect. The context table keeps its
        contents, but every context is unarmed. The pass-through is not
        affected.
-     - 80 ns (8 ``pclk`` cycles), both clocks running
+     - 8 ``pclk`` cycles, both clocks running
    * - presetn
      - Clears the APB interface and drops ``apb_pready``. A transfer in
        progress is abandoned. If its request had already reached the core,
        the core finishes it (its effect takes place) and then waits for the
        APB side to be idle. Core traffic continues unchanged.
-     - 40 ns (4 ``pclk`` cycles), both clocks running
+     - 4 ``pclk`` cycles, both clocks running
 
 With both resets asserted, everything above is cleared, and they can be
 released in either order.
 
 After ``rst_n`` rises, the handshake flops leave reset at the third ``clk``
 edge, the rest of the top one edge later and the lanes one edge after that
-(one more each if the synchronizer resolves late). ``s_axis_tready`` rises
-no earlier than the cycle after the lanes have left reset. The APB side sees
-the core's release through a two-flop synchronizer of the core's own reset.
-A transfer whose setup phase lies in the first ``pclk`` cycle after ``rst_n``
-rises completes with PSLVERR. From the fifth ``pclk`` cycle on, transfers
-complete normally. In between, a transfer completes either way, and a
+(one more each if the synchronizer resolves late). The first encoder beat can
+be taken at the sixth ``clk`` edge after ``rst_n`` rises (the seventh if the
+synchronizer resolves late). The APB side sees the core's release through a
+two-flop synchronizer of the core's own reset. The rising ``pclk`` edges are
+counted from the rise of ``rst_n``. A transfer whose setup phase is sampled at
+the first of them completes with PSLVERR, and one sampled at the fifth or
+later completes normally. In between, a transfer completes either way, and a
 PSLVERR transfer has no effect. A COMMAND write that ``rst_n`` cuts may or
 may not have written the table, and the context is unarmed either way.
 
@@ -452,6 +467,8 @@ address base + i ceil(W/8) + floor(w/8), modulo 128. For a codeblock j let
 * W_j = ceil(R_j / 64), the words of a row
 * S_j = Qm_j ceil(W_j / 8), the ring words that it takes in every bank
 * L_j = ceil(E_j / 64), its selected words and its output words
+* G_j = L_j - Qm_j (W_j - 1), the output words of its last column group
+  (word W_j - 1 of every row)
 * D_j = floor(((Qm_j - 1) R_j + min(R_j, 64) - 1) / 64) + 1, the selected
   words up to the one that completes the first word of its last row
 
@@ -461,9 +478,10 @@ interleave read stage starts j. While the lane has output credit, the select
 stage delivers the words of a codeblock on consecutive cycles and the read
 stage takes exactly L_j cycles for it.
 Codeblock j holds S_j ring words in every bank from cycle U_j to cycle
-T_j + L_j - 1, and at most three codeblocks hold ring words at a time. A row
-word completed by the selected word of cycle t can be read from cycle t + P,
-with P = 2. Each of U_j and T_j is the earliest cycle that satisfies all of
+T_j + L_j - G_j, in which the read stage starts its last column group, and at
+most three codeblocks hold ring words at a time. A row word completed by the
+selected word of cycle t can be read from cycle t + P, with P = 2. Each of
+U_j and T_j is the earliest cycle that satisfies all of
 
 * T_j >= U_j + D_j - 1 + P
 * T_j >= U_j + Qm_j - 1 + P
@@ -490,7 +508,8 @@ idle. Cycles are then lost only in these cases:
   difference
 * a codeblock j + 1 that does not fit, which happens when S_(j+1) plus the
   S_k of every held k exceeds 128, or three are held, where k is held when
-  the sum of max(L, Qm) over codeblocks k + 1 to j is below the lag
+  the sum of max(L, Qm) over codeblocks k + 1 to j is at most the lag
+  minus G_k
 
 A slot of the codeblock buffer is free from the cycle after the reader's last
 read of the codeblock in it, which comes no later than its last selected
@@ -500,6 +519,14 @@ word that the reader takes meanwhile (see Shared resources). A codeblock of
 at most 64 bits that is followed by a codeblock of the same slot, or by the
 first codeblock of a codeword, leaves one idle output cycle after it, because
 the scrambler's state for the next one is ready a cycle late.
+
+A lane's beats reach the packer's arbiter through two beat registers, which
+are refilled from the lane's staging buffer at one word a cycle. A lane
+therefore sends at most one beat in four cycles on average, and two back to
+back only when both registers are full. At the mapper stream a codeblock of E
+bits takes at least 4 ceil(E/256) cycles of its lane (six codeblocks of E
+1,984 from one lane follow each other every 32 cycles, where the ring timing
+gives 31).
 
 The largest E for each Qm follows. A single codeblock always fits, since the
 ring holds 65,536 bits. Two codeblocks of equal E follow each other without
