@@ -26,16 +26,20 @@ SYNTH_SOURCES_dlbp_lane ?= $(call design_field,dlbp_lane,files)
 SYNTH_SOURCES_dlbp_top ?= $(call design_field,dlbp_top,files)
 SYNTH_BOXES_dlbp_lane :=
 SYNTH_BOXES_dlbp_top := dlbp_lane
-# the placed lane's slow timing view, once the layout has written one; the top is not
-# synthesized again by itself when the view changes
-LANE_LIB ?= $(wildcard $(BUILD)/flow/dlbp_lane/dlbp_lane_ss.lib)
+# The top is synthesized with the placed lane's slow timing view, so that its
+# paths to and from the lanes are sized against the lane's own ports. Before,
+# the view was read only when it happened to exist, and a clean build gave
+# another netlist. It is not synthesized again by itself when the view changes.
+LANE_LIB ?= $(BUILD)/flow/dlbp_lane/dlbp_lane_ss.lib
+SYNTH_ORDER_dlbp_lane :=
+SYNTH_ORDER_dlbp_top := $(LANE_LIB)
 SYNTH_LEVEL_LIBS_dlbp_lane := $(SYNTH_LIBS)
 SYNTH_LEVEL_LIBS_dlbp_top := $(SYNTH_LIBS) $(LANE_LIB)
 SYNTH_RESETS_dlbp_lane := $(call design_field,dlbp_lane,reset)
 SYNTH_RESETS_dlbp_top := $(call design_field,dlbp_top,reset) $(call design_field,dlbp_top,more_resets)
 
 define synth_level
-$(SYNTH_DIR)/$(1)/synth.v: designs/$(1).json constraints/$(1).sdc tools/synth.tcl $(SYNTH_SOURCES_$(1)) | $(ALL_LIBS)
+$(SYNTH_DIR)/$(1)/synth.v: designs/$(1).json constraints/$(1).sdc tools/synth.tcl $(SYNTH_SOURCES_$(1)) | $(ALL_LIBS) $(SYNTH_ORDER_$(1))
 	rm -rf $(SYNTH_DIR)/$(1)
 	mkdir -p $(SYNTH_DIR)/$(1)
 	echo $(SYNTH_SOURCES_$(1)) > $(SYNTH_DIR)/$(1)/sources.txt
