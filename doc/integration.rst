@@ -118,7 +118,10 @@ and parasitics of both levels must exist. It stops before anything is copied
 when a file of the set is missing or empty, and the old folder is replaced
 only when the new one is complete. Each folder holds ``manifest.sha256``
 with the SHA-256 digest of every other file in it, in the form that
-``sha256sum -c`` reads.
+``sha256sum -c`` reads. Each mode's constraints of a
+collected set are then read, with the set's netlist and parasitics, by a
+bare static timer that has no file of the sign-off installation, and the
+collection fails when one holds a sourced file or a name that is not found.
 
 =================== ==========================================================
 file                contents

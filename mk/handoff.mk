@@ -116,11 +116,21 @@ endef
 LANE_HANDOFF_DIR = $(HANDOFF_OUT)/dlbp_lane
 TOP_HANDOFF_DIR = $(HANDOFF_OUT)/dlbp_top/$(TOP_REVISION)
 
+# each mode's constraints of a set, read with the set's netlist and parasitics
+# by a bare static timer, which fails on any name that is not found
+HANDOFF_STA ?= sta -no_init -exit
+handoff_sdc_check = for mode in $(HANDOFF_MODES); do \
+	  SDC=$(abspath $(1))/$(2)_$$mode.sdc PLATFORM_DIR=$(PLATFORM_DIR) NETLIST=$(abspath $(1))/$(2).v TOP=$(2) \
+	  SPEF=$(abspath $(1))/$(2).spef BLOCK_LIBS="$(3)" $(HANDOFF_STA) flow/check_handoff_sdc.tcl > $(HANDOFF_OUT)/check_$(2)_$$mode.log 2>&1 \
+	  || { tail -3 $(HANDOFF_OUT)/check_$(2)_$$mode.log; exit 1; }; grep '^handoff sdc\|^worst slack' $(HANDOFF_OUT)/check_$(2)_$$mode.log; done
+
 handoff-lane: handoff-views-lane
 	$(call handoff_collect,$(LANE_HANDOFF_DIR),$(LANE_HANDOFF_SET),dlbp_lane,$(LANE_FINAL_OUT)/final.def)
+	@$(call handoff_sdc_check,$(LANE_HANDOFF_DIR),dlbp_lane,)
 
 handoff-top: handoff-views-top
 	$(call handoff_collect,$(TOP_HANDOFF_DIR),$(TOP_HANDOFF_SET),dlbp_top,$(TOP_OUT)/final.def)
+	@$(call handoff_sdc_check,$(TOP_HANDOFF_DIR),dlbp_top,$(abspath $(LANE_HANDOFF_DIR))/dlbp_lane_ss.lib)
 
 handoff: handoff-lane handoff-top
 
