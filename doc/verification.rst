@@ -272,6 +272,12 @@ tool, input or report is missing.
        south pin coordinates equal, north pin order and spacing equal.
    * - Vt share
      - SLVT cells at most 32% of the cells of each level.
+   * - hand-off constraints
+     - ``make handoff``: each mode's constraint file of a collected set is
+       read with the set's netlist and parasitics by a bare static timer.
+       It fails on a sourced file, a procedure or variable of the sign-off
+       helper, or a name that is not found (seen on the project's own
+       constraints and on a renamed reference register).
 
 The routing reservations of the plan are judged on the top's global route,
 run for revision A and for revision B (``top global route A`` and
