@@ -951,3 +951,113 @@ the SRAMs rest on their typical-only views and are estimates.
      - n/a
      - 148,077
      - `Trimming the top's clock tree on the routed layout <21_clock_trim.rst>`_
+   * - L11
+     - lane, 4 entries
+     - the lane of L10 built again from a clean tree on a new machine, flow of commit 1ca583f, to the final layout; the same figures as L10
+     - +50.6
+     - 0
+     - +10.0 (FF)
+     - 0 tracks
+     - 0 router violations
+     - 22,650
+     - `The top after the ownership, APB answer and filler changes <22_first_beat_ownership.rst>`_
+   * - S23
+     - lane
+     - whole sign-off of L11 with --record, the top's RTL of c338181 and the new tests around the lane: SIGNOFF OPEN on the partial run alone
+     - +56.9
+     - 0
+     - +9.1
+     - 0 tracks
+     - 0 (deck passed)
+     - 22,650
+     - `The top after the ownership, APB answer and filler changes <22_first_beat_ownership.rst>`_
+   * - A23
+     - top, revision A
+     - the RTL of c338181, its top synthesized with the lanes as bare boxes (38,551 cells); routed with no violation, stopped in its first ECO round
+     - -81.7 (route end)
+     - -504.9
+     - -45.6
+     - 0 tracks at route start
+     - 0 router violations at route end
+     - 157,595
+     - `The top after the ownership, APB answer and filler changes <22_first_beat_ownership.rst>`_
+   * - B22
+     - top, revision B
+     - revision B of A23: detailed route stopped at 159 violations (68 shorts) on M6 at lane 0's west edge and in the north band; extraction refused the layout
+     - not timed
+     - n/a
+     - n/a
+     - 1 track at route start
+     - 159 router violations
+     - 148,077
+     - `The top after the ownership, APB answer and filler changes <22_first_beat_ownership.rst>`_
+   * - A24
+     - top, revision A
+     - the top synthesized with the lane's view (38,527 cells), flow of commit 9dc2585, to the final layout; trim left the top's registers over 707.1 to 759.3 ps at SS
+     - +11.5
+     - 0
+     - +6.9 (FF)
+     - 0 tracks at route start
+     - 0 router violations
+     - 157,595
+     - `The top after the ownership, APB answer and filler changes <22_first_beat_ownership.rst>`_
+   * - B23
+     - top, revision B
+     - revision B of A24 on A24's scan chains, to the final layout; the final stage read -1.5 ps of hold at FF on m_axis_tdata[98] against its own reference register
+     - +14.4
+     - 0
+     - -1.5 (FF, flow's reference)
+     - 0 tracks at route start
+     - 0 router violations
+     - 148,077
+     - `The top after the ownership, APB answer and filler changes <22_first_beat_ownership.rst>`_
+   * - S24
+     - top, revision A
+     - whole sign-off of A24 with --record: SIGNOFF OPEN (bench, coverage, mutants, gatesim, ir, levels); port skew 24.0 ps, clock skew 47.5 ps
+     - +16.6
+     - 0
+     - +7.1
+     - 0 tracks at route start
+     - 0 in the drawn windows
+     - 157,595
+     - `The top after the ownership, APB answer and filler changes <22_first_beat_ownership.rst>`_
+   * - S25
+     - top, revision B
+     - sign-off of B23's parasitics, slack, corners and clocks alone (--only): every item passed; port skew 21.8 ps, clock skew 61.9 ps
+     - +11.2
+     - 0
+     - +14.2
+     - n/a
+     - not run
+     - 148,077
+     - `The top after the ownership, APB answer and filler changes <22_first_beat_ownership.rst>`_
+   * - H18
+     - both
+     - flat timing of the hierarchy on A24 and the lane of L11 from S24's and S23's netlists and parasitics: met at every corner and mode; all registers over 54.9 ps at SS, against 60
+     - +7.0
+     - 0
+     - +4.6 (FF)
+     - n/a
+     - n/a
+     - 157,595
+     - `The top after the ownership, APB answer and filler changes <22_first_beat_ownership.rst>`_
+   * - S26
+     - top, revision B
+     - whole sign-off of B23 with --record, against A24: SIGNOFF OPEN (bench, coverage, mutants, gatesim, ir, levels); frozen ports, pin order and logic pass; port skew 21.8 ps, clock skew 61.9 ps
+     - +11.2
+     - 0
+     - +14.2
+     - 0 tracks at route start
+     - 0 in the drawn windows
+     - 148,077
+     - `The top after the ownership, APB answer and filler changes <22_first_beat_ownership.rst>`_
+   * - H19
+     - both
+     - flat timing of the hierarchy on B23 and the lane of L11 from S26's and S23's netlists and parasitics: setup met; hold -10.8 ps at FF and -1.8 ps at TT on m_axis_tdata outputs; all registers over 64.7 ps at SS, against 60
+     - +9.8
+     - 0
+     - -10.8 (FF)
+     - n/a
+     - n/a
+     - 148,077
+     - `The top after the ownership, APB answer and filler changes <22_first_beat_ownership.rst>`_

@@ -10,24 +10,29 @@ and the top (`dlbp_top`) holds the context table, the scheduler, the output
 packer, the APB registers and the two stages of a 512-bit pass-through bus. It
 is built in ASAP7 at 1.000 ns at the slow corner, with 46 SRAM macros.
 
-![The final top of revision A, run A22](runs/21_top_a22_final.png)
+![The final top of revision A, run A24](runs/22_top_a24_final.png)
 
 The top of revision A after detailed routing and its two ECO rounds (run
-A22): the four lanes as blocks under the dense M9 supply straps, with the
+A24): the four lanes as blocks under the dense M9 supply straps, with the
 staging SRAMs in the south strip, the context table in the east column and
 the north strip that revision B cuts down.
 
 ## Targets and results
 
-The RTL was frozen at commit d7ffbb7. Its one change since, at commit
-b101655, answers a failing test: the lane front's unit testbench showed the
-select stage idling on circular buffers that fit in one buffer word, and
-the queue's room check now counts the request of its own cycle. A further
-change needs a reason from a report, a review or a failing test. The die
+The RTL was frozen at commit d7ffbb7. Two changes since answer failing
+tests. At commit b101655 the lane's queue room check counts the request of
+its own cycle, because the lane front's unit testbench showed the select
+stage idling on circular buffers that fit in one buffer word. At commit
+c338181 the top counts a context as owned from the first beat of one of its
+codeblocks, keeps the APB answer across a core reset, forms the filler
+check's sum in 16 bits and sizes the owned scan for 16 cache entries, each
+for a test of the testbench that failed before (runs `errors` and `resets`,
+and the unit testbench `top_owned_tb`). A further change needs a reason
+from a report, a review or a failing test. The die
 outlines that the frozen RTL's cell areas give, for both revisions, are in
 the plan (Floorplan, section Outline at RTL freeze).
 
-The figures come from the RTL of commit b101655 and from the runs named in
+The figures come from the RTL of commit c338181 and from the runs named in
 the last column, whose records are in `runs/`. Timing is at the slow corner
 with 5% OCV and the specification's uncertainty, on sign-off's extracted
 parasitics. Every figure that times through the SRAMs rests on their
@@ -36,55 +41,55 @@ so these are estimates. The design is not signed off.
 
 | target | specification | measured | run |
 |---|---|---|---|
-| clock, functional mode | 1.000 ns at SS, 30 ps setup and 10 ps hold uncertainty | lane +56.9 ps, top +19.3 ps (revision A) and +7.5 ps (revision B) | S18, S21, S22 |
-| hold | no negative slack at any corner | lane +9.1 ps, top +14.2 ps (revision A) and +11.6 ps (revision B) | S18, S21, S22 |
-| flat timing of the hierarchy | setup and hold met | met at every corner and mode in both revisions: +10.9 ps and +9.1 ps (A), +0.1 ps and +5.4 ps (B); skew over all registers 54.1 ps (A) and 63.0 ps (B) against the project's 60 ps (B open) | H16, H17 |
-| sustained throughput | 256 bits a cycle (`bench_peak_bits_per_cycle`) | 256 | bench run `workload`, S18, S21 |
+| clock, functional mode | 1.000 ns at SS, 30 ps setup and 10 ps hold uncertainty | lane +56.9 ps, top +16.6 ps (revision A) and +11.2 ps (revision B) | S23, S24, S26 |
+| hold | no negative slack at any corner | lane +9.1 ps, top +7.1 ps (revision A) and +14.2 ps (revision B) | S23, S24, S26 |
+| flat timing of the hierarchy | setup and hold met | revision A met at every corner and mode, +7.0 ps and +4.6 ps, skew over all registers 54.9 ps against the project's 60 ps; revision B setup +9.8 ps at SS, hold -10.8 ps at FF and -1.8 ps at TT on m_axis_tdata outputs, skew over all registers 64.7 ps against the project's 60 ps (open) | H18, H19 |
+| sustained throughput | 256 bits a cycle (`bench_peak_bits_per_cycle`) | 256 | bench run `workload`, S23, S24 |
 | payload bound with short beats | 98% of the bound in the `partial` run | 155.6 of 249.5 bits a cycle (open) | bench run `partial` |
-| lane size | about 26,000 cells, sign-off ceiling 78,000 | 31,589 synthesized (4 cache entries) | S18 |
-| top size | about 19,000 cells of its own, sign-off ceiling 57,000 | 39,154 synthesized; 82,149 placed with 30,016 hold buffers (A), 82,157 with 28,377 (B) | S21, A22, B21 |
+| lane size | about 26,000 cells, sign-off ceiling 78,000 | 31,589 synthesized (4 cache entries) | S23 |
+| top size | about 19,000 cells of its own, sign-off ceiling 57,000 | 38,527 synthesized; 79,683 placed with 26,122 hold buffers (A), 82,112 with 25,885 (B) | S24, A24, B23 |
 | partition utilization | 52% | 52.5% after placement | L8 |
-| die outline | about 3:1, from 52% partition utilization | revision A 677.916 x 232.470 um (157,595.1 um2, 2.92:1), revision B 677.916 x 218.430 um (148,077.2 um2, 3.10:1) | A22, B21 |
-| channels between lanes | at most 12 um | 10.6 to 11.1 um | A22, B21 |
-| west and east pins | below 94% of the die height | met (floorplan check) | A22, B21 |
-| SLVT share | at most 32% a level | lane 1.7%, top 4.2% (A) and 7.1% (B) of the final netlists' cells | L10, A22, B21 |
+| die outline | about 3:1, from 52% partition utilization | revision A 677.916 x 232.470 um (157,595.1 um2, 2.92:1), revision B 677.916 x 218.430 um (148,077.2 um2, 3.10:1) | A24, B23 |
+| channels between lanes | at most 12 um | 10.6 to 11.1 um | A24, B23 |
+| west and east pins | below 94% of the die height | met (floorplan check) | A24, B23 |
+| SLVT share | at most 32% a level | lane 1.7%, top 4.9% (A) and 9.3% (B) of the final netlists' cells | L11, A24, B23 |
 | pass-through latency | exactly two cycles | two cycles in every bench run | bench |
-| power | no limit | lane 89.5 mW, top with its lanes 439.3 mW (A) and 437.1 mW (B) (estimates) | S18, S21, S22 |
-| static IR drop | 0.75% lane, 1.75% top | lane 0.43%; top 6.41% VDD and 6.93% VSS (A), 6.42% VDD and 6.86% VSS (B) (open) | S18, S21, S22 |
-| DRC | the kit's deck, no class beyond a stock block's | passed in the drawn windows at both levels and in both revisions; the V0.M1.AUX.3 rule alone over each whole GDS finds no marker | S18, S21, S22, L10, A22, B21 |
-| slew, load, port buffers | Liberty's limits, a buffer at each port | passed at both levels and in both revisions | S18, S21, S22 |
-| clock-pin slew | 60 ps at TT | passed at both levels and in both revisions | S18, S21, S22 |
-| port register skew | sign-off: within 50 ps (5% of the period) of the mean at every corner | lane passed; top 27.5 ps (A) and 22.2 ps (B) at SS | S18, S21, S22 |
-| routing | no router violation | 0 at both levels and in both revisions | S18, S21, S22 |
-| LVS | sign-off | passed at both levels and in both revisions | S18, S21, S22 |
+| power | no limit | lane 89.5 mW, top with its lanes 437.5 mW (A) and 443.0 mW (B) (estimates) | S23, S24, S26 |
+| static IR drop | 0.75% lane, 1.75% top | lane 0.43%; top 6.41% VDD and 6.59% VSS (A), 6.42% VDD and 8.18% VSS (B) (open) | S23, S24, S26 |
+| DRC | the kit's deck, no class beyond a stock block's | passed in the drawn windows at both levels and in both revisions; the whole-GDS search for the V0.M1.AUX.3 pattern was not repeated on A24 and B23 | S23, S24, S26 |
+| slew, load, port buffers | Liberty's limits, a buffer at each port | passed at both levels and in both revisions | S23, S24, S26 |
+| clock-pin slew | 60 ps at TT | passed at both levels and in both revisions | S23, S24, S26 |
+| port register skew | sign-off: within 50 ps (5% of the period) of the mean at every corner | lane passed; top 24.0 ps (A) and 21.8 ps (B) | S23, S24, S26 |
+| routing | no router violation | 0 at both levels and in both revisions | S23, S24, S26 |
+| LVS | sign-off | passed at both levels and in both revisions | S23, S24, S26 |
 | reserved M6 band over the lanes | broadcast and context push without overflow | 55% to 72% of the band's tracks used, no overflow | G3 |
-| outline change (revision B) | north strip 6% of the height, partitions and side pins unchanged | routed clean; `make check-revisions` passes (lane GDS byte-identical, no side pin moved, north pins in order) | B21 |
-| revision B sign-off | the same limits as revision A, and its netlist frozen | SIGNOFF OPEN on the same items as revision A; ports, north pin order and logic as revision A's (0 changes each), scan chains the same | S22 |
+| outline change (revision B) | north strip 6% of the height, partitions and side pins unchanged | routed clean; `make check-revisions` passes (lane GDS byte-identical, no side pin moved, north pins in order) | B23 |
+| revision B sign-off | the same limits as revision A, and its netlist frozen | SIGNOFF OPEN on the same items as revision A (bench, coverage, mutants, gatesim, ir, levels); ports, north pin order and logic as revision A's (0 changes each), scan chains the same | S26 |
 
 ## Status
 
 Both levels and both revisions of the top reach GDS from a clean checkout
 with `make`, with the four lane instances in each top's GDS as byte-for-byte
 copies of the lane's own records. The lane and both revisions of the top
-have been through a whole sign-off in both modes, and each ends SIGNOFF
-OPEN, with no check failed. The lane (S18) is open on the partial run
-alone. Revision A (S21) and revision B (S22) are open on the IR drop, the
-partial run and the lane's verdict. Revision B passes its frozen table
-(ports, north pin order and logic, 0 changes each). `make handoff` writes
-both revisions' sets. CI runs sign-off's coverage and mutant checks at both
+have been through a whole sign-off in both modes after the top's RTL change
+of commit c338181, and each ends SIGNOFF OPEN, with no check failed. The
+lane (S23) is open on the partial run alone. Revision A (S24) and revision
+B (S26) are open on the IR drop, the partial run and the lane's verdict.
+Revision B passes its frozen table (ports, north pin order and logic, 0
+changes each). `make handoff` writes both revisions' sets, whose
+constraints name the register that each port budget counts from, one file
+for each mode. CI runs sign-off's coverage and mutant checks at both
 levels; both stay open while the partial run fails.
 Closed: the trial netlist's placement targets at both levels, the flow to
 GDS with scan, clock trees and routing, the lane's layout checks, flat
-timing of both revisions' hierarchies (setup and hold at every corner and
-mode) and revision A's skew over the hierarchy, RTL freeze and the
-outlines, the outline change with both revisions routed and compared,
-revision B's frozen netlist, the port register skew of both revisions, and
-the V0.M1.AUX.3 pattern (a gate contact that the router's M1 encloses under
-a stock cell's pin), which a flow step finds and reroutes, now with another
-side barred when the router leaves the pin unreached. The top's clock tree
-is trimmed on the routed layout in each ECO round, which took the top's
-own registers from 68.9 to 52.9 ps (A) and from 94.5 to 54.2 ps (B) in
-flat timing (runs/21_clock_trim.rst).
+timing of revision A's hierarchy (setup, hold and skew at every corner and
+mode), RTL freeze and the outlines, the outline change with both revisions
+routed and compared, revision B's frozen netlist, the port register skew of
+both revisions, the V0.M1.AUX.3 pattern (a gate contact that the router's
+M1 encloses under a stock cell's pin), which a flow step finds and
+reroutes, and the four RTL defects of commit c338181 with their tests
+(runs/22_first_beat_ownership.rst). The top's clock tree is trimmed on the
+routed layout in each ECO round (runs/21_clock_trim.rst).
 Open, each with its figure in `signoff/pending`, the review table or the
 run records:
 
@@ -94,36 +99,33 @@ run records:
   bound with two slots a lane (Verification, section Known misses).
   Because one run fails, sign-off's mutant, coverage and gate-level checks
   cannot finish, at either level.
-- The top's IR drop, 6.41% and 6.93% (revision A) and 6.42% and 6.86%
+- The top's IR drop, 6.41% and 6.59% (revision A) and 6.42% and 8.18%
   (revision B) against 1.75%. Sign-off draws each lane's current at the
   middle of each of its 0.12 um M5 straps. A probe of the drop outside the
   tree split the worst point into 13.3 mV of strap, 16.5 mV of via stack
   and 16.0 mV of M8, M9 and bumps, and no grid variant measured there came
   within the limit, nor would lane straps at half the pitch
   (runs/19_fenced_clock_leaves.rst). Four grids have missed it in the flow.
-- The skew over revision B's hierarchy is 63.0 ps against the project's
-  60 ps (H17). Lane 0's registers sit 22 ps after the top's mean, because
-  the trim only delays, and a late lane waits for the top's delayed
-  branches, which stopped short. Revision B's setup margin in flat timing
-  is +0.1 ps. The top's tree meets hold only with about 28,000 to 30,000
-  hold buffers.
+- Flat timing of revision B's hierarchy (H19): setup is met (+9.8 ps), but hold misses by 10.8 ps at FF and 1.8 ps at TT on m_axis_tdata outputs, and the registers spread over 64.7 ps against the project's 60 ps. The output registers sit up to 22 ps before the mean at FF and the OCV on their unshared clock paths takes the rest; the top's own registers spread over 61.9 ps, and lane 2 sits 11.5 ps early, under the trim's half stage (runs/22_first_beat_ownership.rst). The top's own sign-off of B23 meets hold at +14.2 ps.
 - For Qm 6 two codeblocks above E = 30,720 follow each other with a gap
   (review finding Q6).
 - Two kinds of short circular buffer still idle the select stage: filler
   segments that need more than one read for a selected word, and about
   2.2 queue words a selected word (Verification, section Known misses).
+- The whole GDS of A24 and B23 was not searched for the V0.M1.AUX.3
+  pattern, as A22's and B21's were; the flow's pin-contact step found and
+  cleared three enclosed contacts in A24 and one in B23.
 
 Revision B needed a taller north strip. With the 7.02 um that the first
 outline left it, its detailed route stopped at 158 and 532 markers over lane
 2's north pin fields (B2, B3). The strip now keeps 20.25 um of rows after
 the cut, so revision A grew by 14.04 um (runs/14_revision_b.rst).
 
-The lane's figures come from run L10 and its sign-off S18, made with the
-flow of commit 54be13f, whose lane stages wrote the same databases again at
-commit 0407d65, and the top's from A22 and S21 (revision A) and
-B21 and S22 (revision B), made with the flow of commit 0407d65. A22 was
-built by commit edb9fa8, and its ECO rounds run again at 0407d65 wrote the
-same database. Later commits change records and documents, and no layout
+The lane's figures come from run L11 and its sign-off S23, made with the
+flow of commit 1ca583f (L11 is the lane of L10 built again from a clean
+tree, with the same figures), and the top's from A24 and S24 (revision A)
+and B23 and S26 (revision B), made with the flow of commit 9dc2585. Later
+commits change the hand-off's check, records and documents, and no layout
 stage reads them.
 
 ## Building
@@ -137,7 +139,7 @@ sign-off command `signoff`, which judges every level and must be on the path.
 | `make vectors`, `make vectors-check` | the reference model's test vectors |
 | `make model` | the two Murphi models of the ownership protocol and the lane pipeline (needs rumur; outside CI) |
 | `make bench` | the twelve testbench runs in Verilator |
-| `make unit` | the unit testbenches of the lane's and the top's parts, each from seeds 1 to 12 (outside CI) |
+| `make unit` | the unit testbenches of the lane's and the top's parts, one of them with 16 cache entries, each from seeds 1 to 12 (outside CI) |
 | `make synth-lane`, `make synth-top` | synthesis of each level |
 | `make equiv-lane`, `make equiv-top` | equivalence of each synthesized netlist with the RTL |
 | `make equiv-lane-placed` | equivalence of the placed lane, scan chains and repair buffers included, with the RTL |
@@ -154,7 +156,7 @@ sign-off command `signoff`, which judges every level and must be on the path.
 | `make hier-timing` | flat timing, clock insertion delay and skew of the whole hierarchy at every corner and mode |
 | `make gds-top-b`, `make check-revisions` | revision B of the top from the frozen netlist with revision A's scan chains, and the compare of both revisions' final layouts |
 | `make scan-sim-final-b`, `make slvt-final-b` | the scan shift and SLVT share of revision B's final netlist |
-| `make handoff` | the hand-off views and set of the lane and of the top in `TOP_OUT` (revision `TOP_REVISION`), with pin maps and checksums; it stops when a file is missing |
+| `make handoff` | the hand-off views and set of the lane and of the top in `TOP_OUT` (revision `TOP_REVISION`), with constraints for each mode read back by a bare static timer, pin maps and checksums; it stops when a file is missing or a constraint file does not read |
 | `make signoff` | the whole sign-off of each level, then the project's own checks; fails at the end if any failed |
 
 `build/` holds everything that is built. The documents are in `doc/`: the
