@@ -345,9 +345,10 @@ below. An order not listed here is free.
      - Refused (see Errors). A context is owned from the second cycle after
        the one in which the first beat of one of its codeblocks is taken
        (``s_axis_tvalid`` and ``s_axis_tready`` high), also while that
-       codeblock waits for a lane, until the lane's write-back has reached
-       the table and the context's last beat has been chosen for the output,
-       which is at most two beats before that beat leaves. The beats already
+       codeblock waits for a lane or to be dropped, until it is dropped or
+       the lane's write-back has reached the table and the context's last
+       beat has been chosen for the output, which is at most two beats
+       before that beat leaves. The beats already
        chosen still leave first and in order. A refused write can be
        repeated once the context is released.
    * - COMMAND write or disarm and the first beat of a codeblock of the same
