@@ -174,5 +174,17 @@ foreach clock [lsort [lmap clock [all_clocks] {get_full_name $clock}]] {
   }
 }
 close $clock_report
+
+# worst hold slack at each output port, which revision B's last ECO reads
+set port_report [open $out/ports.part w]
+foreach port [get_ports -filter "direction == output"] {
+  set paths [find_timing_paths -to $port -path_delay min]
+  if {[llength $paths]} {
+    puts $port_report [format "%s %.1f" [get_full_name $port] [get_property [lindex $paths 0] slack]]
+  }
+}
+close $port_report
+file rename -force $out/ports.part $out/ports.txt
+
 close $summary
 file rename -force $out/summary.part $out/summary.txt
