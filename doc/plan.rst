@@ -777,6 +777,24 @@ change: buffers, sizes, copies of gates and the cones of logic that the
 timing repair rebuilds. The lanes and most of the top keep
 their places, so revision A's order by location still suits revision B.
 
+After the two ECO rounds of both revisions, revision B has a third round
+of its own. Flat timing of the hierarchy on the second round's layout, at FF
+and TT on the flow's extraction, gives every output port's hold slack
+against the register that the port budgets count from, which in the
+hierarchy lies in a lane. Against that register the mapper stream's outputs
+lose the credit of the clock path that they share with the top's own
+reference, about 32 ps at FF. Every output under 30 ps there gets a
+minimum output delay in the round's own session that asks the hold repair
+for its shortfall at the corner where it is shortest. The round also takes
+out the buffer above the latest register when that register stands more
+than 5 ps after every other and its branch has no other load, and it adds
+VSS straps on every free M8 track between the pairs from the west edge to
+the first column of VSS bumps, 46 um in, each joined to the M9 straps that
+it crosses. Without them the west column's ground current returns over the
+single M8 strap of each pair, 30 to 40 um long, while the VDD bumps stand
+10 to 20 um away. Nothing below M8 changes, so no via stack enters the
+reserved band.
+
 ``make check-revisions`` holds the two final layouts to the rules below.
 
 ============================= ===============================================

@@ -7,6 +7,19 @@ TOP_B_THREADS ?= $(TOP_THREADS)
 # the router still lowers revision B's markers after its third call, so it gets six
 TOP_B_ROUTE_CALLS ?= 6
 
+# The revision's own ECO round: outputs padded to this hold slack (ps) in flat
+# timing of the hierarchy at these corners, a latest clock branch pulled when
+# it stands this far (ps) after the next, and ground straps on M8 from the west
+# edge to the first column of VSS bumps (40 um, with its 16 um pad), in um.
+# The round times the flow's own extraction, on which B23's mapper outputs
+# read 9 to 11 ps more hold slack at FF than on sign-off's (H19), and flat
+# timing's choice of reference register moved the outputs left unpadded by
+# 7 ps in a first trial at 20 ps (B24), hence 30 ps.
+TOP_ECO_B_FLAT_HOLD_TARGET ?= 30
+TOP_ECO_B_FLAT_CORNERS ?= ff tt
+TOP_ECO_B_PULL_GAP ?= 5
+TOP_ECO_B_GROUND_STRAP_END ?= 46
+
 ifeq ($(TOP_REVISION),B)
 ifeq ($(abspath $(TOP_OUT)),$(abspath $(REVISION_A_OUT)))
 $(error revision B is built in $(TOP_B_OUT), never in revision A's $(TOP_OUT))

@@ -171,15 +171,51 @@ $(eval $(call top_eco_round,top_eco2,top_eco))
 
 eco-top: $(TOP_ROUTE_OUT)/top_eco2.odb
 
+# Revision B's own round after the two: flat timing of the hierarchy on the
+# second round's layout gives each output's hold, and the round pads the
+# outputs that it finds short, pulls a lone latest clock branch earlier and
+# adds ground straps on M8 (settings in mk/revision_b.mk).
+ifeq ($(TOP_REVISION),B)
+TOP_ECO_B_FLAT := $(TOP_ROUTE_OUT)/top_eco_b_flat
+TOP_ECO_B_FLAT_INPUTS = $(TOP_ROUTE_OUT)/top_eco2.v $(TOP_ROUTE_OUT)/top_eco2.spef $(HIER_LANE_NETLIST) $(HIER_LANE_SPEF) $(TOP_SDC) flow/hier_timing.tcl
+
+$(TOP_ROUTE_OUT)/top_eco_b_flat.stamp: FORCE $(TOP_ROUTE_OUT)/top_eco2.odb
+	$(call stamp,$(TOP_ECO_B_FLAT_INPUTS),$(TOP_ECO_B_FLAT_CORNERS))
+
+$(TOP_ROUTE_OUT)/top_eco_b_flat.txt: $(TOP_ROUTE_OUT)/top_eco_b_flat.stamp
+	rm -rf $(TOP_ECO_B_FLAT)
+	$(MAKE) --no-print-directory -j 2 hier-sessions HIER_OUT=$(TOP_ECO_B_FLAT) HIER_MODES=func HIER_CORNERS='$(TOP_ECO_B_FLAT_CORNERS)' \
+	  HIER_TOP_NETLIST=$(TOP_ROUTE_OUT)/top_eco2.v HIER_TOP_SPEF=$(TOP_ROUTE_OUT)/top_eco2.spef HIER_LANE_SIGNOFF= HIER_TOP_SIGNOFF=
+	for corner in $(TOP_ECO_B_FLAT_CORNERS); do sed "s/^/$$corner /" $(TOP_ECO_B_FLAT)/func_$$corner/ports.txt || exit 1; done > $@.new
+	mv $@.new $@
+
+TOP_ECO_B_SETTINGS = $(TOP_ECO_SETTINGS) $(TOP_ECO_B_FLAT_HOLD_TARGET) $(TOP_ECO_B_PULL_GAP) $(TOP_ECO_B_GROUND_STRAP_END)
+
+$(TOP_ROUTE_OUT)/top_eco_b.stamp: FORCE $(TOP_ROUTE_OUT)/top_eco2.odb $(TOP_ROUTE_OUT)/top_eco_b_flat.txt $(TOP_ECO_VIEWS) $(PIN_CONTACTS_TABLE)
+	$(call stamp,$(TOP_ROUTE_OUT)/top_eco2.odb $(TOP_ROUTE_OUT)/top_eco2.spef $(TOP_ROUTE_OUT)/top_eco_b_flat.txt $(TOP_SDC) $(TOP_ECO_VIEWS) $(PIN_CONTACTS_TABLE) \
+	  flow/top_eco_b.tcl flow/clock_trim.tcl flow/top_nets.tcl flow/eco_steps.tcl flow/pin_contacts.tcl $(FLOW_COMMON) $(TOP_ROUTE_HOOKS) $(LANE_ROUTE_HOOKS) $(TOP_LOGIC_HOOKS),$(TOP_ECO_B_SETTINGS))
+
+$(TOP_ROUTE_OUT)/top_eco_b.odb: $(TOP_ROUTE_OUT)/top_eco_b.stamp
+	$(call run_stage,$(TOP_ROUTE_OUT),top_eco_b,ECO_NAME=top_eco_b ROUTE_DB=$(abspath $(TOP_ROUTE_OUT)/top_eco2.odb) ROUTE_SPEF=$(abspath $(TOP_ROUTE_OUT)/top_eco2.spef) \
+	  FLAT_PORTS=$(abspath $(TOP_ROUTE_OUT)/top_eco_b_flat.txt) FLAT_HOLD_TARGET=$(TOP_ECO_B_FLAT_HOLD_TARGET) CLOCK_PULL_GAP=$(TOP_ECO_B_PULL_GAP) \
+	  GROUND_STRAP_END=$(TOP_ECO_B_GROUND_STRAP_END) SDC=$(abspath $(TOP_SDC)) ROUTE_LAYERS=$(TOP_ROUTE_LAYERS) ROUTE_ADJUST_LAYERS=$(TOP_ROUTE_ADJUST_LAYERS) \
+	  ROUTE_ADJUSTMENT=$(TOP_ROUTE_ADJUSTMENT) STRAP_ADJUSTMENT=$(TOP_STRAP_ADJUSTMENT) CORNERS='$(TOP_ECO_CORNERS)' HOLD_BUFFER_PCT=$(TOP_ECO_HOLD_BUFFER_PCT) \
+	  CLOCK_TRIM_WINDOW=$(TOP_CLOCK_TRIM_WINDOW) CLOCK_TRIM_LANE_OFFSET=$(TOP_CLOCK_TRIM_LANE_OFFSET) SLVT_MAX_PCT=$(SLVT_MAX_PCT) \
+	  ROUTE_END_ITER=$(ROUTE_END_ITER) ROUTE_CALLS=$(TOP_ROUTE_CALLS) ROUTE_CALL_SECONDS=$(ROUTE_CALL_SECONDS) \
+	  BLOCK_LEFS=$(abspath $(LANE_OUT)/dlbp_lane.lef) LANE_VIEWS=$(abspath $(LANE_VIEW_DIR)) PIN_CONTACTS=$(abspath $(PIN_CONTACTS_TABLE)) \
+	  GROUTE_THREADS=$(GROUTE_THREADS) THREADS=$(TOP_ROUTE_THREADS),top_eco_b.odb)
+endif
+
 # final layout of the top after its ECO, and its GDS with the lane's GDS placed
 # in each of the four instances
 TOP_FINAL_CORNERS ?= SS FF
+TOP_FINAL_FROM ?= $(if $(filter B,$(TOP_REVISION)),top_eco_b,top_eco2)
 
-$(TOP_ROUTE_OUT)/final.stamp: FORCE $(TOP_ROUTE_OUT)/top_eco2.odb
-	$(call stamp,$(TOP_ROUTE_OUT)/top_eco2.odb $(TOP_SDC) $(TOP_ROUTE_VIEWS) flow/top_final.tcl flow/kit.tcl,$(TOP_FINAL_CORNERS))
+$(TOP_ROUTE_OUT)/final.stamp: FORCE $(TOP_ROUTE_OUT)/$(TOP_FINAL_FROM).odb
+	$(call stamp,$(TOP_ROUTE_OUT)/$(TOP_FINAL_FROM).odb $(TOP_SDC) $(TOP_ROUTE_VIEWS) flow/top_final.tcl flow/kit.tcl,$(TOP_FINAL_CORNERS))
 
 $(TOP_ROUTE_OUT)/final.odb: $(TOP_ROUTE_OUT)/final.stamp
-	$(call run_stage,$(TOP_ROUTE_OUT),top_final,ROUTE_DB=$(abspath $(TOP_ROUTE_OUT)/top_eco2.odb) SDC=$(abspath $(TOP_SDC)) \
+	$(call run_stage,$(TOP_ROUTE_OUT),top_final,ROUTE_DB=$(abspath $(TOP_ROUTE_OUT)/$(TOP_FINAL_FROM).odb) SDC=$(abspath $(TOP_SDC)) \
 	  CORNERS='$(TOP_FINAL_CORNERS)' BLOCK_LEFS=$(abspath $(LANE_OUT)/dlbp_lane.lef) LANE_VIEWS=$(abspath $(LANE_VIEW_DIR)) THREADS=$(TOP_THREADS),final.odb final.def)
 $(TOP_ROUTE_OUT)/final.def $(TOP_ROUTE_OUT)/final.v $(TOP_ROUTE_OUT)/final_lvs.v $(TOP_ROUTE_OUT)/final.spef: $(TOP_ROUTE_OUT)/final.odb
 
