@@ -103,7 +103,7 @@ The top is placed and routed again, so its internal timing, its parasitics
 and its timing models change, and each revision has its own. Both revisions
 keep the synthesized logic through every repair, so their final netlists
 differ only in buffers, sizes and the clock tree, and revision B's sign-off
-holds its logic to revision A's register by register (runs S24 and S26).
+holds its logic to revision A's register by register (runs S24 and S28).
 
 Hand-off views
 --------------

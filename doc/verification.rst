@@ -262,7 +262,8 @@ tool, input or report is missing.
        lane, and the clock insertion delay and skew over all registers
        (at most 60 ps at SS) are judged, and every driver left without
        parasitics must load nothing. ``make hier-check-fault`` feeds the
-       judging script spoiled summaries.
+       judging script spoiled summaries. Each session also lists every
+       output's worst hold slack, which revision B's own ECO round reads.
    * - floorplan check
      - In CI, the placed design and the flow settings against the plan:
        utilization, keep-outs, pin sides, the 94% rule for west and east
