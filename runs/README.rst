@@ -1061,3 +1061,53 @@ the SRAMs rest on their typical-only views and are estimates.
      - n/a
      - 148,077
      - `The top after the ownership, APB answer and filler changes <22_first_beat_ownership.rst>`_
+   * - B24
+     - top, revision B
+     - trial: B23's second round and revision B's own round with a 20 ps flat target: 101 outputs padded, 922 hold buffers; on the flow's extraction flat hold met, but 11 unpadded outputs fell to 13.0 to 20 ps as flat timing's reference moved
+     - +13.8
+     - 0
+     - +13.6 (FF)
+     - 0 tracks
+     - 0 router violations
+     - 148,077
+     - `Revision B's own ECO round <23_revision_b_round.rst>`_
+   * - S27
+     - top, revision B
+     - sign-off's power and IR checks alone on B24 (--only power,ir): VDD 6.42%, VSS 6.07% at a lane strap, west column 33.9 mV at worst
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - not run
+     - 148,077
+     - `Revision B's own ECO round <23_revision_b_round.rst>`_
+   * - B25
+     - top, revision B
+     - revision B's own round with a 30 ps flat target: 135 outputs padded, 1,165 hold buffers, one clock buffer taken out, 98 VSS straps on M8; to GDS
+     - +13.6
+     - 0
+     - +13.6 (FF)
+     - 0 tracks
+     - 0 router violations
+     - 148,077
+     - `Revision B's own ECO round <23_revision_b_round.rst>`_
+   * - S28
+     - top, revision B
+     - whole sign-off of B25 with --record, against A24: SIGNOFF OPEN (bench, coverage, mutants, gatesim, ir, levels); frozen ports, pin order and logic pass; port skew 21.7 ps, clock skew 52.4 ps; IR 6.42% VDD and 6.07% VSS
+     - +14.5
+     - 0
+     - +12.9
+     - 0 tracks at route start
+     - 0 in the drawn windows
+     - 148,077
+     - `Revision B's own ECO round <23_revision_b_round.rst>`_
+   * - H20
+     - both
+     - flat timing of the hierarchy on B25 and the lane of L11 from S28's and S23's netlists and parasitics: met at every corner and mode, mapper outputs +18.3 ps at FF; all registers over 55.2 ps at SS, against 60
+     - +11.3
+     - 0
+     - +9.1 (FF)
+     - n/a
+     - n/a
+     - 148,077
+     - `Revision B's own ECO round <23_revision_b_round.rst>`_

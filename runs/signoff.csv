@@ -30,16 +30,16 @@ dlbp_top,timed_endpoints,67476
 dlbp_top,wire_length_um,1.4842e+06
 dlbp_top-b,bench_cycles,28523
 dlbp_top-b,bench_peak_bits_per_cycle,256
-dlbp_top-b,cell_area_um2,12021.9
+dlbp_top-b,cell_area_um2,12120.8
 dlbp_top-b,core_area_um2,146146
 dlbp_top-b,die_area_um2,148077
 dlbp_top-b,excepted_endpoints,324
 dlbp_top-b,exceptions,8
-dlbp_top-b,hold_slack_ns,0.014164
+dlbp_top-b,hold_slack_ns,0.012903
 dlbp_top-b,max_delays_ns,1
 dlbp_top-b,period_ns,1
-dlbp_top-b,power_mw,443.026
-dlbp_top-b,setup_slack_ns,0.011187
+dlbp_top-b,power_mw,443.189
+dlbp_top-b,setup_slack_ns,0.014492
 dlbp_top-b,synth_cells,38517
 dlbp_top-b,timed_endpoints,67640
-dlbp_top-b,wire_length_um,1.6318e+06
+dlbp_top-b,wire_length_um,1.63516e+06

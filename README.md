@@ -41,30 +41,30 @@ so these are estimates. The design is not signed off.
 
 | target | specification | measured | run |
 |---|---|---|---|
-| clock, functional mode | 1.000 ns at SS, 30 ps setup and 10 ps hold uncertainty | lane +56.9 ps, top +16.6 ps (revision A) and +11.2 ps (revision B) | S23, S24, S26 |
-| hold | no negative slack at any corner | lane +9.1 ps, top +7.1 ps (revision A) and +14.2 ps (revision B) | S23, S24, S26 |
-| flat timing of the hierarchy | setup and hold met | revision A met at every corner and mode, +7.0 ps and +4.6 ps, skew over all registers 54.9 ps against the project's 60 ps; revision B setup +9.8 ps at SS, hold -10.8 ps at FF and -1.8 ps at TT on m_axis_tdata outputs, skew over all registers 64.7 ps against the project's 60 ps (open) | H18, H19 |
-| sustained throughput | 256 bits a cycle (`bench_peak_bits_per_cycle`) | 256 | bench run `workload`, S23, S24 |
+| clock, functional mode | 1.000 ns at SS, 30 ps setup and 10 ps hold uncertainty | lane +56.9 ps, top +16.6 ps (revision A) and +14.5 ps (revision B) | S23, S24, S28 |
+| hold | no negative slack at any corner | lane +9.1 ps, top +7.1 ps (revision A) and +12.9 ps (revision B) | S23, S24, S28 |
+| flat timing of the hierarchy | setup and hold met | revision A met at every corner and mode, +7.0 ps and +4.6 ps, skew over all registers 54.9 ps against the project's 60 ps; revision B met at every corner and mode, +11.3 ps and +9.1 ps (mapper outputs +18.3 ps at FF), skew over all registers 55.2 ps | H18, H20 |
+| sustained throughput | 256 bits a cycle (`bench_peak_bits_per_cycle`) | 256 | bench run `workload`, S23, S24, S28 |
 | payload bound with short beats | 98% of the bound in the `partial` run | 155.6 of 249.5 bits a cycle (open) | bench run `partial` |
 | lane size | about 26,000 cells, sign-off ceiling 78,000 | 31,589 synthesized (4 cache entries) | S23 |
-| top size | about 19,000 cells of its own, sign-off ceiling 57,000 | 38,527 synthesized; 79,683 placed with 26,122 hold buffers (A), 82,112 with 25,885 (B) | S24, A24, B23 |
+| top size | about 19,000 cells of its own, sign-off ceiling 57,000 | 38,527 synthesized; 79,683 placed with 26,122 hold buffers (A), 83,276 with 27,050 (B) | S24, A24, B25 |
 | partition utilization | 52% | 52.5% after placement | L8 |
-| die outline | about 3:1, from 52% partition utilization | revision A 677.916 x 232.470 um (157,595.1 um2, 2.92:1), revision B 677.916 x 218.430 um (148,077.2 um2, 3.10:1) | A24, B23 |
-| channels between lanes | at most 12 um | 10.6 to 11.1 um | A24, B23 |
-| west and east pins | below 94% of the die height | met (floorplan check) | A24, B23 |
-| SLVT share | at most 32% a level | lane 1.7%, top 4.9% (A) and 9.3% (B) of the final netlists' cells | L11, A24, B23 |
+| die outline | about 3:1, from 52% partition utilization | revision A 677.916 x 232.470 um (157,595.1 um2, 2.92:1), revision B 677.916 x 218.430 um (148,077.2 um2, 3.10:1) | A24, B25 |
+| channels between lanes | at most 12 um | 10.6 to 11.1 um | A24, B25 |
+| west and east pins | below 94% of the die height | met (floorplan check) | A24, B25 |
+| SLVT share | at most 32% a level | lane 1.7%, top 4.9% (A) and 9.2% (B) of the final netlists' cells | L11, A24, B25 |
 | pass-through latency | exactly two cycles | two cycles in every bench run | bench |
-| power | no limit | lane 89.5 mW, top with its lanes 437.5 mW (A) and 443.0 mW (B) (estimates) | S23, S24, S26 |
-| static IR drop | 0.75% lane, 1.75% top | lane 0.43%; top 6.41% VDD and 6.59% VSS (A), 6.42% VDD and 8.18% VSS (B) (open) | S23, S24, S26 |
-| DRC | the kit's deck, no class beyond a stock block's | passed in the drawn windows at both levels and in both revisions; the whole-GDS search for the V0.M1.AUX.3 pattern was not repeated on A24 and B23 | S23, S24, S26 |
-| slew, load, port buffers | Liberty's limits, a buffer at each port | passed at both levels and in both revisions | S23, S24, S26 |
-| clock-pin slew | 60 ps at TT | passed at both levels and in both revisions | S23, S24, S26 |
-| port register skew | sign-off: within 50 ps (5% of the period) of the mean at every corner | lane passed; top 24.0 ps (A) and 21.8 ps (B) | S23, S24, S26 |
-| routing | no router violation | 0 at both levels and in both revisions | S23, S24, S26 |
-| LVS | sign-off | passed at both levels and in both revisions | S23, S24, S26 |
+| power | no limit | lane 89.5 mW, top with its lanes 437.5 mW (A) and 443.2 mW (B) (estimates) | S23, S24, S28 |
+| static IR drop | 0.75% lane, 1.75% top | lane 0.43%; top 6.41% VDD and 6.59% VSS (A), 6.42% VDD and 6.07% VSS (B) (open) | S23, S24, S28 |
+| DRC | the kit's deck, no class beyond a stock block's | passed in the drawn windows at both levels and in both revisions; the whole-GDS search for the V0.M1.AUX.3 pattern was not repeated on A24 and B25 | S23, S24, S28 |
+| slew, load, port buffers | Liberty's limits, a buffer at each port | passed at both levels and in both revisions | S23, S24, S28 |
+| clock-pin slew | 60 ps at TT | passed at both levels and in both revisions | S23, S24, S28 |
+| port register skew | sign-off: within 50 ps (5% of the period) of the mean at every corner | lane passed; top 24.0 ps (A) and 21.7 ps (B) | S23, S24, S28 |
+| routing | no router violation | 0 at both levels and in both revisions | S23, S24, S28 |
+| LVS | sign-off | passed at both levels and in both revisions | S23, S24, S28 |
 | reserved M6 band over the lanes | broadcast and context push without overflow | 55% to 72% of the band's tracks used, no overflow | G3 |
-| outline change (revision B) | north strip 6% of the height, partitions and side pins unchanged | routed clean; `make check-revisions` passes (lane GDS byte-identical, no side pin moved, north pins in order) | B23 |
-| revision B sign-off | the same limits as revision A, and its netlist frozen | SIGNOFF OPEN on the same items as revision A (bench, coverage, mutants, gatesim, ir, levels); ports, north pin order and logic as revision A's (0 changes each), scan chains the same | S26 |
+| outline change (revision B) | north strip 6% of the height, partitions and side pins unchanged | routed clean; `make check-revisions` passes (lane GDS byte-identical, no side pin moved, north pins in order) | B25 |
+| revision B sign-off | the same limits as revision A, and its netlist frozen | SIGNOFF OPEN on the same items as revision A (bench, coverage, mutants, gatesim, ir, levels); ports, north pin order and logic as revision A's (0 changes each), scan chains the same | S28 |
 
 ## Status
 
@@ -74,7 +74,7 @@ copies of the lane's own records. The lane and both revisions of the top
 have been through a whole sign-off in both modes after the top's RTL change
 of commit c338181, and each ends SIGNOFF OPEN, with no check failed. The
 lane (S23) is open on the partial run alone. Revision A (S24) and revision
-B (S26) are open on the IR drop, the partial run and the lane's verdict.
+B (S28) are open on the IR drop, the partial run and the lane's verdict.
 Revision B passes its frozen table (ports, north pin order and logic, 0
 changes each). `make handoff` writes both revisions' sets, whose
 constraints name the register that each port budget counts from, one file
@@ -82,12 +82,13 @@ for each mode. CI runs sign-off's coverage and mutant checks at both
 levels; both stay open while the partial run fails.
 Closed: the trial netlist's placement targets at both levels, the flow to
 GDS with scan, clock trees and routing, the lane's layout checks, flat
-timing of revision A's hierarchy (setup, hold and skew at every corner and
-mode), RTL freeze and the outlines, the outline change with both revisions
-routed and compared, revision B's frozen netlist, the port register skew of
-both revisions, the V0.M1.AUX.3 pattern (a gate contact that the router's
-M1 encloses under a stock cell's pin), which a flow step finds and
-reroutes, and the four RTL defects of commit c338181 with their tests
+timing of both revisions' hierarchies (setup, hold and skew at every corner
+and mode, revision B after an ECO round of its own,
+runs/23_revision_b_round.rst), RTL freeze and the outlines, the outline
+change with both revisions routed and compared, revision B's frozen
+netlist, the port register skew of both revisions, the V0.M1.AUX.3 pattern
+(a gate contact that the router's M1 encloses under a stock cell's pin),
+which a flow step finds and reroutes, and the four RTL defects of commit c338181 with their tests
 (runs/22_first_beat_ownership.rst). The top's clock tree is trimmed on the
 routed layout in each ECO round (runs/21_clock_trim.rst).
 Open, each with its figure in `signoff/pending`, the review table or the
@@ -99,22 +100,25 @@ run records:
   bound with two slots a lane (Verification, section Known misses).
   Because one run fails, sign-off's mutant, coverage and gate-level checks
   cannot finish, at either level.
-- The top's IR drop, 6.41% and 6.59% (revision A) and 6.42% and 8.18%
+- The top's IR drop, 6.41% and 6.59% (revision A) and 6.42% and 6.07%
   (revision B) against 1.75%. Sign-off draws each lane's current at the
   middle of each of its 0.12 um M5 straps. A probe of the drop outside the
   tree split the worst point into 13.3 mV of strap, 16.5 mV of via stack
   and 16.0 mV of M8, M9 and bumps, and no grid variant measured there came
   within the limit, nor would lane straps at half the pitch
   (runs/19_fenced_clock_leaves.rst). Four grids have missed it in the flow.
-- Flat timing of revision B's hierarchy (H19): setup is met (+9.8 ps), but hold misses by 10.8 ps at FF and 1.8 ps at TT on m_axis_tdata outputs, and the registers spread over 64.7 ps against the project's 60 ps. The output registers sit up to 22 ps before the mean at FF and the OCV on their unshared clock paths takes the rest; the top's own registers spread over 61.9 ps, and lane 2 sits 11.5 ps early, under the trim's half stage (runs/22_first_beat_ownership.rst). The top's own sign-off of B23 meets hold at +14.2 ps.
+  Revision B's own ECO round adds VSS straps on M8 over its west column,
+  whose worst point fell from 57.2 mV (S26) to 33.9 mV (S28), so the worst
+  points of both of its rails now lie at lane straps.
 - For Qm 6 two codeblocks above E = 30,720 follow each other with a gap
   (review finding Q6).
 - Two kinds of short circular buffer still idle the select stage: filler
   segments that need more than one read for a selected word, and about
   2.2 queue words a selected word (Verification, section Known misses).
-- The whole GDS of A24 and B23 was not searched for the V0.M1.AUX.3
+- The whole GDS of A24 and B25 was not searched for the V0.M1.AUX.3
   pattern, as A22's and B21's were; the flow's pin-contact step found and
-  cleared three enclosed contacts in A24 and one in B23.
+  cleared three enclosed contacts in A24 and one in revision B's second ECO
+  round, and revision B's own round found none.
 
 Revision B needed a taller north strip. With the 7.02 um that the first
 outline left it, its detailed route stopped at 158 and 532 markers over lane
@@ -123,10 +127,11 @@ the cut, so revision A grew by 14.04 um (runs/14_revision_b.rst).
 
 The lane's figures come from run L11 and its sign-off S23, made with the
 flow of commit 1ca583f (L11 is the lane of L10 built again from a clean
-tree, with the same figures), and the top's from A24 and S24 (revision A)
-and B23 and S26 (revision B), made with the flow of commit 9dc2585. Later
-commits change the hand-off's check, records and documents, and no layout
-stage reads them.
+tree, with the same figures), and the top's from A24 and S24 (revision A),
+made with the flow of commit 9dc2585, and B25 and S28 (revision B), made
+with the flow of commit 6ed16e8, which adds revision B's own ECO round and
+changes no stage of revision A or the lane. Later commits change records
+and documents, and no layout stage reads them.
 
 ## Building
 
@@ -154,7 +159,7 @@ sign-off command `signoff`, which judges every level and must be on the path.
 | `make eco-lane`, `make access-fix-lane`, `make final-lane`, `make gds-lane`, `make lane-final-views` | the scripted ECO on the routed lane, the reroute of gate contacts that its M1 encloses, its final layout, GDS, abstract and timing views |
 | `make route-top`, `make eco-top`, `make final-top`, `make gds-top` | the top's hold repair and detailed route, its two ECO rounds, final layout and GDS with the lanes' GDS |
 | `make hier-timing` | flat timing, clock insertion delay and skew of the whole hierarchy at every corner and mode |
-| `make gds-top-b`, `make check-revisions` | revision B of the top from the frozen netlist with revision A's scan chains, and the compare of both revisions' final layouts |
+| `make gds-top-b`, `make check-revisions` | revision B of the top from the frozen netlist with revision A's scan chains, with an ECO round of its own after the two, and the compare of both revisions' final layouts |
 | `make scan-sim-final-b`, `make slvt-final-b` | the scan shift and SLVT share of revision B's final netlist |
 | `make handoff` | the hand-off views and set of the lane and of the top in `TOP_OUT` (revision `TOP_REVISION`), with constraints for each mode read back by a bare static timer, pin maps and checksums; it stops when a file is missing or a constraint file does not read |
 | `make signoff` | the whole sign-off of each level, then the project's own checks; fails at the end if any failed |
