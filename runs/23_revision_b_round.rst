@@ -218,6 +218,11 @@ Figures
 Power and IR drop rest on the SRAMs' stated power and typical-only views,
 so they are estimates.
 
+The kit deck's V0.M1.AUX.3 rule alone, run by hand on the whole GDS of
+B25 and of A24 (27 minutes each), gives no marker in either. The same rule
+flags a V0 under an M1 twice its width in a two-contact test layout and
+passes the other contact, so the run can find the pattern.
+
 Every ECO step of the flow still does work on B25's layout, so no script or
 patch became unneeded. The round's own session setup and route step repeat
 the first two rounds' (``flow/top_eco.tcl`` and the ECO steps' common

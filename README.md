@@ -56,7 +56,7 @@ so these are estimates. The design is not signed off.
 | pass-through latency | exactly two cycles | two cycles in every bench run | bench |
 | power | no limit | lane 89.5 mW, top with its lanes 437.5 mW (A) and 443.2 mW (B) (estimates) | S23, S24, S28 |
 | static IR drop | 0.75% lane, 1.75% top | lane 0.43%; top 6.41% VDD and 6.59% VSS (A), 6.42% VDD and 6.07% VSS (B) (open) | S23, S24, S28 |
-| DRC | the kit's deck, no class beyond a stock block's | passed in the drawn windows at both levels and in both revisions; the whole-GDS search for the V0.M1.AUX.3 pattern was not repeated on A24 and B25 | S23, S24, S28 |
+| DRC | the kit's deck, no class beyond a stock block's | passed in the drawn windows at both levels and in both revisions; the kit deck's V0.M1.AUX.3 rule, run by hand on the whole GDS of A24 and B25, gives no marker | S23, S24, S28 |
 | slew, load, port buffers | Liberty's limits, a buffer at each port | passed at both levels and in both revisions | S23, S24, S28 |
 | clock-pin slew | 60 ps at TT | passed at both levels and in both revisions | S23, S24, S28 |
 | port register skew | sign-off: within 50 ps (5% of the period) of the mean at every corner | lane passed; top 24.0 ps (A) and 21.7 ps (B) | S23, S24, S28 |
@@ -88,7 +88,8 @@ runs/23_revision_b_round.rst), RTL freeze and the outlines, the outline
 change with both revisions routed and compared, revision B's frozen
 netlist, the port register skew of both revisions, the V0.M1.AUX.3 pattern
 (a gate contact that the router's M1 encloses under a stock cell's pin),
-which a flow step finds and reroutes, and the four RTL defects of commit c338181 with their tests
+which a flow step finds and reroutes (three in A24, one in revision B's
+second ECO round, none left in either whole GDS), and the four RTL defects of commit c338181 with their tests
 (runs/22_first_beat_ownership.rst). The top's clock tree is trimmed on the
 routed layout in each ECO round (runs/21_clock_trim.rst).
 Open, each with its figure in `signoff/pending`, the review table or the
@@ -115,10 +116,6 @@ run records:
 - Two kinds of short circular buffer still idle the select stage: filler
   segments that need more than one read for a selected word, and about
   2.2 queue words a selected word (Verification, section Known misses).
-- The whole GDS of A24 and B25 was not searched for the V0.M1.AUX.3
-  pattern, as A22's and B21's were; the flow's pin-contact step found and
-  cleared three enclosed contacts in A24 and one in revision B's second ECO
-  round, and revision B's own round found none.
 
 Revision B needed a taller north strip. With the 7.02 um that the first
 outline left it, its detailed route stopped at 158 and 532 markers over lane
@@ -130,8 +127,9 @@ flow of commit 1ca583f (L11 is the lane of L10 built again from a clean
 tree, with the same figures), and the top's from A24 and S24 (revision A),
 made with the flow of commit 9dc2585, and B25 and S28 (revision B), made
 with the flow of commit 6ed16e8, which adds revision B's own ECO round and
-changes no stage of revision A or the lane. Later commits change records
-and documents, and no layout stage reads them.
+changes no stage of revision A or the lane. Every ECO step of both
+revisions still does work on these layouts, so none was retired. Later
+commits change records and documents, and no layout stage reads them.
 
 ## Building
 
