@@ -89,8 +89,8 @@ change with both revisions routed and compared, revision B's frozen
 netlist, the port register skew of both revisions, the V0.M1.AUX.3 pattern
 (a gate contact that the router's M1 encloses under a stock cell's pin),
 which a flow step finds and reroutes (three in A24, one in revision B's
-second ECO round, none left in either whole GDS), and the four RTL defects of commit c338181 with their tests
-(runs/22_first_beat_ownership.rst). The top's clock tree is trimmed on the
+second ECO round, none left in either whole GDS), and the four RTL defects
+of commit c338181 with their tests (runs/22_first_beat_ownership.rst). The top's clock tree is trimmed on the
 routed layout in each ECO round (runs/21_clock_trim.rst).
 Open, each with its figure in `signoff/pending`, the review table or the
 run records:
